@@ -1,0 +1,177 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+=====================================
+Cochranix-LCOR Design Review
+=====================================
+
+1 Findings
+==========
+
+The table keeps the results of two reviews of the architecture by reviewers
+who had no part in it, the first (DR) before design work began and the
+second (R2) after its fixes.
+
+Each finding is given in the following table with its failing case, its
+severity, the fix and the test or run that covers it. The benches, runs and
+scripts named there have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 28 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - An event at c = 130 with g = 0 starts its window at s = 99, in word 1.
+       Both SRAMs were read at {z, 0}, which returns words 0 and 1, so chips
+       128 to 130 were missing. About a quarter of all start positions failed
+       alike, and so did the wrap from word 15 to word 0. The cut also put
+       chip s in bit 0, which mirrored every histogram.
+     - high
+     - The odd SRAM is read at {z, w[3:1]} and the even SRAM at
+       {z, (w + 1)[3:1]}, with the wrap inside the zone. The cut is reversed
+       so that window bit L is W[L].
+     - Top bench, run test=window, with distinct code words and all 1,024
+       start positions (99 and 1013 among them) against the model.
+   * - DR-2
+     - Seven beats per macro-pixel gave 448 beats and about 470 cycles
+       against a guard time of about 400. The FIFOs then filled, and
+       ``lane_ready`` stayed low for about 60 cycles at every row end.
+     - high
+     - 24 row beats and 2 peak beats per zone, which gives 416 beats and
+       about 430 cycles for PIXELS = 4. A PIXELS above 4 reopens the drain
+       design.
+     - Top bench, run test=workload, with row ends inside the burst. It
+       reports the drain length and the cycles with ``lane_ready`` low.
+   * - DR-3
+     - The host spreads the 256 code writes over four lanes. Four complete
+       packets reach their heads in one cycle and the single write slot
+       takes one, so three words are lost.
+     - high
+     - One write a cycle, rotating among the lanes that hold a complete
+       packet. A lane that waits keeps its last word at its head.
+     - Top bench, run test=code_load, which loads all 16 codes over four
+       aligned lanes and then checks one event per zone and word, and has
+       two lanes' writes in one cycle.
+   * - DR-4
+     - A gate change for zone 5 follows lane 0's row end. At release, lanes
+       1 and 2 hold zone-5 events, which are granted in the same cycle and
+       read the old gate.
+     - medium
+     - The first fix, which granted no event while any head was a
+       configuration packet, is replaced by those of R2-1 and R2-3.
+       Configuration is sent ahead of a row start, and no event is allocated
+       until all four lanes hold one.
+     - Top bench, run test=row_config.
+   * - DR-5
+     - A reset after a code-write header, with the front-end not reset. The
+       next data word was decoded as a header or a row end, and the lane
+       stayed one row late.
+     - high
+     - Every code-write word carries its type and a sequence number. A code
+       word is written only after a complete 0, 1, 2 run on one lane, and a
+       word out of sequence is dropped.
+     - Top bench, run test=reset_packet, with a reset between the header and
+       the second word and data that looks like a row end and like a header.
+   * - DR-6
+     - ``rst_n`` falls 40 ps before a clock edge. The synchronizer output
+       reached the strip untimed, so some flops were reset and some were
+       not. A word accepted by ``lane_ready`` in that cycle was dropped, and
+       a half-reset decoder could write a stale SRAM word.
+     - high
+     - Both edges of ``rst_n`` pass a two-flop synchronizer, and the reset
+       tree is a timed pipeline. ``lane_ready`` and ``res_tvalid`` are reset
+       one stage ahead of their unit.
+     - Top bench, run test=reset_traffic, with resets at several phases of
+       the cycle under full traffic and during a drain, an assertion that no
+       handshake completes in reset, and a word in the first cycle after
+       reset.
+   * - DR-7
+     - A reset after 300 events left the row clock gates closed, so the
+       counts appeared in the next frame. After power-up the counters kept
+       random values. An expose enable that reset to 1 counted events
+       against unloaded SRAMs.
+     - high
+     - Reset opens every clock gate and clears the lag bank. The expose
+       enable resets to 0.
+     - Four-state simulation script (planned), top bench, run
+       test=reset_traffic, and tile bench, run test=clear_reset.
+   * - DR-8
+     - At the capture edge the top saw ``scan_en`` low and captured, while
+       the tiles still saw a registered 1 and shifted. Every unload was one
+       cycle off in the tile segments, and a plain flush still passed.
+     - high
+     - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered
+       at the tile pins, and ``scan_en`` is a buffered net.
+     - Scan shift simulation script (planned), which loads a pattern, gives
+       one capture cycle and unloads every chain.
+   * - DR-9
+     - A root buffer, a row clock gate and two buffer levels take about
+       180 ps inside a tile at SS with wire. With 440 ps to the tile pin,
+       the total exceeds the cap of 595 ps.
+     - high
+     - 380 ps to the tile pin, 190 ps inside the tile and 25 ps of margin.
+       The tile's tree is closed first, and the top's target follows from
+       its measured latency.
+     - Tile clock latency at SS after the tree, and the flat-timing script's
+       largest latency from ``clk`` to any flop.
+   * - DR-10
+     - Two tiles with 80 ps of spread each can differ by 80 ps plus 10 to
+       20 ps of tile-pin mismatch and about 30 ps of derates, about 125 ps
+       against 100.
+     - medium
+     - A tile's own skew is held to 50 ps, and the 16 tile-pin arrivals and
+       the strip's flops to a window of 20 ps.
+     - Flat-timing script, skew over all flops at SS and FF with the
+       parasitics of both levels, and the tile's own skew against 50 ps.
+   * - DR-11
+     - A tile fed over all its M6 straps drops about 0.2%, while a point-fed
+       M9 mesh over the SRAM row, at about 2 W/mm2, is likely to pass 2%.
+     - medium (estimate)
+     - 0.5% inside a tile and 2.5% at the top, with feed points over the
+       SRAM row.
+     - The top's ir check with the SoC's feed points and 3 mW per SRAM, and
+       the tile's ir check.
+   * - R2-1
+     - The rule that granted no event while any head was a configuration
+       packet met the row-end barrier. Lane 0 holds its row end, an
+       exposure-control word, at its head, so the event ahead of lane 1's
+       row end is never granted and the barrier never completes.
+     - high
+     - The rule is removed. Configuration for the next row is ordered by
+       row starts instead (R2-3).
+     - Top bench, run test=row_barrier.
+   * - R2-2
+     - The block alone is reset while lane 0 holds its row end and lanes 1
+       to 3 have not yet delivered theirs. The reset clears lane 0's, so the
+       barrier pairs lane 0's next row end with the old ones of the other
+       lanes, and the lanes stay one row apart for good.
+     - high
+     - Row ends carry a row number. After reset the block is in a sync
+       state, discards events and drops older row ends until all four
+       numbers match. Counting restarts with the next row start.
+     - Top bench, run test=reset_traffic.
+   * - R2-3
+     - After a drain, a lane that carries configuration for the next row
+       runs briefly empty while the other lanes already hold next-row
+       events. Those events are granted with the old codes or gates.
+     - high
+     - Every lane sends a row start after its configuration. After a drain
+       no event is allocated until all four lanes hold a row start.
+     - Top bench, run test=row_config.
+   * - R2-4
+     - The expose enable had no defined effect. Writes to it from two lanes
+       in one cycle, and range gates for one zone from two lanes, had no
+       defined result.
+     - medium
+     - While the enable is 0, events are accepted and discarded at
+       allocation. The enable is an exposure-control operation of its own,
+       and row ends carry none. When several lanes write the enable, or the
+       gate of one zone, in one cycle, the highest-numbered lane's value is
+       written.
+     - Top bench, run test=enable.

@@ -1,0 +1,530 @@
+.. ============================================================================
+.. specification.rst : correlator design, floorplan and clocking
+.. ============================================================================
+
+=====================================
+Cochranix-LCOR Specification
+=====================================
+
+1 Design
+========
+
+Cochranix-LCOR is the flash correlator of a SPAD lidar receiver. The
+addressable VCSEL array lights one sensor row at a time in 16 zones, and each
+zone sends its own cyclic code of 1,024 chips at 1 ns per chip. The block
+correlates every photon event against the code of its zone and keeps a
+histogram of 32 lags for each macro-pixel. At the end of a row the histograms
+and their peaks are sent out on a 64-bit AXI4-Stream.
+
+The front-end delivers up to four events a cycle on four 32-bit valid/ready
+lanes. An event carries a zone, a macro-pixel and a 10-bit chip index. The
+same lanes carry the configuration packets that load the code tables, the
+range gate of each zone and the exposure control, and the markers that start
+and end each sensor row.
+
+The block has two levels. The tile (``lcor_tile``) owns the macro-pixels of
+one zone. It is hardened once and placed 16 times from one GDS. The top
+(``lcor_top``) contains the control strip, the 16 tiles and eight SRAM
+macros. One clock, ``clk``, runs the block at 1.0625 GHz (941 ps) at the SS
+corner, in the modes ``func`` and ``shift``. The kit is ASAP7.
+
+A tile retires two events in every cycle, including back-to-back events on
+one macro-pixel. Each of the four lanes therefore accepts a word in every
+cycle while a burst spreads evenly over two or more zones. A burst on a
+single zone is retired at two events a cycle, so its lanes run at half rate
+once their FIFOs are full.
+
+The size estimate is about 26,000 cells for a tile and 19,000 for the top's
+own logic, or about 435,000 cells for the block.
+
+1.1 Parameters
+--------------
+
+The parameters are given in the following table. They are defined in the
+package ``lcor_pkg``, and the top never overrides a tile parameter.
+
+===============  =====  ===================================================
+Parameter        Value  Meaning
+===============  =====  ===================================================
+LANES            4      event lanes
+ZONES            16     zones, one tile each
+PIXELS           4      macro-pixels per tile, 3 to 6 allowed
+LAGS             32     lags per macro-pixel
+COUNT_BITS       12     signed saturating counter, -2048 to +2047
+CODE_CHIPS       1024   chips per zone code
+GATE_BITS        10     range gate per zone, in chips
+FIFO_DEPTH       8      words per lane FIFO, first estimate
+ROW_NUMBER_BITS  8      row number carried by a row end
+===============  =====  ===================================================
+
+The sizes in the following table are derived from the parameters, with the
+values for PIXELS = 4.
+
+===================  =====  ===============================================
+Size                 Value  Derivation
+===================  =====  ===============================================
+ROW_BEATS            6      384-bit counter row in 64-bit beats
+PEAK_BEATS           2      ceil(PIXELS / 2), two macro-pixels a beat
+TILE_BEATS           26     6 x PIXELS + PEAK_BEATS
+FRAME_BEATS          416    16 x TILE_BEATS
+Counter flops        1,536  PIXELS x LAGS x COUNT_BITS per tile
+TILE_UPDATE_LATENCY  3      cycles from an update at the tile pins
+TILE_DRAIN_LATENCY   3      cycles from a drain request at the tile pins
+===================  =====  ===============================================
+
+PIXELS moves the size of the design most. It is set after the first
+synthesis so that the tile comes nearest to 26,000 cells, within 3 to 6. The
+event rate does not depend on it, and the row resolution follows it. A value
+above 4 lengthens the drain beyond the guard time between rows (section 4.2).
+
+2 Units
+=======
+
+2.1 Top
+-------
+
+The top's units are listed in the following table. All of them are placed
+in the control strip.
+
+========================  ======  ============================================
+Unit                      Copies  Job
+========================  ======  ============================================
+``lcor_lane_fifo``        4       FIFO_DEPTH words of one lane, with a
+                                  registered ``lane_ready`` that falls early
+                                  enough to take the words already in flight
+``lcor_packet_decoder``   1       packet state of each lane, gate table
+                                  (16 x 10 bits), expose enable, code-write
+                                  path to all SRAMs, row state and row barriers
+``lcor_code_lookup``      4       SRAM address, two ``lcor_code_sram``,
+                                  window cut
+``lcor_crossbar``         1       16 per-zone allocators and 32 output buses
+                                  (16 tiles x 2 update ports)
+``lcor_drain_collector``  1       drain sequencer, beat requests with credits,
+                                  16-to-1 beat select, output skid buffer,
+                                  tile clear
+========================  ======  ============================================
+
+Every SRAM, clock gate and synchronizer is reached through a wrapper.
+``lcor_code_sram`` wraps the kit macro ``fakeram7_128x64`` (eight in all),
+``lcor_clock_gate`` wraps one ICG cell and ``lcor_reset_sync`` holds the
+two-flop reset synchronizer.
+
+Each lane keeps its own copy of the 16 codes in two SRAMs, one for the even
+and one for the odd code words. A zone has eight words of each parity, so an
+SRAM holds 16 x 8 = 128 words of 64 bits. A window of 32 chips spans two
+adjacent words, one of each parity, so both SRAMs together deliver it in one
+read. The addressing and the window cut are given in the Cochranix-LCOR
+Interface, section 3 (Code window).
+
+2.2 Tile
+--------
+
+The tile's units are listed in the following table.
+
+====================  ======  ===============================================
+Unit                  Copies  Job
+====================  ======  ===============================================
+``lcor_tile_input``   1       registers of every input, next to the pins
+``lcor_accumulate``   2       one per update port, +1 per lag for a code
+                              one and -1 for a zero, merged with the other
+                              port when both target one macro-pixel
+``lcor_lag_bank``     1       PIXELS rows of 32 x 12-bit counters, two
+                              update ports, one drain read port, one clock
+                              gate per row
+``lcor_peak_finder``  1       largest count and its lag per macro-pixel
+``lcor_tile_drain``   1       beat select and drain output registers
+====================  ======  ===============================================
+
+Each update port of the lag bank is 384 bits wide. The bank's two update
+reads and its drain read are packed against the adders, so the bank is
+placed in lag slices (section 6.1).
+
+3 Event pipeline
+================
+
+The event path is given in the following table. Cycle 0 is the cycle in
+which ``lane_valid`` and ``lane_ready`` are both high.
+
+=====  ================  ===================================================
+Cycle  Unit              Work
+=====  ================  ===================================================
+0      lane FIFO         word written into the FIFO
+1      decoder,          head decoded, zone allocator grants at most two
+       allocator         lanes a zone by rotating priority, gate read, SRAM
+                         address and enable driven
+2      code lookup       SRAM read, 128 bits registered with offset, pixel
+                         and port
+3      code lookup       32-bit window cut and registered
+4      crossbar          each of the 32 output buses selects its granted
+                         lane, registered at the north edge of the strip
+                         under its tile column
+5      tile input        bus crosses up to four tile rows on M7, registered
+                         at the tile pins
+6      tile accumulate   events of both ports on one macro-pixel merged
+                         into one update of 0 or +-2 per lag, registered
+7      lag bank          row read, add, saturate and write in one cycle
+=====  ================  ===================================================
+
+The counter is written at the clock edge that ends cycle 7. The path takes
+cycles 0 to 7, eight of the ten cycles that are allowed, so two cycles are
+left for retiming if timing closure needs them. At the tile pins the update
+is in cycle 5 and the counters hold the new value from cycle 8, which is the
+tile's update latency of three cycles.
+
+An event at a lane head is allocated when the block is in its row state, no
+code write takes the SRAM slot and its zone's allocator grants it. An event
+is accepted and discarded at allocation while the expose enable is 0, and
+when its pixel is PIXELS or more. The gate is read and the SRAM address is
+formed in the allocation stage, so configuration and events on one lane take
+effect in their lane order.
+
+The whole read-modify-write of a counter row fits in cycle 7, so an event on
+the same macro-pixel can follow in every cycle without forwarding. Nothing
+after the allocator stalls, and a tile therefore takes two events in every
+cycle.
+
+A complete code-write packet is written into all eight SRAMs in one cycle,
+and no event is allocated in that cycle. One write is made a cycle. When
+several lanes hold a complete packet, the write rotates among them and a
+waiting lane keeps its last word at its head.
+
+4 Rows and drain
+================
+
+4.1 Row protocol
+----------------
+
+The block counts one sensor row at a time. Every lane sends a row start,
+the row's events and a row end that carries the row number. The decoder
+holds row starts until all four lanes have one, so no event of a row is
+allocated before the configuration sent ahead of it on every lane has been
+applied. It holds row ends until all four lanes have one with the same row
+number, waits until every allocated event has been written into its tile,
+and then starts the drain. Configuration is sent between a row end and the
+next row start, so it applies to every event of the next row.
+
+After a reset, or when the row numbers of the four lanes differ, the block
+is in a sync state. Events are discarded there until the four lanes deliver
+row ends with one row number, and counting restarts with the next row
+start. The states, the handling of every word at a lane head and the outcome
+of every collision are given in the Cochranix-LCOR Interface, sections 4.1
+(Row protocol) and 5 (Ordering and collisions).
+
+4.2 Drain
+---------
+
+The collector drains the zones in order, zone 0 first. A zone's part of the
+frame is 6 x PIXELS row beats, macro-pixel 0 first, followed by
+ceil(PIXELS / 2) peak beats. The beat layout is given in the Cochranix-LCOR
+Interface, section 4.2 (Frame format). The peak finder works on each row as
+its beats are read, and the tile holds the peaks until its peak beats are
+requested.
+
+The frame length for each allowed PIXELS is given in the following table.
+
+======  ==============  ============
+PIXELS  Beats per zone  Frame beats
+======  ==============  ============
+3       18 + 2 = 20     320
+4       24 + 2 = 26     416
+5       30 + 3 = 33     528
+6       36 + 3 = 39     624
+======  ==============  ============
+
+With ``res_tready`` held high, a drain of 416 beats takes about 430 cycles,
+which is the target for PIXELS = 4 against a guard time of about 400 cycles
+between rows. Words sent during the drain wait in the lane FIFOs, and
+``lane_ready`` falls when a FIFO is full. The top bench's workload run
+measures the drain length and the cycles in which ``lane_ready`` is low. A
+frame of 528 or 624 beats would be 27% or 50% longer, and the lanes would
+stall at every row end, so a PIXELS above 4 reopens the drain design.
+
+The collector requests a beat only when its output buffer can take every
+beat already in flight, so ``res_tready`` may fall in any cycle without loss.
+When the last beat has been read from the tiles, ``ctl_clear`` clears every
+tile, the four row ends are taken and the block enters the idle state to
+wait for the next row starts.
+
+A clear and an update that reach a tile in the same cycle leave the counter
+at 0. To keep the next row's first events, the clear passes no more
+register stages on its way to the tile pins than an event passes from
+allocation to the tile pins. Row starts are taken at the earliest in the
+cycle after the clear is sent, so the first event of the next row always
+reaches its tile after the clear. The clear at
+the end of the sync state follows the same rule.
+
+5 Reset, clocking and test
+==========================
+
+5.1 Reset
+---------
+
+Both edges of ``rst_n`` pass a two-flop synchronizer in
+``lcor_reset_sync``. Every flop has a synchronous reset, because no ASAP7
+scan flop has an asynchronous one. The reset tree is a timed pipeline. The
+strip's logic leaves reset first, and the tiles two cycles later through a
+reset register for each tile column. The ``lane_ready`` and ``res_tvalid``
+registers are reset from the pipeline stage one cycle ahead of their unit,
+so they are low in exactly the cycles in which the logic behind them is in
+reset.
+
+Reset clears the lane FIFOs, the packet state, the gate table, the expose
+enable, the collector and every counter, and opens every clock gate. The
+block leaves reset in the sync state. Reset does not clear the SRAMs, so
+the code tables must be loaded after power-up. The block has one clock
+domain, and a reset of the block alone loses the row in progress.
+
+5.2 Clocking
+------------
+
+The two modes are given in the following table.
+
+=====  =========================  ===========  ============================
+Mode   Period                     ``scan_en``  Clock gates
+=====  =========================  ===========  ============================
+func   941 ps (1.0625 GHz) at SS  0            enabled by the logic
+shift  10 ns (100 MHz)            1            open
+=====  =========================  ===========  ============================
+
+Clock gates sit on every lag-bank row, on the tile's pipeline registers and
+on the strip's wide registers. Each is an ``lcor_clock_gate`` whose test
+enable is ``scan_en``.
+
+5.3 Test
+--------
+
+The block has full scan. Each tile has two chains, and the top has eight
+chains that pass its own flops and the 32 tile chains, four tile chains in
+each. With about 2,300 flops a tile, a top chain holds about 4,600 tile flops
+and an eighth of the top's own. By this estimate a load takes about 50 us
+at 10 ns a shift.
+
+``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the
+tile pins, and ``scan_en`` is a buffered net. A registered scan enable would
+leave the tiles shifting for one cycle after the top has captured.
+
+6 Floorplan
+===========
+
+6.1 Tile
+--------
+
+The first outline of the tile is derived in the following table.
+
+=================================  ============
+Quantity                           Value
+=================================  ============
+Flops, 2,300 x 0.36 um2            828 um2
+Other cells, 23,700 x 0.09 um2     2,133 um2
+Cell area                          about 2,950 um2
+Outline at 56% utilization         5,290 um2
+Side of the square                 73 um
+=================================  ============
+
+The first synthesis sets the final side, and the top's outline follows it.
+
+The lag bank is placed in lag slices, each holding one lag's counters, read
+multiplexers and adders. Only the code bits, the pixel selects and the drain
+and peak trees cross the slices. Every signal pin is on the south edge, with
+``clk`` at its centre, and the input and drain output registers are placed
+along it. The tile has 152 pins on a 73 um edge, or about 0.48 um a pin. The
+tile routes on M1 to M6, and its M6 straps are its power pins.
+
+6.2 Top
+-------
+
+The top's outline is derived in the following table, with a tile side of
+73 um.
+
+========================================  ==================
+Dimension                                 Value
+========================================  ==================
+Tiles across, 4 x 73 um                   292 um
+Channels across, 3 x 12 um                36 um
+Width with about 1 um at each side        about 330 um
+Strip                                     about 40 um
+Channel between strip and first row       12 um
+Tiles up, 4 x 73 um                       292 um
+Channels up, 3 x 12 um                    36 um
+Height with south and north margins       about 385 um
+Area                                      about 0.127 mm2
+========================================  ==================
+
+The strip runs along the whole south edge and follows the data flow from
+west to east. The lane registers, FIFOs, decoder and allocator sit beside
+the southwest pins. The four lanes' SRAM pairs follow along the south edge,
+with their pins facing the lookup logic, and then the crossbar. Each SRAM is
+16.72 um x 21.6 um in the kit's abstract, so the eight take about 134 um of
+the strip's width and 21.6 um of its 40 um height. All their signal pins are
+on one side edge on M4.
+
+All tiles are placed R0 with their pins facing the strip. The crossbar's
+output registers sit on the strip's north edge under their tile columns,
+and the collector sits at the east end beside the ``res_`` pins. The buses
+of a column run north on M7 over the tiles below their target and drop to
+its pins in the channel under it. Over the first tile row a column carries
+the wires of the three tiles above, about 450 wires on about 1,140 M7 tracks
+(73 um at a 0.064 um pitch), or 40% before the M7 power straps.
+
+The pin edges are given in the following table.
+
+=====  ======================================================================
+Edge   Pins
+=====  ======================================================================
+south  ``clk``, ``lane_valid``, ``lane_data`` and ``lane_ready``, from the
+       southwest corner
+south  ``rst_n``, ``scan_en``, ``scan_in`` and ``scan_out``
+east   ``res_tvalid``, ``res_tready``, ``res_tdata`` and ``res_tlast``, beside
+       the collector
+=====  ======================================================================
+
+The south edge carries 155 pins. The east edge carries 67 within the
+strip's 40 um of height, about 0.6 um a pin.
+
+The tiles route on M1 to M6. The top's signals use M1 to M7, and M8 and M9
+carry power only. Rows in the 12 um channels are too short for the flow's
+own tap insertion, so the channel taps are placed by the floorplan script.
+
+7 Clock tree
+============
+
+The clock enters at the southwest corner. A trunk on M6 and M7, with a
+double-width rule, runs to the centre of the tile array, and a four-level
+H-tree in the channels ends at the 16 tile clock pins. Buffers sit only in
+the channels. The strip's flops hang on the trunk and are delayed to the
+tiles' arrival.
+
+The insertion budget at SS is given in the following table, against the
+cap of 595 ps from the ``clk`` pin to every flop.
+
+==============================  ======
+Part                            Budget
+==============================  ======
+``clk`` pin to tile clock pin   380 ps
+Tile clock pin to tile flop     190 ps
+Margin                          25 ps
+Total                           595 ps
+==============================  ======
+
+The tile's tree is closed first. The top's target is then 595 ps less the
+tile's measured latency.
+
+The skew budget is given in the following table, against 100 ps across the
+block and 80 ps within a tile.
+
+=============================================  ======
+Part                                           Budget
+=============================================  ======
+Tile's own skew                                50 ps
+Arrivals at the 16 tile pins and strip flops   20 ps
+Derates                                        30 ps
+Block total                                    100 ps
+=============================================  ======
+
+A tile is held to 50 ps of its own skew, well inside its limit of 80 ps.
+Two tiles that each used the full 80 ps could differ by 80 ps plus the
+tile-pin mismatch and the derates, which is more than the 100 ps allowed
+across the block.
+
+8 Power
+=======
+
+A tile's grid uses M1 and M2 rails and M5 and M6 straps, and the M6 straps
+are its power pins. The top adds M7 straps over the whole die and a mesh on
+M8 and M9, fed at points on M9 where the SoC's grid lands. The SRAMs'
+supply pins are M4 stripes across each macro.
+
+The static drop limit of 3% per rail is shared out as given in the
+following table, because the drops of the two levels add.
+
+=====  =========  ===================================================
+Level  Drop       Basis
+=====  =========  ===================================================
+Tile   0.5%       fed over all its M6 straps
+Top    2.5%       M9 feed points, 3 mW for each of the eight SRAMs
+Total  3.0%       per rail
+=====  =========  ===================================================
+
+The eight SRAMs are assumed to draw 24 mW together. The strip over the SRAM
+row is the densest part of the block, at about 2 W/mm2 (an estimate), so
+the feed points must include points over it.
+
+9 Timing budgets
+================
+
+The top's port budgets are set by the customer's requirements and counted
+from the mean clock arrival at the registers. They are given in the
+following table with the time left inside the block after the 28 ps setup
+uncertainty.
+
+=====  =======  ==========  ===============================================
+Mode   Outside  Inside      Ports
+=====  =======  ==========  ===============================================
+func   376 ps   537 ps      ``lane_valid``, ``lane_data``
+func   423 ps   490 ps      ``lane_ready``
+func   470 ps   443 ps      ``res_tvalid``, ``res_tdata``, ``res_tlast``
+func   470 ps   443 ps      ``res_tready``
+shift  4.0 ns   about 6 ns  ``scan_in``, ``scan_out``
+=====  =======  ==========  ===============================================
+
+The minimum outside delay is 0 for every port. Each port is timed with a
+``BUFx2_ASAP7_75t_L`` driver and a 5 fF load.
+
+Tile ports have 60% of the period outside the tile and 40% inside it, in
+both directions. A tile path between a pin and its register then has about
+350 ps (376 ps less the uncertainty). Outside, about 560 ps covers the
+strip register's clock-to-output and the wire from the strip to the tile.
+The longest such wire reaches the fourth tile row, whose pins are
+12 + 3 x (73 + 12) = 267 um north of the strip, or about 300 um with the run
+along the channel. The tiles are hard blocks, so repeaters on these buses
+can only be placed in the strip and the channels.
+
+Flat timing across both levels, with the tiles' own parasitics, is checked
+by the project's flat-timing script.
+
+The kit gives the SRAM only a typical timing view (0.7 V, 25 C). Its paths
+are therefore timed with a 10% derate at every corner, and their slack is an
+estimate.
+
+10 Targets
+==========
+
+The targets are given in the following table. Every figure is a target and
+none has been measured yet. The results are recorded with the runs.
+
+=====================  ===========================================  ========================
+Target                 Value                                        Checked by
+=====================  ===========================================  ========================
+Core clock             941 ps (1.0625 GHz) at SS, 0.63 V, 100 C,    sign-off timing
+                       hold also at FF
+Shift clock            10 ns (100 MHz)                              sign-off timing
+Uncertainty            28 ps setup, 8 ps hold                       sign-off timing
+Lane inputs            376 ps outside                               sign-off timing
+Lane ready             423 ps outside                               sign-off timing
+Result outputs         470 ps outside                               sign-off timing
+Result ready           470 ps outside                               sign-off timing
+Tile ports             60% outside, 40% inside                      flat-timing script
+Clock insertion        at most 595 ps from ``clk`` to every flop    flat-timing script
+                       at SS (380 + 190 + 25 ps)
+Clock skew             at most 100 ps in the block, 80 ps in a      flat-timing script
+                       tile (tile held to 50 ps, tile pins 20 ps)
+Vt mix                 SLVT at most 25% of cells, LVT free          project check
+Tile utilization       56% in a square outline                      floorplan check
+Channels               at most 12 um                                floorplan check
+Pins                   lanes, readies and ``clk`` south from the    floorplan check
+                       southwest corner, result stream east
+Layers                 tile M1 to M6, top M1 to M7, power M8        floorplan check
+                       and M9
+IR drop                3% per rail, 0.5% tile and 2.5% top,         sign-off ir
+                       3 mW per SRAM
+Test                   full scan, two chains per tile and eight     scan shift simulation
+                       at the top, clock gates in every tile
+Event path             at most 10 cycles from lane acceptance to    top bench
+                       counter write
+Sustained burst        every lane accepts in every cycle, target    top bench, run
+                       tiles retire two events a cycle (100%)       test=workload
+Tile retire rate       two events a cycle, same macro-pixel         tile bench, run
+                       included (100%)                              test=workload
+Drain                  416 beats, about 430 cycles                  top bench, run
+                                                                    test=workload
+=====================  ===========================================  ========================

@@ -1,0 +1,42 @@
+# =============================================================================
+# setup.tcl : tile settings shared by the flow hooks
+# =============================================================================
+
+source flow/lib/checks.tcl
+source flow/lib/scan.tcl
+source flow/lib/floorplan.tcl
+source flow/lib/report.tcl
+
+namespace eval tile {
+
+  # ---------------------------------------------------------------------------
+  # Scan
+  # ---------------------------------------------------------------------------
+
+  # DFFHQN and SDFH share D, CLK and QN, so the swap keeps every connection.
+  variable scan_twins   {{^DFFHQN(x[1-3])_ASAP7_75t_(\w+)$} {SDFH\1_ASAP7_75t_\2}}
+  variable scan_pattern {^SDFHx[1-4]_ASAP7_75t_}
+  variable scan_enable  scan_en
+
+  # ---------------------------------------------------------------------------
+  # Outline
+  # ---------------------------------------------------------------------------
+
+  # Two rows of 0.27 um and ten sites of 0.054 um, so that every outline on
+  # this grid starts and ends its rows and rails alike.
+  variable outline_grid 0.54
+  variable utilization  56
+  variable core_margin  1.08
+
+  # ---------------------------------------------------------------------------
+  # Lag slices
+  # ---------------------------------------------------------------------------
+
+  variable lags            32
+  variable lags_per_slice  4
+  variable spine_fraction  0.22
+  variable counter_fill    0.6
+
+  # Counter flops of the lag bank, with the lag index as the first group.
+  variable lag_flop_pattern {^u_lag_bank\.g_lag\[(\d+)\]\.g_row\[\d+\]\.count}
+}

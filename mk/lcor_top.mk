@@ -1,0 +1,94 @@
+# ==============================================================================
+# lcor_top.mk : top-level flow targets through placement
+# ==============================================================================
+
+TOP_OUT    = $(BUILD)/lcor_top
+TOP_FLOW   = flow/lcor_top
+TOP_CONFIG = $(TOP_FLOW)/config.mk
+TOP_RTL   := $(shell python3 -c 'import json, sys; top, tile = (json.load(open(name))["files"] for name in sys.argv[1:3]); \
+               print(" ".join(name for name in top if name not in tile or name in sys.argv[3:]))' \
+               designs/lcor_top.json designs/lcor_tile.json rtl/lcor_pkg.sv rtl/lcor_clock_gate.sv)
+TOP_SDC    = $(TOP_FLOW)/lcor_top.sdc constraints/lcor_top_func.sdc constraints/lcor_top_common.sdc
+TOP_CORES ?= 3
+
+# Hardened tile views, from the tile's own flow
+TOP_TILE_VIEWS ?= $(BUILD)/lcor_tile
+TOP_TILE_LEF    = $(TOP_TILE_VIEWS)/lcor_tile.lef
+TOP_TILE_SLOW   = $(TOP_TILE_VIEWS)/lcor_tile_slow.lib
+TOP_TILE_FAST   = $(TOP_TILE_VIEWS)/lcor_tile_fast.lib
+TOP_TILE        = $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin. Synthesis maps to LVT alone, and repair
+# later moves the cells of failing paths to SLVT.
+TOP_DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TOP_SYNTH_DONT_USE = $(TOP_DONT_USE) *_ASAP7_75t_SL
+
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_LEFS     = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(TOP_PLATFORM)/lef/fakeram7_128x64.lef \
+               $(TOP_TILE_LEF)
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+             DESIGN_CONFIG=$(ROOT)/$(TOP_CONFIG) \
+             WORK_HOME=$(ROOT)/$(TOP_OUT) \
+             RESULTS_DIR=$(ROOT)/$(TOP_OUT) \
+             LOG_DIR=$(ROOT)/$(TOP_OUT)/logs \
+             REPORTS_DIR=$(ROOT)/$(TOP_OUT)/reports \
+             OBJECTS_DIR=$(ROOT)/$(TOP_OUT)/objects \
+             TOP_OUTLINE=$(ROOT)/$(TOP_OUT)/outline.mk \
+             TOP_TILE_LEF=$(ROOT)/$(TOP_TILE_LEF) \
+             TOP_TILE_SLOW=$(ROOT)/$(TOP_TILE_SLOW) \
+             TOP_TILE_FAST=$(ROOT)/$(TOP_TILE_FAST) \
+             TOP_RTL='$(TOP_RTL)' \
+             NUM_CORES=$(TOP_CORES)
+
+.PHONY: lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-check \
+        lcor_top-early lcor_top-ci lcor_top-clean
+
+lcor_top-synth:     $(TOP_OUT)/1_synth.odb
+lcor_top-floorplan: $(TOP_OUT)/2_floorplan.odb
+lcor_top-place:     $(TOP_OUT)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(TOP_OUT)/outline.mk: $(TOP_TILE_LEF) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan_plan.tcl
+	mkdir -p $(TOP_OUT)
+	TOP_LEFS='$(TOP_LEFS)' TOP_OUTLINE=$@ openroad -no_init -exit $(TOP_FLOW)/outline.tcl
+
+$(TOP_OUT)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE) $(TOP_OUT)/outline.mk \
+                        flow/lib/checks.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl $(TOP_FLOW)/setup.tcl \
+                            $(TOP_FLOW)/floorplan_plan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl \
+                            $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/tapcell.tcl \
+                            $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
+
+$(TOP_OUT)/3_3_place_gp.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_FLOW)/place_check.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_3_place_gp.odb $(TOP_FLOW)/detail_check.tcl
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+lcor_top-check: $(TOP_OUT)/3_place.odb
+	TOP_PLACED_ODB=$(TOP_OUT)/3_place.odb TOP_LEFS='$(TOP_LEFS)' \
+	  openroad -no_init -exit -threads $(TOP_CORES) scripts/check_top_floorplan.tcl
+
+lcor_top-early: $(TOP_OUT)/3_place.odb
+	signoff run signoff/lcor_top.toml --early $(TOP_OUT)/3_place.odb --out $(TOP_OUT)/early
+
+lcor_top-ci: lcor_top-check lcor_top-early
+
+lcor_top-clean:
+	rm -rf $(TOP_OUT)

@@ -1,0 +1,23 @@
+// =============================================================================
+// lcor_code_sram.sv : code table SRAM wrapper
+// =============================================================================
+
+module lcor_code_sram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [6:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram7_128x64 u_ram (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

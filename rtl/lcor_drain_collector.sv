@@ -1,0 +1,248 @@
+// =============================================================================
+// lcor_drain_collector.sv : drain requests, beat merge and result stream
+// =============================================================================
+
+module lcor_drain_collector
+  import lcor_pkg::*;
+#(
+  parameter int COLUMNS = 4
+)
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    port_rst_n,
+
+  input  logic                                    drain_start,
+  output logic                                    drain_done,
+
+  output logic [ZONES-1:0]                        drn_req,
+  output logic [COLUMNS-1:0][BEAT_INDEX_BITS-1:0] drn_beat,
+  input  logic [ZONES-1:0]                        drn_valid,
+  input  logic [ZONES-1:0][BEAT_BITS-1:0]         drn_data,
+
+  output logic                                    res_tvalid,
+  input  logic                                    res_tready,
+  output logic [BEAT_BITS-1:0]                    res_tdata,
+  output logic                                    res_tlast
+);
+
+  // A beat is reserved from its request until it leaves the output register.
+  // It spends six cycles so, and one more entry lets a request go out in
+  // every cycle.
+  localparam int BUFFER_DEPTH = 7;
+  localparam int STORE_DEPTH  = BUFFER_DEPTH - 1;
+  localparam int INDEX_BITS   = $clog2(STORE_DEPTH);
+  localparam int FILL_BITS    = $clog2(BUFFER_DEPTH + 1);
+  localparam int RETURN_DELAY = TILE_DRAIN_LATENCY + 1;
+
+  // ---------------------------------------------------------------------------
+  // Request sequencer
+  // ---------------------------------------------------------------------------
+  logic                       active;
+  logic [ZONE_BITS-1:0]       drain_zone;
+  logic [BEAT_INDEX_BITS-1:0] drain_beat;
+  logic [FILL_BITS-1:0]       reserved;
+  logic                       issue;
+  logic                       zone_end;
+  logic                       frame_end;
+  logic                       out_pop;
+
+  assign issue     = active & (reserved < FILL_BITS'(BUFFER_DEPTH));
+  assign zone_end  = drain_beat == BEAT_INDEX_BITS'(TILE_BEATS - 1);
+  assign frame_end = zone_end & (drain_zone == ZONE_BITS'(ZONES - 1));
+  assign out_pop   = res_tvalid & res_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active     <= 1'b0;
+      drain_zone <= '0;
+      drain_beat <= '0;
+    end else if (drain_start) begin
+      active     <= 1'b1;
+      drain_zone <= '0;
+      drain_beat <= '0;
+    end else if (issue) begin
+      if (frame_end) begin
+        active <= 1'b0;
+      end
+      if (zone_end) begin
+        drain_beat <= '0;
+        drain_zone <= drain_zone + 1'b1;
+      end else begin
+        drain_beat <= drain_beat + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else if (issue && !out_pop) begin
+      reserved <= reserved + 1'b1;
+    end else if (out_pop && !issue) begin
+      reserved <= reserved - 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Request registers
+  // ---------------------------------------------------------------------------
+  logic                    request_last;
+  logic [RETURN_DELAY-1:0] request_tag;
+  logic [RETURN_DELAY-1:0] last_tag;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drn_req      <= '0;
+      drn_beat     <= '0;
+      request_last <= 1'b0;
+      request_tag  <= '0;
+      last_tag     <= '0;
+    end else begin
+      for (int zone = 0; zone < ZONES; zone++) begin
+        drn_req[zone] <= issue & (drain_zone == ZONE_BITS'(zone));
+      end
+      for (int column = 0; column < COLUMNS; column++) begin
+        drn_beat[column] <= drain_beat;
+      end
+      request_last <= issue & frame_end;
+      request_tag  <= {request_tag[RETURN_DELAY-2:0], |drn_req};
+      last_tag     <= {last_tag[RETURN_DELAY-2:0], request_last};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat merge
+  // ---------------------------------------------------------------------------
+  // A tile without a beat drives zero data, so beats are merged with OR, first
+  // in a register under each tile column and then across the columns. Only
+  // beats that the tags expect are taken, because after a short reset the
+  // tiles, which leave reset later, can still return a request made before it.
+  logic [COLUMNS-1:0]                column_valid_next;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0] column_data_next;
+  logic [COLUMNS-1:0]                column_valid;
+  logic [COLUMNS-1:0][BEAT_BITS-1:0] column_data;
+  logic                              beat_valid;
+  logic [BEAT_BITS-1:0]              beat_data;
+  logic                              beat_last;
+
+  always_comb begin
+    column_valid_next = '0;
+    column_data_next  = '0;
+    for (int zone = 0; zone < ZONES; zone++) begin
+      column_valid_next[zone % COLUMNS] = column_valid_next[zone % COLUMNS] | drn_valid[zone];
+      column_data_next[zone % COLUMNS]  = column_data_next[zone % COLUMNS] | drn_data[zone];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_valid <= '0;
+    end else begin
+      column_valid <= column_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_data <= column_data_next;
+  end
+
+  always_comb begin
+    beat_data = '0;
+    for (int column = 0; column < COLUMNS; column++) begin
+      beat_data = beat_data | column_data[column];
+    end
+  end
+
+  assign beat_valid = request_tag[RETURN_DELAY-1] & |column_valid;
+  assign beat_last  = last_tag[RETURN_DELAY-1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drain_done <= 1'b0;
+    end else begin
+      drain_done <= beat_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Output buffer
+  // ---------------------------------------------------------------------------
+  logic [BEAT_BITS:0]    store [STORE_DEPTH];
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic [FILL_BITS-1:0]  store_count;
+  logic                  out_free;
+  logic                  store_empty;
+  logic                  refill;
+  logic                  bypass;
+  logic                  store_push;
+
+  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  assign out_free    = ~res_tvalid | res_tready;
+  assign store_empty = store_count == '0;
+  assign refill      = out_free & ~store_empty;
+  assign bypass      = out_free & store_empty & beat_valid;
+  assign store_push  = beat_valid & ~bypass;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      store[write_index] <= {beat_last, beat_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      store_count <= '0;
+    end else begin
+      if (store_push) begin
+        write_index <= next_index(write_index);
+      end
+      if (refill) begin
+        read_index <= next_index(read_index);
+      end
+      if (store_push && !refill) begin
+        store_count <= store_count + 1'b1;
+      end else if (refill && !store_push) begin
+        store_count <= store_count - 1'b1;
+      end
+    end
+  end
+
+  // The stream registers enter reset one stage ahead of the collector and
+  // leave it with the collector, so no beat is offered while the collector is
+  // in reset and none from its state before the reset.
+  always_ff @(posedge clk) begin
+    if (!port_rst_n || !rst_n) begin
+      res_tvalid <= 1'b0;
+      res_tlast  <= 1'b0;
+      res_tdata  <= '0;
+    end else if (refill) begin
+      res_tvalid <= 1'b1;
+      res_tlast  <= store[read_index][BEAT_BITS];
+      res_tdata  <= store[read_index][BEAT_BITS-1:0];
+    end else if (bypass) begin
+      res_tvalid <= 1'b1;
+      res_tlast  <= beat_last;
+      res_tdata  <= beat_data;
+    end else if (out_free) begin
+      res_tvalid <= 1'b0;
+      res_tlast  <= 1'b0;
+      res_tdata  <= '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Tile latency check
+  // ---------------------------------------------------------------------------
+  beat_follows_request : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !request_tag[RETURN_DELAY-1] | (|column_valid)
+  );
+
+endmodule
