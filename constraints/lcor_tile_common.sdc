@@ -18,8 +18,12 @@ set_timing_derate -late  1.05 -net_delay
 # Drive and load
 # -----------------------------------------------------------------------------
 
-# The top drives and loads every tile pin like one of its own ports.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The top drives and loads every tile pin like one of its own ports. The
+# tile's timing views are written without the drive, because
+# write_timing_model adds the driving cell's delay to every arc.
+if {![info exists ::tile_timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------

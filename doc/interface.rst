@@ -359,4 +359,6 @@ defined only when all six were read, in order, in the same drain.
 A request for a beat index of TILE_BEATS or more returns a beat of zeros.
 In every cycle without a beat, ``drn_valid`` is low and ``drn_data`` is zero. An update whose pixel
 is PIXELS or more changes nothing. During reset, every counter is cleared
-and ``drn_valid`` is low.
+and ``drn_valid`` is low. The outcome of an update, clear or drain request
+in the first cycle after ``rst_n`` rises is free, and the top sends none
+then.

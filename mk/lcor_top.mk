@@ -63,9 +63,10 @@ $(TOP_OUT)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE) $(TOP_OU
                         flow/lib/checks.tcl
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl $(TOP_FLOW)/setup.tcl \
+$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl \
+                            $(TOP_FLOW)/setup.tcl \
                             $(TOP_FLOW)/floorplan_plan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl \
-                            $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/blockages.tcl $(TOP_FLOW)/tapcell.tcl \
+                            $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/tapcell.tcl \
                             $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
 

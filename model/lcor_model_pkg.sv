@@ -131,7 +131,9 @@ package lcor_model_pkg;
   // lanes advance together, one word each per round, with lane 0 first, so the
   // highest lane's configuration of one round is the one that stays. The order
   // of configuration and events between lanes is free within a row, so a row
-  // whose result depends on that order is reported as a test problem.
+  // whose result depends on that order is reported as a test problem. So is a
+  // counter that saturates under events of both signs, because its value then
+  // depends on which events the block merges into one update.
 
   class lcor_model;
 

@@ -40,7 +40,9 @@ module lcor_code_lookup
   // The window starts at chip s = c - g - 31 and covers words w and w + 1,
   // which wraps within the zone. The odd SRAM is read at w[3:1] and the even
   // SRAM at (w + 1)[3:1], which is w[3:1] + w[0], so both words are read for
-  // either parity of w.
+  // either parity of w. Addresses and enables are registered beside the SRAMs
+  // and used in the next cycle, which gives the wire to the macros its own
+  // cycle.
   logic [CHIP_BITS-1:0]    start;
   logic [WORD_BITS-1:0]    first_word;
   logic [WORD_BITS-2:0]    odd_row;
@@ -50,6 +52,7 @@ module lcor_code_lookup
   logic [ADDRESS_BITS-1:0] even_address;
   logic                    odd_enable;
   logic                    even_enable;
+  logic                    sram_write;
 
   assign start      = chip - gate - CHIP_BITS'(LAGS - 1);
   assign first_word = start[CHIP_BITS-1:OFFSET_BITS];
@@ -57,10 +60,23 @@ module lcor_code_lookup
   assign even_row   = first_word[WORD_BITS-1:1] + first_word[0];
 
   assign write_address = {write_zone, write_word[WORD_BITS-1:1]};
-  assign odd_address   = write_valid ? write_address : {zone, odd_row};
-  assign even_address  = write_valid ? write_address : {zone, even_row};
-  assign odd_enable    = write_valid ? write_word[0] : read_enable;
-  assign even_enable   = write_valid ? ~write_word[0] : read_enable;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd_enable  <= 1'b0;
+      even_enable <= 1'b0;
+      sram_write  <= 1'b0;
+    end else begin
+      odd_enable  <= write_valid ? write_word[0] : read_enable;
+      even_enable <= write_valid ? ~write_word[0] : read_enable;
+      sram_write  <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    odd_address  <= write_valid ? write_address : {zone, odd_row};
+    even_address <= write_valid ? write_address : {zone, even_row};
+  end
 
   logic                   lookup_valid;
   logic                   lookup_port;
@@ -92,7 +108,7 @@ module lcor_code_lookup
   lcor_code_sram u_odd_sram (
     .clk        (clk),
     .enable     (odd_enable),
-    .write      (write_valid),
+    .write      (sram_write),
     .address    (odd_address),
     .write_data (write_data),
     .read_data  (odd_data)
@@ -101,11 +117,32 @@ module lcor_code_lookup
   lcor_code_sram u_even_sram (
     .clk        (clk),
     .enable     (even_enable),
-    .write      (write_valid),
+    .write      (sram_write),
     .address    (even_address),
     .write_data (write_data),
     .read_data  (even_data)
   );
+
+  logic                   access_valid;
+  logic                   access_port;
+  logic [ZONE_BITS-1:0]   access_zone;
+  logic [PIXEL_BITS-1:0]  access_pixel;
+  logic [OFFSET_BITS:0]   access_offset;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_port   <= lookup_port;
+    access_zone   <= lookup_zone;
+    access_pixel  <= lookup_pixel;
+    access_offset <= lookup_offset;
+  end
 
   // ---------------------------------------------------------------------------
   // Read register
@@ -124,22 +161,22 @@ module lcor_code_lookup
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= lookup_valid;
+      read_valid <= access_valid;
     end
   end
 
   lcor_clock_gate u_read_gate (
     .clk         (clk),
-    .enable      (lookup_valid | ~rst_n),
+    .enable      (access_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clock)
   );
 
   always_ff @(posedge read_clock) begin
-    read_port   <= lookup_port;
-    read_zone   <= lookup_zone;
-    read_pixel  <= lookup_pixel;
-    read_offset <= lookup_offset;
+    read_port   <= access_port;
+    read_zone   <= access_zone;
+    read_pixel  <= access_pixel;
+    read_offset <= access_offset;
     read_odd    <= odd_data;
     read_even   <= even_data;
   end

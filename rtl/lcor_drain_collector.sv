@@ -11,6 +11,7 @@ module lcor_drain_collector
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    port_rst_n,
+  input  logic                                    scan_en,
 
   input  logic                                    drain_start,
   output logic                                    drain_done,
@@ -168,19 +169,20 @@ module lcor_drain_collector
   // ---------------------------------------------------------------------------
   // Output buffer
   // ---------------------------------------------------------------------------
-  logic [BEAT_BITS:0]    store [STORE_DEPTH];
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
-  logic [FILL_BITS-1:0]  store_count;
-  logic                  out_free;
-  logic                  store_empty;
-  logic                  refill;
-  logic                  bypass;
-  logic                  store_push;
+  logic [STORE_DEPTH-1:0][BEAT_BITS:0] store;
+  logic [INDEX_BITS-1:0]               write_index;
+  logic [INDEX_BITS-1:0]               read_index;
+  logic [INDEX_BITS-1:0]               write_index_next;
+  logic [INDEX_BITS-1:0]               read_index_next;
+  logic [FILL_BITS-1:0]                store_count;
+  logic                                out_free;
+  logic                                store_empty;
+  logic                                refill;
+  logic                                bypass;
+  logic                                store_push;
 
-  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
-    return (index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : index + 1'b1;
-  endfunction
+  assign write_index_next = (write_index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : write_index + 1'b1;
+  assign read_index_next  = (read_index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : read_index + 1'b1;
 
   assign out_free    = ~res_tvalid | res_tready;
   assign store_empty = store_count == '0;
@@ -188,10 +190,24 @@ module lcor_drain_collector
   assign bypass      = out_free & store_empty & beat_valid;
   assign store_push  = beat_valid & ~bypass;
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      store[write_index] <= {beat_last, beat_data};
+  // Every returned beat is written at the write index. A beat that goes
+  // straight to the stream registers leaves the index where it is.
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+    logic               entry_clock;
+    logic [BEAT_BITS:0] beat;
+
+    lcor_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((beat_valid & (write_index == INDEX_BITS'(entry))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      beat <= {beat_last, beat_data};
     end
+
+    assign store[entry] = beat;
   end
 
   always_ff @(posedge clk) begin
@@ -201,10 +217,10 @@ module lcor_drain_collector
       store_count <= '0;
     end else begin
       if (store_push) begin
-        write_index <= next_index(write_index);
+        write_index <= write_index_next;
       end
       if (refill) begin
-        read_index <= next_index(read_index);
+        read_index <= read_index_next;
       end
       if (store_push && !refill) begin
         store_count <= store_count + 1'b1;
@@ -216,24 +232,57 @@ module lcor_drain_collector
 
   // The stream registers enter reset one stage ahead of the collector and
   // leave it with the collector, so no beat is offered while the collector is
-  // in reset and none from its state before the reset.
+  // in reset and none from its state before the reset. res_tready arrives late
+  // and only opens the data registers' clock gate, so their next value is
+  // formed without it.
+  logic                 stream_rst_n;
+  logic                 stream_clock;
+  logic                 next_valid;
+  logic                 next_last;
+  logic [BEAT_BITS-1:0] next_data;
+
+  assign stream_rst_n = port_rst_n & rst_n;
+  assign next_valid   = ~store_empty | beat_valid;
+
+  logic [BEAT_BITS:0]   store_beat;
+
+  assign store_beat = store[read_index];
+
+  always_comb begin
+    if (!store_empty) begin
+      next_last = store_beat[BEAT_BITS];
+      next_data = store_beat[BEAT_BITS-1:0];
+    end else if (beat_valid) begin
+      next_last = beat_last;
+      next_data = beat_data;
+    end else begin
+      next_last = 1'b0;
+      next_data = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!port_rst_n || !rst_n) begin
+    if (!stream_rst_n) begin
       res_tvalid <= 1'b0;
-      res_tlast  <= 1'b0;
-      res_tdata  <= '0;
-    end else if (refill) begin
-      res_tvalid <= 1'b1;
-      res_tlast  <= store[read_index][BEAT_BITS];
-      res_tdata  <= store[read_index][BEAT_BITS-1:0];
-    end else if (bypass) begin
-      res_tvalid <= 1'b1;
-      res_tlast  <= beat_last;
-      res_tdata  <= beat_data;
     end else if (out_free) begin
-      res_tvalid <= 1'b0;
-      res_tlast  <= 1'b0;
-      res_tdata  <= '0;
+      res_tvalid <= next_valid;
+    end
+  end
+
+  lcor_clock_gate u_stream_gate (
+    .clk         (clk),
+    .enable      (out_free | ~stream_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stream_clock)
+  );
+
+  always_ff @(posedge stream_clock) begin
+    if (!stream_rst_n) begin
+      res_tlast <= 1'b0;
+      res_tdata <= '0;
+    end else begin
+      res_tlast <= next_last;
+      res_tdata <= next_data;
     end
   end
 

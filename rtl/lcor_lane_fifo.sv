@@ -8,6 +8,7 @@ module lcor_lane_fifo
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,
+  input  logic        scan_en,
 
   input  logic        lane_valid,
   input  logic [31:0] lane_data,
@@ -24,20 +25,28 @@ module lcor_lane_fifo
   localparam int INDEX_BITS  = $clog2(STORE_DEPTH);
   localparam int FILL_BITS   = $clog2(FIFO_DEPTH);
 
-  logic [31:0]           store [STORE_DEPTH];
-  logic [INDEX_BITS-1:0] write_index;
-  logic [INDEX_BITS-1:0] read_index;
-  logic [FILL_BITS-1:0]  store_count;
-  logic                  push;
-  logic                  head_free;
-  logic                  store_empty;
-  logic                  refill;
-  logic                  bypass;
-  logic                  store_push;
+  logic [STORE_DEPTH-1:0][31:0] store;
+  logic [INDEX_BITS-1:0]        write_index;
+  logic [INDEX_BITS-1:0]        read_index;
+  logic [INDEX_BITS-1:0]        write_index_next;
+  logic [INDEX_BITS-1:0]        read_index_next;
+  logic [FILL_BITS-1:0]         store_count;
+  logic [FILL_BITS-1:0]         store_count_up;
+  logic [FILL_BITS-1:0]         store_count_down;
+  logic                         push;
+  logic                         head_free;
+  logic                         store_empty;
+  logic                         refill;
+  logic                         bypass;
+  logic                         store_push;
 
-  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
-    return (index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : index + 1'b1;
-  endfunction
+
+  // The pop arrives late in the cycle, so every value that it selects is
+  // formed beforehand.
+  assign write_index_next = (write_index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : write_index + 1'b1;
+  assign read_index_next  = (read_index == INDEX_BITS'(STORE_DEPTH - 1)) ? '0 : read_index + 1'b1;
+  assign store_count_up   = store_count + 1'b1;
+  assign store_count_down = store_count - 1'b1;
 
   assign push        = lane_valid & lane_ready;
   assign head_free   = ~head_valid | pop;
@@ -76,12 +85,22 @@ module lcor_lane_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (refill) begin
-      head_word <= store[read_index];
-    end else if (bypass) begin
-      head_word <= lane_data;
-    end
+  // The pop only opens the head's clock gate, so the next word is chosen
+  // without it.
+  logic        head_clock;
+  logic [31:0] next_word;
+
+  assign next_word = store_empty ? lane_data : store[read_index];
+
+  lcor_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head_word <= next_word;
   end
 
   // ---------------------------------------------------------------------------
@@ -89,10 +108,22 @@ module lcor_lane_fifo
   // ---------------------------------------------------------------------------
   // Every accepted word is written at the write index. A word that goes
   // straight to the head leaves the index where it is, so the copy is unused.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      store[write_index] <= lane_data;
+  for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_entry
+    logic        entry_clock;
+    logic [31:0] word;
+
+    lcor_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      ((push & (write_index == INDEX_BITS'(entry))) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      word <= lane_data;
     end
+
+    assign store[entry] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -102,15 +133,15 @@ module lcor_lane_fifo
       store_count <= '0;
     end else begin
       if (store_push) begin
-        write_index <= next_index(write_index);
+        write_index <= write_index_next;
       end
       if (refill) begin
-        read_index <= next_index(read_index);
+        read_index <= read_index_next;
       end
       if (store_push && !refill) begin
-        store_count <= store_count + 1'b1;
+        store_count <= store_count_up;
       end else if (refill && !store_push) begin
-        store_count <= store_count - 1'b1;
+        store_count <= store_count_down;
       end
     end
   end

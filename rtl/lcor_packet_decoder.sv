@@ -7,6 +7,7 @@ module lcor_packet_decoder
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  scan_en,
 
   input  logic [LANES-1:0]                      head_valid,
   input  logic [LANES-1:0][31:0]                head_word,
@@ -31,28 +32,32 @@ module lcor_packet_decoder
   localparam int WORD_BITS    = $clog2(CODE_WORDS);
   localparam int WORD_CHIPS   = CODE_CHIPS / CODE_WORDS;
   localparam int LOW_CHIPS    = 48;
-  localparam int FLUSH_BITS   = 2;
-  localparam int FLUSH_CYCLES = 3;
+  localparam int FLUSH_BITS   = 3;
+  localparam int FLUSH_CYCLES = 4;
 
   localparam logic [1:0] EXPOSE_RESERVED = 2'b11;
 
   // ---------------------------------------------------------------------------
   // Head fields
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0][1:0]                  word_type;
-  logic [LANES-1:0][1:0]                  word_op;
-  logic [LANES-1:0][ZONE_BITS-1:0]        word_zone;
-  logic [LANES-1:0][PIXEL_BITS-1:0]       word_pixel;
-  logic [LANES-1:0][ROW_NUMBER_BITS-1:0]  row_number;
+  logic [LANES-1:0][1:0]                        word_type;
+  logic [LANES-1:0][1:0]                        word_op;
+  logic [LANES-1:0][ZONE_BITS-1:0]              word_zone;
+  logic [LANES-1:0][PIXEL_BITS-1:0]             word_pixel;
+  logic [LANES-1:0][ROW_NUMBER_BITS-1:0]        row_number;
+  logic [LANES-1:0][GATE_BITS-1:0]              gate_field;
+  logic [LANES-1:0]                             enable_field;
+  logic [LANES-1:0][WORD_CHIPS-LOW_CHIPS-1:0]   high_field;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      word_type[lane]  = head_word[lane][31:30];
-      word_op[lane]    = head_word[lane][29:28];
-      word_zone[lane]  = head_word[lane][29:26];
-      word_pixel[lane] = head_word[lane][25:23];
-      row_number[lane] = head_word[lane][ROW_NUMBER_BITS-1:0];
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_field
+    assign word_type[lane]    = head_word[lane][31:30];
+    assign word_op[lane]      = head_word[lane][29:28];
+    assign word_zone[lane]    = head_word[lane][29:26];
+    assign word_pixel[lane]   = head_word[lane][25:23];
+    assign row_number[lane]   = head_word[lane][ROW_NUMBER_BITS-1:0];
+    assign gate_field[lane]   = head_word[lane][GATE_BITS-1:0];
+    assign enable_field[lane] = head_word[lane][0];
+    assign high_field[lane]   = head_word[lane][WORD_CHIPS-LOW_CHIPS-1:0];
   end
 
   logic [LANES-1:0] is_event;
@@ -91,19 +96,42 @@ module lcor_packet_decoder
   // ---------------------------------------------------------------------------
   // Range gates and expose enable
   // ---------------------------------------------------------------------------
-  // Writes of one cycle are applied in lane order, so the highest lane wins.
+  // Writes of one cycle are taken in lane order, so the highest lane wins.
   logic [ZONES-1:0][GATE_BITS-1:0] gate_table;
+  logic [ZONES-1:0]                gate_write;
+  logic [ZONES-1:0][GATE_BITS-1:0] gate_value;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gate_table <= '0;
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (is_gate[lane]) begin
-          gate_table[word_zone[lane]] <= head_word[lane][GATE_BITS-1:0];
-        end
+  always_comb begin
+    gate_write = '0;
+    gate_value = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (is_gate[lane]) begin
+        gate_write[word_zone[lane]] = 1'b1;
+        gate_value[word_zone[lane]] = gate_field[lane];
       end
     end
+  end
+
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_gate
+    logic                 gate_clock;
+    logic [GATE_BITS-1:0] value;
+
+    lcor_clock_gate u_gate_gate (
+      .clk         (clk),
+      .enable      (gate_write[zone] | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (gate_clock)
+    );
+
+    always_ff @(posedge gate_clock) begin
+      if (!rst_n) begin
+        value <= '0;
+      end else begin
+        value <= gate_value[zone];
+      end
+    end
+
+    assign gate_table[zone] = value;
   end
 
   always_ff @(posedge clk) begin
@@ -112,7 +140,7 @@ module lcor_packet_decoder
     end else begin
       for (int lane = 0; lane < LANES; lane++) begin
         if (is_enable[lane]) begin
-          expose_enable <= head_word[lane][0];
+          expose_enable <= enable_field[lane];
         end
       end
     end
@@ -129,13 +157,17 @@ module lcor_packet_decoder
   // ---------------------------------------------------------------------------
   // Each zone has its own priority pointer. A lane is granted when at most one
   // requesting lane for its zone comes before it in that zone's order, and the
-  // count of lanes before it selects its update port.
+  // count of lanes before it selects its update port. The grant is formed for
+  // all four pointer values while the pointer of the lane's zone is looked up,
+  // so the lookup does not add to the pop path.
   logic                             events_open;
   logic [LANES-1:0]                 pixel_ok;
   logic [LANES-1:0]                 request;
   logic [ZONES-1:0][LANE_BITS-1:0]  zone_pointer;
   logic [LANES-1:0][LANE_BITS-1:0]  lane_pointer;
   logic [LANES-1:0][LANE_BITS-1:0]  ahead_count;
+  logic [LANES*LANES-1:0]           grant_at;
+  logic [LANES*LANES-1:0]           port_at;
   logic [LANES-1:0]                 last_grant;
   logic [LANES-1:0]                 later_grant;
 
@@ -151,23 +183,25 @@ module lcor_packet_decoder
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      ahead_count[lane] = '0;
-      for (int other = 0; other < LANES; other++) begin
-        if (other != lane) begin
-          if (request[other] && word_zone[other] == word_zone[lane]) begin
-            if (LANE_BITS'(other - lane_pointer[lane]) < LANE_BITS'(lane - lane_pointer[lane])) begin
+      for (int pointer = 0; pointer < LANES; pointer++) begin
+        ahead_count[lane] = '0;
+        for (int other = 0; other < LANES; other++) begin
+          if (other != lane && LANE_BITS'(other - pointer) < LANE_BITS'(lane - pointer)) begin
+            if (request[other] && word_zone[other] == word_zone[lane]) begin
               ahead_count[lane] = ahead_count[lane] + 1'b1;
             end
           end
         end
+        grant_at[{LANE_BITS'(lane), LANE_BITS'(pointer)}] = request[lane] & (ahead_count[lane] < LANE_BITS'(2));
+        port_at[{LANE_BITS'(lane), LANE_BITS'(pointer)}]  = ahead_count[lane] == LANE_BITS'(1);
       end
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      grant[lane]      = request[lane] & (ahead_count[lane] < LANE_BITS'(2));
-      grant_port[lane] = ahead_count[lane] == LANE_BITS'(1);
+      grant[lane]      = grant_at[{LANE_BITS'(lane), lane_pointer[lane]}];
+      grant_port[lane] = port_at[{LANE_BITS'(lane), lane_pointer[lane]}];
     end
   end
 
@@ -258,24 +292,56 @@ module lcor_packet_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (is_code[lane] && word_op[lane] == 2'd0) begin
-        packet_zone[lane]       <= head_word[lane][27:24];
-        packet_word[lane]       <= head_word[lane][23:20];
-        packet_data[lane][19:0] <= head_word[lane][19:0];
-      end
-      if (is_code[lane] && word_op[lane] == 2'd1) begin
-        packet_data[lane][47:20] <= head_word[lane][27:0];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_packet
+    logic                 first_clock;
+    logic                 second_clock;
+    logic [ZONE_BITS-1:0] zone;
+    logic [WORD_BITS-1:0] word;
+    logic [19:0]          low_data;
+    logic [27:0]          middle_data;
+
+    lcor_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      ((is_code[lane] & (word_op[lane] == 2'd0)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (first_clock)
+    );
+
+    lcor_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      ((is_code[lane] & (word_op[lane] == 2'd1)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (second_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+      zone     <= head_word[lane][27:24];
+      word     <= head_word[lane][23:20];
+      low_data <= head_word[lane][19:0];
     end
+
+    always_ff @(posedge second_clock) begin
+      middle_data <= head_word[lane][27:0];
+    end
+
+    assign packet_zone[lane] = zone;
+    assign packet_word[lane] = word;
+    assign packet_data[lane] = {middle_data, low_data};
   end
 
   // ---------------------------------------------------------------------------
-  // Code-write register
+  // Code-write registers
   // ---------------------------------------------------------------------------
-  // The write reaches the SRAMs one cycle after its last word is taken, and
-  // no event is allocated in that cycle.
+  // The write is registered twice. In the cycle after its last word is taken
+  // no event is allocated, and the lookups register the write address in that
+  // cycle. The SRAMs write in the cycle after, with the data of the second
+  // register. The lane's packet registers cannot change before then, because
+  // a new packet needs a first word at the head.
+  logic                              write_clock;
+  logic                              data_clock;
+  logic [LANE_BITS-1:0]              write_source;
+  logic [WORD_CHIPS-LOW_CHIPS-1:0]   write_high;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid   <= 1'b0;
@@ -288,12 +354,29 @@ module lcor_packet_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_found) begin
-      write_zone <= packet_zone[write_lane];
-      write_word <= packet_word[write_lane];
-      write_data <= {head_word[write_lane][WORD_CHIPS-LOW_CHIPS-1:0], packet_data[write_lane]};
-    end
+  lcor_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_found | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
+    write_source <= write_lane;
+    write_zone   <= packet_zone[write_lane];
+    write_word   <= packet_word[write_lane];
+    write_high   <= high_field[write_lane];
+  end
+
+  lcor_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (write_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    write_data <= {write_high, packet_data[write_source]};
   end
 
   // ---------------------------------------------------------------------------
@@ -343,7 +426,7 @@ module lcor_packet_decoder
 
   assign row_end_drop = |behind ? behind : '1;
 
-  // The last grant reaches the tile pins four cycles later. The count holds
+  // The last grant reaches the tile pins five cycles later. The count holds
   // the barrier until then, and the collector's first request reaches the
   // tiles two cycles after the release, so every drain read follows it.
   always_ff @(posedge clk) begin

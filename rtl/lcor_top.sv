@@ -63,6 +63,7 @@ module lcor_top
       .clk        (clk),
       .rst_n      (strip_rst_n),
       .port_rst_n (port_rst_n),
+      .scan_en    (scan_en),
       .lane_valid (lane_valid[lane]),
       .lane_data  (lane_data[32*lane +: 32]),
       .lane_ready (lane_ready[lane]),
@@ -90,6 +91,7 @@ module lcor_top
   lcor_packet_decoder u_decoder (
     .clk         (clk),
     .rst_n       (strip_rst_n),
+    .scan_en     (scan_en),
     .head_valid  (head_valid),
     .head_word   (head_word),
     .pop         (pop),
@@ -174,6 +176,7 @@ module lcor_top
     .clk         (clk),
     .rst_n       (strip_rst_n),
     .port_rst_n  (port_rst_n),
+    .scan_en     (scan_en),
     .drain_start (drain_start),
     .drain_done  (drain_done),
     .drn_req     (drn_req),
@@ -230,18 +233,25 @@ module lcor_top
   // its tile's pins within seven cycles of acceptance, with no reset between.
   // The tile writes its counters three cycles later, within the ten cycles of
   // the specification.
-  logic [LANES-1:0]             accepted_into_empty;
-  logic [LANES-1:0][ZONES-1:0]  uncontended;
-  logic [ZONES-1:0]             tile_update;
+  logic [LANES-1:0]                   accepted_into_empty;
+  logic [LANES-1:0]                   head_event;
+  logic [LANES-1:0][ZONE_BITS-1:0]    head_zone;
+  logic [LANES*ZONES-1:0]             uncontended;
+  logic [ZONES-1:0]                   tile_update;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_head
+    assign accepted_into_empty[lane] = lane_valid[lane] & lane_ready[lane] & ~head_valid[lane];
+    assign head_event[lane]          = head_valid[lane] & (head_word[lane][31:30] == WORD_EVENT);
+    assign head_zone[lane]           = head_word[lane][29:26];
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      accepted_into_empty[lane] = lane_valid[lane] & lane_ready[lane] & ~head_valid[lane];
       for (int zone = 0; zone < ZONES; zone++) begin
-        uncontended[lane][zone] = read_enable[lane] & (head_word[lane][29:26] == ZONE_BITS'(zone));
+        uncontended[ZONES*lane+zone] = read_enable[lane] & (head_zone[lane] == ZONE_BITS'(zone));
         for (int other = 0; other < LANES; other++) begin
-          if (other != lane && head_valid[other] && head_word[other][31:30] == WORD_EVENT && head_word[other][29:26] == ZONE_BITS'(zone)) begin
-            uncontended[lane][zone] = 1'b0;
+          if (other != lane && head_event[other] && head_zone[other] == ZONE_BITS'(zone)) begin
+            uncontended[ZONES*lane+zone] = 1'b0;
           end
         end
       end
@@ -258,7 +268,7 @@ module lcor_top
     for (genvar zone = 0; zone < ZONES; zone++) begin : g_zone_check
       uncontended_event_latency : assert property (
         @(posedge clk) disable iff (!strip_rst_n)
-        !($past(accepted_into_empty[lane], 7) & $past(uncontended[lane][zone], 6))
+        !($past(accepted_into_empty[lane], 7) & $past(uncontended[ZONES*lane+zone], 6))
         | !$past(strip_rst_n, 1) | !$past(strip_rst_n, 2) | !$past(strip_rst_n, 3)
         | !$past(strip_rst_n, 4) | !$past(strip_rst_n, 5) | !$past(strip_rst_n, 6)
         | tile_update[zone] | $past(tile_update[zone], 1) | $past(tile_update[zone], 2)

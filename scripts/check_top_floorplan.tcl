@@ -143,6 +143,7 @@ proc check_tile_blockages {} {
         set box [$tile getBBox]
         set covered 0
         foreach blockage [$block getBlockages] {
+            if {[$blockage isSoft]} continue
             set area [$blockage getBBox]
             if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] &&
                 [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {

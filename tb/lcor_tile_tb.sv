@@ -20,6 +20,14 @@ module lcor_tile_tb;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int PRINTED_ERRORS     = 8;
   localparam int START_CHECK     = 4;
+  localparam int TIE_BITS        = COUNT_BITS - 2;
+  localparam int LOW_TIE_BITS    = 4;
+  localparam int MIXED_ROUNDS    = 8;
+  localparam int PLACED_ROUNDS   = (LAGS + PIXELS - 1) / PIXELS;
+  localparam int FIRST_MIXED     = 3;
+  localparam int FIRST_PLACED    = FIRST_MIXED + MIXED_ROUNDS;
+  localparam int FIRST_HIGH      = FIRST_PLACED + LOW_TIE_BITS * PLACED_ROUNDS;
+  localparam int PATTERNS        = FIRST_HIGH + TIE_BITS - LOW_TIE_BITS;
 
   typedef logic signed [COUNT_BITS-1:0] count_t;
   typedef logic [ROW_BITS-1:0]          row_t;
@@ -502,6 +510,20 @@ module lcor_tile_tb;
     idle(UPDATE_LATENCY);
     drain_all();
 
+    // Peaks that differ from the rest of the row in bit 0 alone, on every
+    // lag: 2047 over 2046 in row 2, -2047 over -2048 in row 3
+    for (int lag = 0; lag < LAGS; lag++) begin
+      drive_update(0, 2 % PIXELS, 32'b1 << lag);
+      drive_update(1, 3 % PIXELS, 32'b1 << (LAGS - 1 - lag));
+      next_cycle();
+      idle(UPDATE_LATENCY);
+      drain_all();
+      drive_update(0, 2 % PIXELS, '1);
+      drive_update(1, 3 % PIXELS, '0);
+      next_cycle();
+    end
+    idle(UPDATE_LATENCY);
+
     // Single steps and merged steps at the limits
     drive_update(0, 0, '1);
     next_cycle();
@@ -529,15 +551,6 @@ module lcor_tile_tb;
     next_cycle();
     drive_both(2 % PIXELS, '1, '1, 1);
     drive_both(3 % PIXELS, '0, '0, 1);
-    idle(UPDATE_LATENCY);
-    drain_all();
-
-    // Peaks one step from a limit, above lags at the limit or one below it
-    for (int lag = 0; lag < LAGS; lag++)
-      inward[lag] = lag == 21;
-    drive_update(0, 2 % PIXELS, inward);
-    drive_update(1, 3 % PIXELS, inward >> 9);
-    next_cycle();
     idle(UPDATE_LATENCY);
     drain_all();
 
@@ -572,13 +585,17 @@ module lcor_tile_tb;
   // ---------------------------------------------------------------------------
   // Test drain
   // ---------------------------------------------------------------------------
-  // Row contents: distinct lags (0), peak cases (1), flat rows (2), and near
-  // ties (3 and up), in which the peak and a lower lag differ in one bit
+  // Row contents: distinct lags (0), peak cases (1), flat rows (2), then
+  // near ties, in which every lag holds one of two values that differ in a
+  // single bit.  Mixed rounds choose the lags of the higher value at random.
+  // Placed rounds put it on one lag, every lag in turn for the low bits, and
+  // for the high bits on one row only, because a large count takes many
+  // cycles to build.
   function automatic void set_targets(int pattern);
-    int bit_index;
-    int peak_value;
-    int lower_lag;
-    int peak_lag;
+    int          round;
+    int          bit_index;
+    int          peak_value;
+    logic [31:0] choice;
 
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
       for (int lag = 0; lag < LAGS; lag++) begin
@@ -618,21 +635,34 @@ module lcor_tile_tb;
       if (pattern == 2 && pixel % 4 == 3)
         target[pixel][0] = 3;
 
-      if (pattern >= 3) begin
-        bit_index  = 1 + (pixel + (pattern - 3) * PIXELS) % (COUNT_BITS - 2);
-        peak_value = (pattern % 2 == 1) ? (1 << bit_index) | 2 : -2;
-        lower_lag  = (3 * pixel + 5 * pattern) % (LAGS / 2);
-        peak_lag   = lower_lag + 1 + (7 * pixel + pattern) % (LAGS / 2 - 1);
+      round     = 0;
+      bit_index = 0;
+      choice    = '0;
+      if (pattern >= FIRST_MIXED && pattern < FIRST_PLACED) begin
+        round     = pattern - FIRST_MIXED;
+        bit_index = 1 + (pixel + round * PIXELS) % (LOW_TIE_BITS + 2);
+        choice    = random_word() & random_word();
+      end
+      if (pattern >= FIRST_PLACED && pattern < FIRST_HIGH) begin
+        round     = pattern - FIRST_PLACED;
+        bit_index = 1 + round / PLACED_ROUNDS;
+        choice    = 32'b1 << ((round % PLACED_ROUNDS * PIXELS + pixel) % LAGS);
+      end
+      if (pattern >= FIRST_HIGH && pixel == pattern % PIXELS) begin
+        round     = pattern - FIRST_HIGH;
+        bit_index = LOW_TIE_BITS + 1 + round;
+        choice    = 32'b1 << (7 * pattern % LAGS);
+      end
+      if (bit_index > 0) begin
+        peak_value = (round % 2 == 0) ? (1 << bit_index) | 2 : -2;
         for (int lag = 0; lag < LAGS; lag++)
-          target[pixel][lag] = peak_value - (1 << bit_index) - 2;
-        target[pixel][lower_lag] = peak_value - (1 << bit_index);
-        target[pixel][peak_lag]  = peak_value;
+          target[pixel][lag] = choice[lag] ? peak_value : peak_value - (1 << bit_index);
       end
     end
   endfunction
 
   task automatic test_drain();
-    for (int pattern = 0; pattern < 7; pattern++) begin
+    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
       if (pattern > 0)
         clear_counters();
       set_targets(pattern);

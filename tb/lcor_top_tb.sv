@@ -48,6 +48,7 @@ module lcor_top_tb;
   localparam int RELEASE_EDGES     = 2;
   localparam int MAX_ERRORS        = 12;
   localparam int STALL_LIMIT       = 3000;
+  localparam int SATURATE_VISITS   = 64 - int'(COUNT_MIN);
 
   real          period_ns   = 0.941;
   string        test_name   = "workload";
@@ -99,6 +100,7 @@ module lcor_top_tb;
   int           next_row          = 0;
   longint       accept_cycle      [LANES];
   logic [31:0]  accept_word       [LANES];
+  int           accept_tag        [LANES];
   longint       row_end_cycle     [LANES];
   int           drain_cycles_max  = 0;
   int           ready_low_run     = 0;
@@ -189,6 +191,11 @@ module lcor_top_tb;
 
     function logic [31:0] random_event(int zone);
       return event_word(zone, pick(0, PIXELS - 1), pick(0, CODE_CHIPS - 1));
+    endfunction
+
+    // event for a macro-pixel past the last, which the block discards
+    function logic [31:0] stray_event(int zone);
+      return event_word(zone, pick(PIXELS, 7), pick(0, CODE_CHIPS - 1));
     endfunction
 
     // event whose window starts at chip start of its zone's code
@@ -289,7 +296,7 @@ module lcor_top_tb;
   // Errors and end of run
   // ---------------------------------------------------------------------------
 
-  // The calling process waits for good, so that nothing prints after the verdict.
+  // The calling process then waits forever, so that nothing prints after the verdict.
   event never;
   bit   stopped = 1'b0;
 
@@ -475,6 +482,7 @@ module lcor_top_tb;
           end
           accept_cycle[lane] = cycle;
           accept_word[lane]  = word;
+          accept_tag[lane]   = tag;
           if (is_row_end(word)) begin
             row_end_cycle[lane] = cycle;
           end
@@ -915,13 +923,15 @@ module lcor_top_tb;
     for (int item = 0; item < 3; item++) begin
       source.send(writer, source.window_event(zone, item % PIXELS, 64 * index + source.pick(0, 32), gate[zone]));
     end
-    source.send(writer, source.window_event(zone, 3, 64 * ((index + 15) % CODE_WORDS) + source.pick(33, 63), gate[zone]));
+    source.send(writer, source.window_event(zone, 3, 64 * ((index + 15) % CODE_WORDS) + source.pick(33, 63),
+                                            gate[zone]));
     for (int lane = 0; lane < LANES; lane++) begin
       if (lane != writer) begin
         for (int item = 0; item < 10; item++) begin
           int other;
           other = (index + 2 + (item + lane) % 12) % CODE_WORDS;
-          source.send(lane, source.window_event(zone, (item + lane) % PIXELS, 64 * other + source.pick(0, 32), gate[zone]));
+          source.send(lane, source.window_event(zone, (item + lane) % PIXELS, 64 * other + source.pick(0, 32),
+                                               gate[zone]));
         end
       end
     end
@@ -1039,7 +1049,7 @@ module lcor_top_tb;
     source.send_all(source.row_end_word(first));
     wait_frames();
 
-    // lane 0 misses a row end: the lanes realign without a frame
+    // lane 0 misses a row end, and the lanes realign without a frame
     begin
       int row;
       row = take_row();
@@ -1064,7 +1074,7 @@ module lcor_top_tb;
       wait_frames();
     end
 
-    // row numbers 128 apart: no lane is behind, so every row end is dropped
+    // row numbers 128 apart, so no lane is behind and every row end is dropped
     begin
       int row;
       row = take_row();
@@ -1162,8 +1172,8 @@ module lcor_top_tb;
         source.send_all(source.row_start_word());
         for (int item = 0; item < 8; item++) begin
           source.send(item % LANES, source.window_event(6, item % PIXELS, 64 * 9 + source.pick(0, 32), gate[6]));
-          source.send((item + 1) % LANES, source.window_event(3, item % PIXELS, 64 * 1 + source.pick(0, 32), gate[3]));
-          source.send((item + 2) % LANES, source.window_event(6, item % PIXELS, 64 * 8 + source.pick(33, 63), gate[6]));
+          source.send((item + 1) % LANES, source.window_event(3, item % PIXELS, 64 + source.pick(0, 32), gate[3]));
+          source.send((item + 2) % LANES, source.window_event(6, item % PIXELS, 512 + source.pick(33, 63), gate[6]));
           source.send((item + 3) % LANES, source.random_event(source.pick(0, ZONES - 1)));
         end
         source.send_all(source.row_end_word(row));
@@ -1183,7 +1193,7 @@ module lcor_top_tb;
     source.set_random_gates(gate);
     wait_sent();
 
-    // full traffic inside a row; lane 0 offers a gate write in the first cycle after reset
+    // full traffic inside a row, then a gate write offered on lane 0 in the first cycle after reset
     row = take_row();
     source.send_all(source.row_start_word());
     for (int item = 0; item < 200; item++) begin
@@ -1301,6 +1311,35 @@ module lcor_top_tb;
     wait_fall();
     wait_release();
     wait_frames();
+
+    // resets under the sustained burst at each step of the zone rotation, so
+    // that every crossbar bus holds an event at some reset; the row after each
+    // has no events, and its frame must be empty
+    for (int step = 0; step < ZONES / 2; step++) begin
+      row = take_row();
+      source.send_all(source.row_start_word());
+      for (int index = 0; index < 100; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          source.send(lane, source.random_event((2 * index + lane / 2) % ZONES), 0, index + 1);
+        end
+      end
+      accept_tag[0] = 0;
+      while (accept_tag[0] != 40 + step) begin
+        tick();
+      end
+      pulse_reset(0.25, 6, 0.6);
+      wait_fall();
+      source.clear();
+      source.send_all(source.row_end_word(row));
+      source.send(step % LANES, source.enable_word(1'b1));
+      row = take_row();
+      source.send_all(source.row_start_word());
+      for (int lane = 0; lane < LANES; lane++) begin
+        source.send(lane, source.row_end_word(row), 40);
+      end
+      wait_release();
+      wait_frames();
+    end
     if (model.frames_made != frames_checked + frames_cut) begin
       fail($sformatf("%0d frames made by the model, %0d checked and %0d cut", model.frames_made,
                      frames_checked, frames_cut));
@@ -1344,13 +1383,13 @@ module lcor_top_tb;
     send_aligned(words, 4'b1111);
     enable_row(gate);
 
-    // lanes 0 and 2 only: 1 then 0
+    // enables 1 and 0 on lanes 0 and 2 only
     words[0] = source.enable_word(1'b1);
     words[2] = source.enable_word(1'b0);
     send_aligned(words, 4'b0101);
     enable_row(gate);
 
-    // lanes 1 and 3 only: 0 then 1, with gates for zone 5 from lanes 0 and 1
+    // gates for zone 5 from lanes 0 and 1, then enables 0 and 1 on lanes 1 and 3
     words[0] = source.gate_word(5, 17);
     words[1] = source.gate_word(5, 1000);
     send_aligned(words, 4'b0011);
@@ -1370,8 +1409,9 @@ module lcor_top_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         int zone;
         zone = item % 3 == 0 ? 3 : (item % 3 == 1 ? 8 : 5);
-        source.send(lane, source.window_event(zone, (item + lane) % PIXELS, source.pick(0, CODE_CHIPS - 1), gate[zone]));
-        source.send(lane, source.event_word(source.pick(0, ZONES - 1), source.pick(PIXELS, 7), source.pick(0, CODE_CHIPS - 1)));
+        source.send(lane, source.window_event(zone, (item + lane) % PIXELS, source.pick(0, CODE_CHIPS - 1),
+                                              gate[zone]));
+        source.send(lane, source.stray_event(source.pick(0, ZONES - 1)));
       end
     end
     source.send(1, source.reserved_word());
@@ -1414,15 +1454,30 @@ module lcor_top_tb;
                      window_cycles));
     end
 
-    // two macro-pixels driven past both limits, two events a cycle on each
-    if (!mixed_window(5, 222) || !mixed_window(6, 640)) begin
-      stop_run("saturation windows need both code values");
+    // code word 0 all ones and word 1 all zeros in every zone, so that a
+    // window starting at chip 0 raises every lag and one at chip 64 lowers it
+    for (int zone = 0; zone < ZONES; zone++) begin
+      source.send_code(zone % LANES, zone, 0, '1);
+      source.send_code(zone % LANES, zone, 1, '0);
     end
+
+    // every tile past both limits on every lag, in the burst pattern: pixel 0
+    // rises and pixel 1 falls, with both events of a cycle on one macro-pixel
+    // or one on each
     row = take_row();
     source.send_all(source.row_start_word());
-    for (int item = 0; item < 1100; item++) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        source.send(lane, lane < 2 ? source.event_word(5, 0, 222) : source.event_word(6, 2, 640));
+    for (int visit = 0; visit < SATURATE_VISITS; visit++) begin
+      for (int step = 0; step < ZONES / 2; step++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          bit rise;
+          case (visit % 4)
+            0:       rise = 1'b1;
+            1:       rise = 1'b0;
+            2:       rise = lane % 2 == 0;
+            default: rise = lane % 2 == 1;
+          endcase
+          source.send(lane, limit_event((2 * step + lane / 2) % ZONES, rise ? 0 : 1, rise));
+        end
       end
     end
     source.send_all(source.row_end_word(row));
@@ -1431,10 +1486,32 @@ module lcor_top_tb;
       stop_run("saturation row does not reach both count limits");
     end
 
+    // opposite and equal events in one cycle on one macro-pixel, in every tile
+    row = take_row();
+    source.send_all(source.row_start_word());
+    for (int visit = 0; visit < 64; visit++) begin
+      for (int step = 0; step < ZONES / 2; step++) begin
+        for (int pair = 0; pair < 2; pair++) begin
+          int kind;
+          int pixel;
+          kind  = source.pick(0, 3);
+          pixel = 2 + (visit + step) % (PIXELS - 2);
+          source.send(2 * pair, limit_event(2 * step + pair, pixel, kind == 0 || kind == 2));
+          source.send(2 * pair + 1, limit_event(2 * step + pair, pixel, kind == 1 || kind == 2));
+        end
+      end
+    end
+    source.send_all(source.row_end_word(row));
+
     // the next row starts from zero
     random_row(8);
     wait_frames();
   endtask
+
+  // event whose window is code word 0 of the zone (all ones) or word 1 (all zeros)
+  function automatic logic [31:0] limit_event(int zone, int pixel, bit rise);
+    return source.event_word(zone, pixel, chip_for_start(rise ? 0 : 64, 0));
+  endfunction
 
   // a count of value in the row beats of the last frame the model made
   function automatic bit frame_holds_count(logic [COUNT_BITS-1:0] value);
@@ -1454,12 +1531,6 @@ module lcor_top_tb;
       end
     end
     return 1'b0;
-  endfunction
-
-  function automatic bit mixed_window(int zone, int chip);
-    logic [LAGS-1:0] bits;
-    bits = model.window(zone, chip);
-    return bits != '0 && bits != '1;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -1525,7 +1596,7 @@ module lcor_top_tb;
             end
           end
           if (choice < 4) begin
-            source.send(lane, source.event_word(zone, source.pick(PIXELS, 7), source.pick(0, CODE_CHIPS - 1)), source.pick(0, 3));
+            source.send(lane, source.stray_event(zone), source.pick(0, 3));
           end else if (choice < 6) begin
             source.send(lane, choice == 4 ? source.reserved_word() : source.row_start_word());
           end else if (choice < 10) begin
@@ -1538,7 +1609,8 @@ module lcor_top_tb;
           end else if (choice < 12) begin
             for (int slot = 0; slot < 2; slot++) begin
               if (owner[slot] == lane) begin
-                source.send_code(lane, owned_zone[slot], source.pick(0, CODE_WORDS - 1), source.random_code(), source.pick(0, 2));
+                source.send_code(lane, owned_zone[slot], source.pick(0, CODE_WORDS - 1), source.random_code(),
+                                 source.pick(0, 2));
               end
             end
           end else begin
@@ -1562,7 +1634,8 @@ module lcor_top_tb;
         if (source.chance(30)) begin
           source.send(item % LANES, source.code_word(source.pick(1, 3), 0, 0, source.random_code()));
         end
-        source.send_code(item % LANES, (item * 5 + pass) % ZONES, source.pick(0, CODE_WORDS - 1), source.random_code());
+        source.send_code(item % LANES, (item * 5 + pass) % ZONES, source.pick(0, CODE_WORDS - 1),
+                         source.random_code());
       end
       if (source.chance(40)) begin
         source.send(source.pick(0, LANES - 1), source.enable_word(!source.chance(20)));
@@ -1593,6 +1666,7 @@ module lcor_top_tb;
       gap_percent[lane]   = 0;
       accept_cycle[lane]  = -1;
       accept_word[lane]   = '0;
+      accept_tag[lane]    = 0;
       row_end_cycle[lane] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
@@ -1629,10 +1703,14 @@ module lcor_top_tb;
     end
     $display("test %s: %0d cycles, %0d words taken, %0d lost in reset, %0d events counted, %0d discarded",
              test_name, cycle, words_accepted, words_lost, model.events_counted, model.events_discarded);
-    $display("test %s: %0d beats taken, %0d frames checked, %0d cut by reset, %0d code writes, %0d code words dropped",
-             test_name, beats_taken, frames_checked, frames_cut, model.code_writes, model.code_words_dropped);
-    $display("test %s: ports quiet at most %0d edges into a reset, ready again at least %0d edges after it",
-             test_name, quiet_edges_max, release_edges_min);
+    $display("test %s: %0d beats taken, %0d frames checked, %0d cut by reset", test_name, beats_taken,
+             frames_checked, frames_cut);
+    $display("test %s: %0d code writes, %0d code words dropped", test_name, model.code_writes,
+             model.code_words_dropped);
+    if (fall_seen > 0) begin
+      $display("test %s: ports quiet at most %0d edges into a reset, ready again at least %0d edges after it",
+               test_name, quiet_edges_max, release_edges_min);
+    end
     if (errors != 0) begin
       stop_run($sformatf("%0d errors", errors));
     end

@@ -6,6 +6,7 @@ source flow/lib/checks.tcl
 source flow/lib/scan.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/report.tcl
+source flow/lib/clock.tcl
 
 namespace eval tile {
 
@@ -39,4 +40,24 @@ namespace eval tile {
 
   # Counter flops of the lag bank, with the lag index as the first group.
   variable lag_flop_pattern {^u_lag_bank\.g_lag\[(\d+)\]\.g_row\[\d+\]\.count}
+
+  # ---------------------------------------------------------------------------
+  # Clock tree
+  # ---------------------------------------------------------------------------
+
+  # Clock wires are estimated on M5, where the tree is routed, rather than at
+  # the platform's mean of all layers.
+  variable clock_layer M5
+
+  # ---------------------------------------------------------------------------
+  # Views
+  # ---------------------------------------------------------------------------
+
+  variable top_layer M6
+  variable view_libraries
+  array set view_libraries {
+    slow    SLOW_LIB_FILES
+    typical TC_NLDM_LIB_FILES
+    fast    FAST_LIB_FILES
+  }
 }

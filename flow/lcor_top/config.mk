@@ -72,7 +72,7 @@ include $(TOP_OUTLINE)
 export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/blockages.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
 export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 # Halos of the fixed macros; the macro placer then finds every macro fixed.
 export MACRO_PLACE_HALO    = 1.08 1.08

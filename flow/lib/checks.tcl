@@ -151,3 +151,79 @@ proc check_legal_placement {} {
   }
   check_placement -verbose
 }
+
+# -----------------------------------------------------------------------------
+# Abstract
+# -----------------------------------------------------------------------------
+
+# The abstract of the current block in lef_file has the die's size, every
+# pin on top_layer or below, supply pins on top_layer alone, and an
+# obstruction over the whole core on each routing layer up to top_layer.
+proc check_abstract {lef_file top_layer} {
+  puts "Abstract check"
+  set block [ord::get_db_block]
+  set tech  [ord::get_db_tech]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+  set channel [open $lef_file]
+  set text [read $channel]
+  close $channel
+
+  set problems {}
+  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
+    error "$lef_file has no SIZE"
+  }
+  if {round($width * $dbu) != [$die dx] || round($height * $dbu) != [$die dy]} {
+    lappend problems "size $width x $height differs from the die"
+  }
+
+  set supply_shapes 0
+  foreach {match name body} [regexp -all -inline {PIN (\S+)\n(.*?)\n  END \1} $text] {
+    set use   [expr {[regexp {USE (POWER|GROUND)} $body] ? "supply" : "signal"}]
+    set layer ""
+    foreach line [split $body \n] {
+      if {[regexp {LAYER (\S+)} $line -> layer]} continue
+      if {![regexp {RECT} $line]} continue
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      if {$use eq "supply"} {
+        incr supply_shapes
+        if {$layer ne $top_layer} {
+          lappend problems "supply pin $name on $layer"
+        }
+      } elseif {$level == 0 || $level > $top_level} {
+        lappend problems "pin $name on $layer"
+      }
+    }
+  }
+  if {$supply_shapes == 0} {
+    lappend problems "no supply pin shapes"
+  }
+
+  if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
+    error "$lef_file has no obstructions"
+  }
+  set covered {}
+  set layer ""
+  foreach line [split $obstructions \n] {
+    if {[regexp {LAYER (\S+)} $line -> layer]} continue
+    if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} continue
+    if {round($x0 * $dbu) <= [$core xMin] && round($y0 * $dbu) <= [$core yMin] &&
+        round($x1 * $dbu) >= [$core xMax] && round($y1 * $dbu) >= [$core yMax]} {
+      lappend covered $layer
+    }
+  }
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level > 0 && $level <= $top_level && [$layer getName] ni $covered} {
+      lappend problems "no obstruction over the core on [$layer getName]"
+    }
+  }
+
+  if {[llength $problems]} {
+    error "abstract $lef_file: [join $problems {; }]"
+  }
+  puts "  $supply_shapes supply pin shapes on $top_layer, core blocked up to $top_layer"
+}

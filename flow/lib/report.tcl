@@ -146,3 +146,19 @@ proc report_stage {stage file {cases {}}} {
   puts $channel $text
   close $channel
 }
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# Signal and clock nets that carry routed wires.
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
