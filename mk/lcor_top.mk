@@ -11,8 +11,8 @@ TOP_RTL   := $(shell python3 -c 'import json, sys; top, tile = (json.load(open(n
 TOP_SDC    = $(TOP_FLOW)/lcor_top.sdc constraints/lcor_top_func.sdc constraints/lcor_top_common.sdc
 TOP_CORES ?= 3
 
-# Hardened tile views, from the tile's own flow
-TOP_TILE_VIEWS ?= $(BUILD)/lcor_tile
+# Hardened tile views, written by the tile flow (lcor_tile-views)
+TOP_TILE_VIEWS ?= $(BUILD)/lcor_tile/views
 TOP_TILE_LEF    = $(TOP_TILE_VIEWS)/lcor_tile.lef
 TOP_TILE_SLOW   = $(TOP_TILE_VIEWS)/lcor_tile_slow.lib
 TOP_TILE_FAST   = $(TOP_TILE_VIEWS)/lcor_tile_fast.lib
@@ -45,7 +45,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              NUM_CORES=$(TOP_CORES)
 
 .PHONY: lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-check \
-        lcor_top-early lcor_top-ci lcor_top-clean
+        lcor_top-early lcor_top-image lcor_top-ci lcor_top-clean
 
 lcor_top-synth:     $(TOP_OUT)/1_synth.odb
 lcor_top-floorplan: $(TOP_OUT)/2_floorplan.odb
@@ -83,13 +83,25 @@ $(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_3_place_gp.odb $(TOP_FLOW)/detail_check.tcl
 # ------------------------------------------------------------------------------
 
 lcor_top-check: $(TOP_OUT)/3_place.odb
-	TOP_PLACED_ODB=$(TOP_OUT)/3_place.odb TOP_LEFS='$(TOP_LEFS)' \
+	TOP_PLACED_ODB=$(TOP_OUT)/3_place.odb \
 	  openroad -no_init -exit -threads $(TOP_CORES) scripts/check_top_floorplan.tcl
 
 lcor_top-early: $(TOP_OUT)/3_place.odb
-	signoff run signoff/lcor_top.toml --early $(TOP_OUT)/3_place.odb --out $(TOP_OUT)/early
+	signoff run signoff/lcor_top.toml --early $(TOP_OUT)/3_place.odb -j $(TOP_CORES) \
+	  -D tile_views=$(TOP_TILE_VIEWS) --out $(TOP_OUT)/early
 
 lcor_top-ci: lcor_top-check lcor_top-early
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+lcor_top-image: $(TOP_OUT)/lcor_top.png
+
+$(TOP_OUT)/lcor_top.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW)/image.tcl
+	TOP_IMAGE_ODB=$(ROOT)/$(TOP_OUT)/3_place.odb TOP_IMAGE=$(ROOT)/$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(TOP_FLOW)/image.tcl \
+	  > $(TOP_OUT)/logs/image.log 2>&1
 
 lcor_top-clean:
 	rm -rf $(TOP_OUT)

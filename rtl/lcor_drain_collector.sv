@@ -27,9 +27,9 @@ module lcor_drain_collector
   output logic                                    res_tlast
 );
 
-  // A beat is reserved from its request until it leaves the output register.
-  // It spends six cycles so, and one more entry lets a request go out in
-  // every cycle.
+  // A beat holds its reservation for six cycles, from its request to its
+  // transfer on the stream, so seven entries let a request go out in every
+  // cycle.
   localparam int BUFFER_DEPTH = 7;
   localparam int STORE_DEPTH  = BUFFER_DEPTH - 1;
   localparam int INDEX_BITS   = $clog2(STORE_DEPTH);
@@ -237,16 +237,14 @@ module lcor_drain_collector
   // formed without it.
   logic                 stream_rst_n;
   logic                 stream_clock;
+  logic [BEAT_BITS:0]   store_beat;
   logic                 next_valid;
   logic                 next_last;
   logic [BEAT_BITS-1:0] next_data;
 
   assign stream_rst_n = port_rst_n & rst_n;
+  assign store_beat   = store[read_index];
   assign next_valid   = ~store_empty | beat_valid;
-
-  logic [BEAT_BITS:0]   store_beat;
-
-  assign store_beat = store[read_index];
 
   always_comb begin
     if (!store_empty) begin

@@ -28,8 +28,9 @@ module lcor_top
   // ---------------------------------------------------------------------------
   // Reset pipeline
   // ---------------------------------------------------------------------------
-  // The port registers leave reset first, the strip one cycle later and the
-  // tiles two cycles after the strip, so lane_ready and res_tvalid are low in
+  // The port registers enter reset first, the strip one cycle later and the
+  // tiles two cycles after the strip, through a register per tile column and
+  // the tile's pin register. lane_ready and res_tvalid are therefore low in
   // every cycle in which the logic behind them is in reset.
   logic               port_rst_n;
   logic               strip_rst_n;

@@ -206,34 +206,87 @@ foreach inst [$block getInsts] {
 verdict scan_flops [expr {$flops > 0 && [llength $plain] == 0}] \
   "$flops flops, [llength $plain] without scan [lrange $plain 0 9]"
 
-if {$open_inputs == $flops - [llength $plain]} {
-  puts "NOT CHECKED scan_chains: the chains are not stitched yet (every SI is open), so their count is not checked"
-} else {
-  set chains 0
-  set visited 0
-  foreach bterm [$block getBTerms] {
-    if {![string match "scan_in*" [$bterm getName]]} continue
-    set net [$bterm getNet]
-    set length 0
-    while {1} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next [[[$iterm getInst] findITerm QN] getNet]
-          incr length
-        }
+# Each chain runs from scan_in[k] to scan_out[k]. Between two stages it may
+# pass buffers and inverters that placement and hold repair added.
+proc scan_successors {net} {
+  set found {}
+  set ports {}
+  set queue [list [list $net 0]]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [list [$bterm getName] $inversions]
       }
-      if {$next eq "NULL"} break
-      set net $next
     }
-    set ends [lmap end [$net getBTerms] {string match "scan_out*" [$end getName]}]
-    if {$length && 1 in $ends} {
-      incr chains
-      incr visited $length
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp $tile::scan_pattern $master]} {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list $inst $inversions]
+        }
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] $inversions]
+      } elseif {[regexp {^INV} $master]} {
+        lappend queue [list [[$inst findITerm Y] getNet] [expr {$inversions + 1}]]
+      }
     }
   }
-  verdict scan_chains [expr {$chains == 2 && $visited == $flops}] \
-    "$chains chains from scan_in to scan_out through $visited of $flops flops"
+  return [list $found $ports]
+}
+
+set stitched [expr {$flops - [llength $plain] - $open_inputs}]
+if {$stitched == 0} {
+  verdict scan_chains 0 "the chains are not stitched (every SI is open)"
+} else {
+  set chains 0
+  set visited [dict create]
+  set faults {}
+  set chain_count [llength $tile::scan_chains]
+  foreach pair $tile::scan_chains {
+    lassign $pair in_name out_name
+    set net [[$block findBTerm $in_name] getNet]
+    set length 0
+    set inversions 0
+    set end ""
+    while {1} {
+      lassign [scan_successors $net] found ports
+      if {[llength $found] == 1} {
+        lassign [lindex $found 0] flop steps
+        if {[dict exists $visited [$flop getId]]} {
+          lappend faults "$in_name meets [$flop getName] twice"
+          break
+        }
+        dict set visited [$flop getId] 1
+        incr length
+        incr inversions [expr {$steps + 1}]
+        set net [[$flop findITerm QN] getNet]
+      } elseif {[llength $found] == 0 && [set index [lsearch -exact -index 0 $ports $out_name]] >= 0} {
+        lassign [lindex $ports $index] end steps
+        incr inversions $steps
+        break
+      } else {
+        lappend faults "$in_name forks or ends after $length flops ([llength $found] scan inputs, ports [lmap port $ports {lindex $port 0}])"
+        break
+      }
+    }
+    if {$end eq $out_name && $length > 0} {
+      incr chains
+      puts [format "  %s to %s: %d flops, %s" $in_name $out_name $length \
+              [expr {$inversions % 2 ? "inverting" : "not inverting"}]]
+    } elseif {$end ne ""} {
+      lappend faults "$in_name ends at $end"
+    }
+  }
+  verdict scan_chains \
+    [expr {$chains == $chain_count && [dict size $visited] == $flops && [llength $faults] == 0}] \
+    "$chains of $chain_count chains from scan_in to scan_out through [dict size $visited] of $flops flops, $open_inputs scan inputs open [lrange $faults 0 4]"
 }
 
 puts "$passed passed, $failed failed"

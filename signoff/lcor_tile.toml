@@ -33,3 +33,24 @@ input_pct  = [0, 60]
 output_pct = [0, 60]
 driver     = "BUFx2_ASAP7_75t_L"
 load_ff    = 5.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The RTL declares the scan ports, ties scan_out low and leaves scan_in
+# unread. The flow swaps every flop for its scan twin after the floorplan and
+# stitches the two chains to these ports after global placement.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and both chains are built in the layout, after synthesis"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The sustained burst, two events every cycle, gives the tile's activity.
+[power]
+workload = "test=workload"

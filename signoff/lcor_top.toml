@@ -7,7 +7,7 @@ design  = "designs/lcor_top.json"
 
 # Folder of the tile's hardened views, from the tile's own flow
 [vars]
-tile_views = "build/lcor_tile"
+tile_views = "build/lcor_tile/views"
 
 [files]
 synth = "build/lcor_top/1_2_yosys.v"
@@ -63,7 +63,7 @@ model = ["tb/macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "lcor_tile"
 lef  = "$tile_views/lcor_tile.lef"
-gds  = "$tile_views/6_final.gds"
+gds  = "$tile_views/lcor_tile.gds"
 lib  = { slow = "$tile_views/lcor_tile_slow.lib", typical = "$tile_views/lcor_tile_typical.lib", fast = "$tile_views/lcor_tile_fast.lib" }
 
 # ------------------------------------------------------------------------------

@@ -21,6 +21,10 @@ TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 export VERILOG_FILES = $(addprefix $(TILE_ROOT)/,$(TILE_RTL))
 export SDC_FILE      = $(TILE_FLOW_DIR)/lcor_tile.sdc
 
+# The flow unsets SDC_FILE after synthesis, and the clock tree step reads
+# the constraints again from here.
+export TILE_SDC_FILE = $(SDC_FILE)
+
 # -----------------------------------------------------------------------------
 # Libraries and corners
 # -----------------------------------------------------------------------------
@@ -70,17 +74,32 @@ export POST_PDN_TCL = $(TILE_FLOW_DIR)/pdn_check.tcl
 
 export PLACE_DENSITY = 0.62
 
-export POST_GLOBAL_PLACE_TCL             = $(TILE_FLOW_DIR)/place_global.tcl
-export POST_DETAIL_PLACE_TCL             = $(TILE_FLOW_DIR)/place_detail.tcl
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(TILE_FLOW_DIR)/place_repair.tcl
+# place_global.tcl stitches the scan chains.
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_global.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/place_detail.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# A tree of BUFx12 on M5-like wires. The stock repair after the tree is
+# skipped, because the port budgets count from the built tree's mean arrival:
+# cts_repair.tcl reads the constraints again before it repairs.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# Hold is repaired at both corners, with 10 ps in hand for the difference
-# between the flow's parasitics and sign-off's extraction.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired at both corners with 15 ps in hand: hold inside the tile
+# reads 4 to 6 ps worse in flat timing at the top than alone, and the flow's
+# parasitics differ from sign-off's extraction. Setup keeps 10 ps for the
+# latter.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 10
 
 # -----------------------------------------------------------------------------
 # Routing

@@ -4,7 +4,7 @@
 
 source flow/lcor_tile/setup.tcl
 
-check_constraints [open_scan_inputs $tile::scan_pattern SI]
+check_constraints
 
 # Repair and timing-driven placement add buffers without supply connections.
 global_connect

@@ -1,10 +1,14 @@
 # =============================================================================
-# place_global.tcl : checks and figures after global placement
+# place_global.tcl : scan chains, checks and figures after global placement
 # =============================================================================
 
 source flow/lcor_tile/setup.tcl
 
-check_constraints [open_scan_inputs $tile::scan_pattern SI]
+# The chains follow the placement, so they are stitched once the flops have
+# their places and before repair and detailed placement.
+source flow/lcor_tile/scan_chains.tcl
+
+check_constraints
 
 # Timing-driven placement adds buffers without supply connections. Cells
 # are not on their rows yet, so the grid is checked as at the floorplan.

@@ -19,6 +19,12 @@ namespace eval tile {
   variable scan_pattern {^SDFHx[1-4]_ASAP7_75t_}
   variable scan_enable  scan_en
 
+  # Two chains, each stitched through one half of the tile in strips of
+  # about the spacing that makes the chain shortest for its flop density.
+  variable scan_chains       {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]}}
+  variable scan_strip_width  2.4
+  variable scan_port_buffer  BUFx2_ASAP7_75t_L
+
   # ---------------------------------------------------------------------------
   # Outline
   # ---------------------------------------------------------------------------
@@ -48,6 +54,12 @@ namespace eval tile {
   # Clock wires are estimated on M5, where the tree is routed, rather than at
   # the platform's mean of all layers.
   variable clock_layer M5
+
+  # Insertion from the clock pin to the latest flop at the slow corner, and
+  # the tile's own skew at both corners, in ps. The tile takes 190 ps of the
+  # block's insertion cap and 50 ps of the block's skew, which leaves the top
+  # room for the tile pins' mismatch and the derates.
+  variable clock_limits {{slow latency 190} {slow skew 50} {fast skew 50}}
 
   # ---------------------------------------------------------------------------
   # Views

@@ -27,7 +27,7 @@ export SDC_FILE      = $(TOP_FLOW_DIR)/lcor_top.sdc
 # Hardened views
 # ------------------------------------------------------------------------------
 
-TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/lcor_tile
+TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/lcor_tile/views
 TOP_TILE_LEF   ?= $(TOP_TILE_VIEWS)/lcor_tile.lef
 TOP_TILE_SLOW  ?= $(TOP_TILE_VIEWS)/lcor_tile_slow.lib
 TOP_TILE_FAST  ?= $(TOP_TILE_VIEWS)/lcor_tile_fast.lib
@@ -69,15 +69,17 @@ export SYNTH_HIERARCHICAL = 0
 # DIE_AREA and CORE_AREA, computed from the tile's LEF by outline.tcl.
 include $(TOP_OUTLINE)
 
-export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan.tcl
-export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export FOOTPRINT_TCL        = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
-export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
-# Halos of the fixed macros; the macro placer then finds every macro fixed.
-export MACRO_PLACE_HALO    = 1.08 1.08
-export MACRO_ROWS_HALO_X   = 1.08
-export MACRO_ROWS_HALO_Y   = 0.54
+export TAPCELL_TCL          = $(TOP_FLOW_DIR)/tapcell.tcl
+
+# The stock macro placer still runs after macro_place.tcl. With its default
+# halo of 10 um it stops with MPL-0065, although every macro is fixed.
+export MACRO_PLACE_HALO  = 1.08 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
 
 # ------------------------------------------------------------------------------
 # Power grid

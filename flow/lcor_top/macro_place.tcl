@@ -2,10 +2,9 @@
 # macro_place.tcl : tile array and code-table SRAMs by query
 # ==============================================================================
 
-source [file join [file dirname [info script]] floorplan_plan.tcl]
+source flow/lcor_top/floorplan_plan.tcl
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set plan  [lcor_top_plan]
 
 # ------------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # outline.tcl : top die and core from the tile's LEF
 # ==============================================================================
 
-source [file join [file dirname [info script]] floorplan_plan.tcl]
+source flow/lcor_top/floorplan_plan.tcl
 
 foreach lef $::env(TOP_LEFS) {
     read_lef $lef

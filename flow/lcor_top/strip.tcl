@@ -28,8 +28,10 @@ foreach tile $tiles {
 
 # Global placement otherwise pulls the drain collector's column multiplexers
 # into the channels between tile rows, whose few horizontal tracks then
-# overflow. Soft blockages keep global placement out; buffers from repair and
-# the clock tree are still legalized there.
+# overflow. Soft blockages keep global placement out, while buffers from
+# repair and the clock tree are still legalized there. Regions cannot hold
+# strip logic in place instead: with any placement blockage present, global
+# placement finds no free area in a region (GPL-0302) and diverges (GPL-0304).
 set lefts   {}
 set rights  {}
 set bottoms {}

@@ -18,9 +18,9 @@ tapcell \
 # Rows that tapcell leaves bare
 # ------------------------------------------------------------------------------
 
-# tapcell skips rows shorter than about 14 um beside a macro, which are the
-# rows of the channels between tiles. Each such row gets taps of its own,
-# spread so that every site lies within the tap pitch of one.
+# tapcell can leave a short row beside a macro without a tap, as in the
+# channels between tiles. Any row left bare gets taps of its own, spread so
+# that every site lies within the tap pitch of one.
 set taps_at [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $tap_master} continue

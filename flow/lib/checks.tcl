@@ -168,52 +168,52 @@ proc check_abstract {lef_file top_layer} {
   set core  [$block getCoreArea]
   set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 
-  set channel [open $lef_file]
-  set text [read $channel]
-  close $channel
-
   set problems {}
-  if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $text -> width height]} {
-    error "$lef_file has no SIZE"
-  }
-  if {round($width * $dbu) != [$die dx] || round($height * $dbu) != [$die dy]} {
-    lappend problems "size $width x $height differs from the die"
-  }
-
+  set size ""
+  set section ""
+  set use signal
+  set layer ""
   set supply_shapes 0
-  foreach {match name body} [regexp -all -inline {PIN (\S+)\n(.*?)\n  END \1} $text] {
-    set use   [expr {[regexp {USE (POWER|GROUND)} $body] ? "supply" : "signal"}]
-    set layer ""
-    foreach line [split $body \n] {
-      if {[regexp {LAYER (\S+)} $line -> layer]} continue
-      if {![regexp {RECT} $line]} continue
+  set covered {}
+  set channel [open $lef_file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^  PIN (\S+)} $line -> name]} {
+      set section pin
+      set use signal
+    } elseif {[regexp {^  OBS} $line]} {
+      set section obstruction
+    } elseif {[regexp {^  END} $line]} {
+      set section ""
+    } elseif {[regexp {USE (POWER|GROUND)} $line]} {
+      set use supply
+    } elseif {[regexp {LAYER (\S+)} $line -> layer]} {
+    } elseif {[regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} {
       set level [[$tech findLayer $layer] getRoutingLevel]
-      if {$use eq "supply"} {
+      if {$section eq "pin" && $use eq "supply"} {
         incr supply_shapes
         if {$layer ne $top_layer} {
           lappend problems "supply pin $name on $layer"
         }
-      } elseif {$level == 0 || $level > $top_level} {
+      } elseif {$section eq "pin" && ($level == 0 || $level > $top_level)} {
         lappend problems "pin $name on $layer"
+      } elseif {$section eq "obstruction" &&
+                round($x0 * $dbu) <= [$core xMin] && round($y0 * $dbu) <= [$core yMin] &&
+                round($x1 * $dbu) >= [$core xMax] && round($y1 * $dbu) >= [$core yMax]} {
+        lappend covered $layer
       }
     }
   }
+  close $channel
+
+  if {$size eq ""} {
+    lappend problems "no SIZE"
+  } elseif {round([lindex $size 0] * $dbu) != [$die dx] || round([lindex $size 1] * $dbu) != [$die dy]} {
+    lappend problems "size [join $size { x }] differs from the die"
+  }
   if {$supply_shapes == 0} {
     lappend problems "no supply pin shapes"
-  }
-
-  if {![regexp {\n  OBS\n(.*?)\n  END\n} $text -> obstructions]} {
-    error "$lef_file has no obstructions"
-  }
-  set covered {}
-  set layer ""
-  foreach line [split $obstructions \n] {
-    if {[regexp {LAYER (\S+)} $line -> layer]} continue
-    if {![regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x0 y0 x1 y1]} continue
-    if {round($x0 * $dbu) <= [$core xMin] && round($y0 * $dbu) <= [$core yMin] &&
-        round($x1 * $dbu) >= [$core xMax] && round($y1 * $dbu) >= [$core yMax]} {
-      lappend covered $layer
-    }
   }
   foreach layer [$tech getLayers] {
     set level [$layer getRoutingLevel]
@@ -223,7 +223,8 @@ proc check_abstract {lef_file top_layer} {
   }
 
   if {[llength $problems]} {
-    error "abstract $lef_file: [join $problems {; }]"
+    set problems [lsort -unique $problems]
+    error "abstract $lef_file has [llength $problems] faults, first: [join [lrange $problems 0 9] {; }]"
   }
   puts "  $supply_shapes supply pin shapes on $top_layer, core blocked up to $top_layer"
 }

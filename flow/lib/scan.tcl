@@ -89,3 +89,153 @@ proc open_scan_inputs {scan_pattern input_pin} {
   }
   return $open
 }
+
+# -----------------------------------------------------------------------------
+# Chains
+# -----------------------------------------------------------------------------
+
+# Centre of an instance in dbu.
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Orders the flops in vertical strips of strip_width dbu, from the strip
+# farthest from x_near to the nearest. Strips run up and down in turn, and
+# their number is even, so that the order starts and ends at the bottom.
+proc order_in_strips {flops x_near strip_width} {
+  set xs [lmap flop $flops {lindex [instance_centre $flop] 0}]
+  set x_low  [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set near_high [expr {abs($x_high - $x_near) < abs($x_low - $x_near)}]
+  set strips [expr {2 * max(1, int(ceil(($x_high - $x_low + 1) / double(2 * $strip_width))))}]
+  set width  [expr {($x_high - $x_low + 1) / double($strips)}]
+
+  set members [dict create]
+  foreach flop $flops {
+    lassign [instance_centre $flop] x y
+    set strip [expr {min($strips - 1, int(($x - $x_low) / $width))}]
+    set distance_rank [expr {$near_high ? $strip : $strips - 1 - $strip}]
+    dict lappend members $distance_rank [list $y $x [$flop getName] $flop]
+  }
+
+  set order {}
+  for {set rank 0} {$rank < $strips} {incr rank} {
+    if {![dict exists $members $rank]} continue
+    set direction [expr {$rank % 2 ? "-decreasing" : "-increasing"}]
+    set sorted [lsort -index 2 [dict get $members $rank]]
+    set sorted [lsort -real -index 1 $sorted]
+    foreach entry [lsort -real -index 0 $direction $sorted] {
+      lappend order [lindex $entry 3]
+    }
+  }
+  return $order
+}
+
+# A buffer of master named name, from from_net to to_net, placed at x y in
+# dbu for the detailed placer to legalize.
+proc insert_port_buffer {name master from_net to_net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      $iterm connect $from_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $to_net
+    }
+  }
+  return $inst
+}
+
+# Manhattan distance between two points {x y}.
+proc manhattan {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
+# Stitches the scan flops, whose masters match scan_pattern, into the chains
+# between the port pairs in chains ({scan_in scan_out} each), by location.
+# The flops are split by x into as many groups as chains, west to east, and
+# each group is ordered in strips (order_in_strips) towards the ports. Each
+# chain starts at a buffer after its input port and ends at a buffer before
+# its output port, which replaces any tie cell there. The flops' SI takes
+# the previous flop's QN, so with SDFH every stage inverts.
+proc stitch_scan_chains {scan_pattern chains strip_width buffer_master} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set strip [expr {round($strip_width * $dbu)}]
+
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp $scan_pattern [[$inst getMaster] getName]]} {
+      if {[[$inst findITerm SI] getNet] ne "NULL"} {
+        error "[$inst getName] is stitched already"
+      }
+      lappend flops [list [lindex [instance_centre $inst] 0] [$inst getName] $inst]
+    }
+  }
+  set flops [lmap entry [lsort -integer -index 0 [lsort -index 1 $flops]] {lindex $entry 2}]
+  set count [llength $flops]
+  set chain_count [llength $chains]
+
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $chains $chain] in_name out_name
+    set in_port  [$block findBTerm $in_name]
+    set out_port [$block findBTerm $out_name]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "scan port $in_name or $out_name is missing"
+    }
+    set in_box  [$in_port getBBox]
+    set out_box [$out_port getBBox]
+    set y_row   [[$block getCoreArea] yMin]
+    set in_base  [string map {[ _ ] {}} $in_name]
+    set out_base [string map {[ _ ] {}} $out_name]
+    set x_near [expr {([$in_box xMin] + [$out_box xMax]) / 2}]
+
+    set first [expr {$chain * $count / $chain_count}]
+    set last  [expr {($chain + 1) * $count / $chain_count - 1}]
+    set order [order_in_strips [lrange $flops $first $last] $x_near $strip]
+
+    # input buffer
+    set in_net [$in_port getNet]
+    if {[llength [$in_net getITerms]]} {
+      error "scan input $in_name drives logic already"
+    }
+    set tail [odb::dbNet_create $block "${in_base}_buffered"]
+    insert_port_buffer "${in_base}_buffer" $buffer_master $in_net $tail [$in_box xMin] $y_row
+
+    # flops
+    set point [list [$in_box xMin] [$in_box yMin]]
+    set wire 0
+    foreach flop $order {
+      set wire  [expr {$wire + [manhattan $point [instance_centre $flop]]}]
+      set point [instance_centre $flop]
+      [$flop findITerm SI] connect $tail
+      set output [$flop findITerm QN]
+      set tail [$output getNet]
+      if {$tail eq "NULL"} {
+        set tail [odb::dbNet_create $block "[$flop getName]_scan"]
+        $output connect $tail
+      }
+    }
+
+    # output buffer
+    set out_net [$out_port getNet]
+    foreach iterm [$out_net getITerms] {
+      set driver [$iterm getInst]
+      if {![regexp {^TIE} [[$driver getMaster] getName]]} {
+        error "scan output $out_name is driven by [$driver getName]"
+      }
+      odb::dbInst_destroy $driver
+    }
+    insert_port_buffer "${out_base}_buffer" $buffer_master $tail $out_net [$out_box xMin] $y_row
+    set wire [expr {$wire + [manhattan $point [list [$out_box xMin] [$out_box yMin]]]}]
+
+    lappend lengths [llength $order]
+    puts [format "Scan chain %s to %s: %d flops, %.0f um between them" \
+            $in_name $out_name [llength $order] [expr {$wire / double($dbu)}]]
+  }
+  return $lengths
+}
