@@ -11,11 +11,13 @@ Cochranix-LCOR Design Review
 
 The table keeps the results of two reviews of the architecture by reviewers
 who had no part in it, the first (DR) before design work began and the
-second (R2) after its fixes.
+second (R2) after its fixes. Finding R3-1 follows from setting PIXELS to 6
+after the first synthesis of the tile, and was measured in the top bench.
 
 Each finding is given in the following table with its failing case, its
-severity, the fix and the test or run that covers it. The benches, runs and
-scripts named there have not been run yet.
+severity, the fix and the test or run that covers it. The bench runs named
+there have been run. The scan shift simulation, the flat-timing script, the
+tile's clock tree and the ir checks have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +46,8 @@ scripts named there have not been run yet.
        ``lane_ready`` stayed low for about 60 cycles at every row end.
      - high
      - 24 row beats and 2 peak beats per zone, which gives 416 beats and
-       about 430 cycles for PIXELS = 4. A PIXELS above 4 reopens the drain
-       design.
+       about 430 cycles for PIXELS = 4. PIXELS = 6 reopens the finding (see
+       R3-1).
      - Top bench, run test=workload, with row ends inside the burst. It
        reports the drain length and the cycles with ``lane_ready`` low.
    * - DR-3
@@ -99,7 +101,7 @@ scripts named there have not been run yet.
      - high
      - Reset opens every clock gate and clears the lag bank. The expose
        enable resets to 0.
-     - Four-state simulation script (planned), top bench, run
+     - Four-state simulation script, top bench, run
        test=reset_traffic, and tile bench, run test=clear_reset.
    * - DR-8
      - At the capture edge the top saw ``scan_en`` low and captured, while
@@ -175,3 +177,16 @@ scripts named there have not been run yet.
        gate of one zone, in one cycle, the highest-numbered lane's value is
        written.
      - Top bench, run test=enable.
+   * - R3-1
+     - With PIXELS = 6 a frame has 624 beats, and the drain takes 640 cycles
+       with ``res_tready`` high, against a guard time of about 400 cycles.
+       The front-end keeps sending next-row words during the drain, the
+       lane FIFOs of 8 words fill, and ``lane_ready`` stays low for 634
+       cycles. A frame of 624 beats needs at least 624 cycles on the 64-bit
+       result stream, so the design cannot shorten the drain.
+     - high
+     - None in the design. The guard time or the front-end's buffering must
+       change. Either the guard time between rows grows to about 640
+       cycles, or the front-end holds its next-row words for up to about
+       630 cycles at each row end. Open.
+     - Top bench, run test=workload (drain_cycles).

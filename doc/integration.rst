@@ -42,18 +42,18 @@ routed block is measured, 595 ps is the figure to balance against.
 
 ``rst_n`` is asynchronous and active low. Both of its edges are
 synchronized inside the block, so the SoC can drive it from any domain.
-Every flop has a synchronous reset, so ``clk`` must run while ``rst_n`` is
-low. ``lane_ready`` and ``res_tvalid`` stay low until the logic behind them
-has left reset.
+Every flop has a synchronous reset, and ``rst_n`` must be held low for at
+least 8 rising edges of a running ``clk``. ``lane_ready`` and ``res_tvalid``
+stay low until the logic behind them has left reset.
 
 3 Pins and outline
 ==================
 
 The lanes, their readies, ``clk``, ``rst_n`` and the scan ports are on the
 south edge, starting at the southwest corner. The result stream leaves on
-the east edge, at the east end of the control strip. The first outline is
-about 330 um x 385 um, and the first synthesis of the tile sets the final
-one. The block routes signals on M1 to M7 and keeps M8 and M9 for power.
+the east edge, at the east end of the control strip. With a tile of
+76.68 um square, the outline is about 347 um x 399 um. The block routes
+signals on M1 to M7 and keeps M8 and M9 for power.
 
 4 Power
 =======
@@ -82,14 +82,28 @@ shift  1            10 ns        chain shift at 100 MHz
 ``scan_en`` is also the test enable of every clock gate, so all gates are
 open while it is high. A capture is one ``clk`` pulse with ``scan_en``
 low. Each of the eight chains passes four tile chains and part of the top's
-flops, about 5,000 flops by the first estimate.
+flops, about 6,000 flops by the estimate of the Cochranix-LCOR
+Specification, section 5.3 (Test).
 
-6 Start-up
+6 Row timing
+============
+
+A frame has 624 beats, and with ``res_tready`` held high the drain takes
+640 cycles (top bench, run test=workload). This is longer than the guard
+time of about 400 cycles between rows. The lane FIFOs hold 8 words each,
+and ``lane_ready`` stays low while they are full. The SoC must either leave
+about 640 cycles between a row end and the next word on each lane, or hold
+the next row's words in the front-end for up to about 630 cycles at each
+row end. This is finding R3-1 of the Cochranix-LCOR Design Review,
+which is open.
+
+7 Start-up
 ==========
 
 After power-up the host must follow these steps:
 
-1. Hold ``rst_n`` low with ``clk`` running, then release it.
+1. Hold ``rst_n`` low for at least 8 rising edges of a running ``clk``,
+   then release it.
 2. Load all 256 code words (16 zones of 16 words), sending each word on one
    lane only.
 3. Write the range gate of every zone.
@@ -106,12 +120,14 @@ and the code tables keep their contents. Steps 3 to 6 are then repeated,
 since reset clears the gates and the enable. The row protocol is given in
 the Cochranix-LCOR Interface, section 4.1 (Row protocol).
 
-7 Not yet measured
+8 Not yet measured
 ==================
 
-No figure of the block has been measured yet. The cell count, outline,
-timing at SS and FF, clock insertion delay and skew, IR drop, power,
-throughput, drain length and scan chain lengths are targets, listed in the
+The tile's cell count and outline and the drain length have been measured,
+and are given in the Cochranix-LCOR Specification, sections 1.1, 6.1 and
+4.2. The top's cell count is an estimate from a quick synthesis. The timing
+at SS and FF, clock insertion delay and skew, routing, IR drop, power and
+scan chain lengths are not measured yet. Their targets are listed in the
 Cochranix-LCOR Specification, section 10 (Targets). The kit gives the SRAM
 a typical timing view only (0.7 V, 25 C), so the timing of the SRAM paths
 and the SRAM power will remain estimates.

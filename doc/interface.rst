@@ -102,8 +102,9 @@ Sequence  Bits     Field   Description
 
 The decoder writes the code word only after it has taken the words with
 sequence numbers 0, 1 and 2 in that order on one lane. A word that breaks
-the order (and every word with sequence number 3) is dropped, and a word
-with sequence number 0 always starts a new packet. A partial packet is
+the order (and every word with sequence number 3) is dropped and abandons
+the lane's partial packet, and a word with sequence number 0 always starts
+a new packet. A partial packet is
 therefore never written, and a reset in the middle of a packet cannot shift
 the lane's later words.
 
@@ -259,10 +260,11 @@ Two events of one cycle on one macro-pixel    both counted: each lag moves by +2
 Events on one macro-pixel in every cycle      every event counted, with no stall
 More than two lanes' events for one zone      two are allocated, by a rotating priority per
                                               zone; the others wait at their heads
-Code write and event reads of one zone        the write takes every lane's SRAM slot for one
-                                              cycle, in which no event is allocated; events
-                                              allocated before it read the old word, events
-                                              allocated after it the new one
+Code write and event reads of one zone        the write takes every lane's SRAM slot in the
+                                              cycle after its third word is taken, in which
+                                              no event is allocated; events allocated before
+                                              it read the old word, events allocated after
+                                              it the new one
 Complete code writes on several lanes         one write a cycle, rotating among the lanes;
                                               a lane that waits keeps its third word at
                                               its head

@@ -34,8 +34,11 @@ cycle while a burst spreads evenly over two or more zones. A burst on a
 single zone is retired at two events a cycle, so its lanes run at half rate
 once their FIFOs are full.
 
-The size estimate is about 26,000 cells for a tile and 19,000 for the top's
-own logic, or about 435,000 cells for the block.
+The tile synthesizes to 24,118 cells (run tile-synth-1), against an
+estimate of about 26,000. A quick synthesis of the top with the tiles as
+black boxes gives 16,298 cells for the top's own logic, against about
+19,000. That count is an estimate until the flow's synthesis of the top is
+recorded. The block then holds about 402,000 cells.
 
 1.1 Parameters
 --------------
@@ -48,7 +51,7 @@ Parameter        Value  Meaning
 ===============  =====  ===================================================
 LANES            4      event lanes
 ZONES            16     zones, one tile each
-PIXELS           4      macro-pixels per tile, 3 to 6 allowed
+PIXELS           6      macro-pixels per tile, 3 to 6 allowed
 LAGS             32     lags per macro-pixel
 COUNT_BITS       12     signed saturating counter, -2048 to +2047
 CODE_CHIPS       1024   chips per zone code
@@ -58,24 +61,37 @@ ROW_NUMBER_BITS  8      row number carried by a row end
 ===============  =====  ===================================================
 
 The sizes in the following table are derived from the parameters, with the
-values for PIXELS = 4.
+values for PIXELS = 6.
 
 ===================  =====  ===============================================
 Size                 Value  Derivation
 ===================  =====  ===============================================
 ROW_BEATS            6      384-bit counter row in 64-bit beats
-PEAK_BEATS           2      ceil(PIXELS / 2), two macro-pixels a beat
-TILE_BEATS           26     6 x PIXELS + PEAK_BEATS
-FRAME_BEATS          416    16 x TILE_BEATS
-Counter flops        1,536  PIXELS x LAGS x COUNT_BITS per tile
+PEAK_BEATS           3      ceil(PIXELS / 2), two macro-pixels a beat
+TILE_BEATS           39     6 x PIXELS + PEAK_BEATS
+FRAME_BEATS          624    16 x TILE_BEATS
+Counter flops        2,304  PIXELS x LAGS x COUNT_BITS per tile
 TILE_UPDATE_LATENCY  3      cycles from an update at the tile pins
 TILE_DRAIN_LATENCY   3      cycles from a drain request at the tile pins
 ===================  =====  ===============================================
 
-PIXELS moves the size of the design most. It is set after the first
-synthesis so that the tile comes nearest to 26,000 cells, within 3 to 6. The
-event rate does not depend on it, and the row resolution follows it. A value
-above 4 lengthens the drain beyond the guard time between rows (section 4.2).
+PIXELS moves the size of the design most. The event rate does not depend
+on it, and the row resolution follows it. It was set after the first
+synthesis of the tile in the flow (run tile-synth-1), which gave the cell
+counts in the following table. PIXELS = 6 comes nearest to the estimate of
+26,000 cells within the allowed 3 to 6.
+
+======  ======
+PIXELS  Cells
+======  ======
+3       13,610
+4       17,234
+5       18,997
+6       24,118
+======  ======
+
+With PIXELS = 6 a frame is 50% longer than with PIXELS = 4, and the drain
+no longer fits the guard time between rows (section 4.2).
 
 2 Units
 =======
@@ -94,14 +110,15 @@ Unit                      Copies  Job
                                   enough to take the words already in flight
 ``lcor_packet_decoder``   1       packet state of each lane, gate table
                                   (16 x 10 bits), expose enable, code-write
-                                  path to all SRAMs, row state and row barriers
-``lcor_code_lookup``      4       SRAM address, two ``lcor_code_sram``,
-                                  window cut
+                                  path to all SRAMs, row state, row barriers
+                                  and tile clear
+``lcor_code_lookup``      4       SRAM address and enable registers, two
+                                  ``lcor_code_sram``, window cut
 ``lcor_crossbar``         1       16 per-zone allocators and 32 output buses
                                   (16 tiles x 2 update ports)
 ``lcor_drain_collector``  1       drain sequencer, beat requests with credits,
-                                  16-to-1 beat select, output skid buffer,
-                                  tile clear
+                                  a capture register per tile column, output
+                                  buffer of 7 beats
 ========================  ======  ============================================
 
 Every SRAM, clock gate and synchronizer is reached through a wrapper.
@@ -151,25 +168,32 @@ Cycle  Unit              Work
 0      lane FIFO         word written into the FIFO
 1      decoder,          head decoded, zone allocator grants at most two
        allocator         lanes a zone by rotating priority, gate read, SRAM
-                         address and enable driven
-2      code lookup       SRAM read, 128 bits registered with offset, pixel
+                         address and enable registered beside the macros
+2      code lookup       SRAM read
+3      code lookup       128 bits of SRAM data registered with offset, pixel
                          and port
-3      code lookup       32-bit window cut and registered
-4      crossbar          each of the 32 output buses selects its granted
+4      code lookup       32-bit window cut and registered
+5      crossbar          each of the 32 output buses selects its granted
                          lane, registered at the north edge of the strip
                          under its tile column
-5      tile input        bus crosses up to four tile rows on M7, registered
+6      tile input        bus crosses up to four tile rows on M7, registered
                          at the tile pins
-6      tile accumulate   events of both ports on one macro-pixel merged
-                         into one update of 0 or +-2 per lag, registered
-7      lag bank          row read, add, saturate and write in one cycle
+7      tile accumulate   events of both ports on one macro-pixel merged
+                         into one update of 0 or +-2 per lag, deltas
+                         registered
+8      lag bank          row read, add, saturate and write in one cycle
 =====  ================  ===================================================
 
-The counter is written at the clock edge that ends cycle 7. The path takes
-cycles 0 to 7, eight of the ten cycles that are allowed, so two cycles are
-left for retiming if timing closure needs them. At the tile pins the update
-is in cycle 5 and the counters hold the new value from cycle 8, which is the
-tile's update latency of three cycles.
+The counters are written at the clock edge that ends cycle 8, 9 cycles
+after the cycle of acceptance, within the limit of 10. An assertion in
+``lcor_top`` holds the top part of the path to 7 cycles, and the tile's own
+assertions hold its 3. At the tile pins the update is in cycle 6 and the
+counters hold the new value from cycle 9, which is the tile's update
+latency of three cycles (Cochranix-LCOR Interface, section 8).
+
+The SRAM address and enable have a register stage of their own, placed
+beside the macros. Without it the gate lookup, the 10-bit subtract and the
+write select reached the SRAM pin at 779 ps before any wire was added.
 
 An event at a lane head is allocated when the block is in its row state, no
 code write takes the SRAM slot and its zone's allocator grants it. An event
@@ -178,15 +202,18 @@ when its pixel is PIXELS or more. The gate is read and the SRAM address is
 formed in the allocation stage, so configuration and events on one lane take
 effect in their lane order.
 
-The whole read-modify-write of a counter row fits in cycle 7, so an event on
+The whole read-modify-write of a counter row fits in cycle 8, so an event on
 the same macro-pixel can follow in every cycle without forwarding. Nothing
 after the allocator stalls, and a tile therefore takes two events in every
 cycle.
 
-A complete code-write packet is written into all eight SRAMs in one cycle,
-and no event is allocated in that cycle. One write is made a cycle. When
-several lanes hold a complete packet, the write rotates among them and a
-waiting lane keeps its last word at its head.
+The write of a complete code-write packet is registered twice. No event is
+allocated in the cycle after its third word is taken, in which the lookups
+register the write address, and the eight SRAMs are written one cycle
+later. One write is made a cycle. When several lanes hold a complete
+packet, the write rotates among them and a waiting lane keeps its last word
+at its head. A code-write word that breaks the sequence is dropped and
+abandons the lane's partial packet.
 
 4 Rows and drain
 ================
@@ -231,17 +258,27 @@ PIXELS  Beats per zone  Frame beats
 6       36 + 3 = 39     624
 ======  ==============  ============
 
-With ``res_tready`` held high, a drain of 416 beats takes about 430 cycles,
-which is the target for PIXELS = 4 against a guard time of about 400 cycles
-between rows. Words sent during the drain wait in the lane FIFOs, and
-``lane_ready`` falls when a FIFO is full. The top bench's workload run
-measures the drain length and the cycles in which ``lane_ready`` is low. A
-frame of 528 or 624 beats would be 27% or 50% longer, and the lanes would
-stall at every row end, so a PIXELS above 4 reopens the drain design.
+With ``res_tready`` held high, the drain of 624 beats takes 640 cycles
+(top bench, run test=workload). The guard time between rows is about 400
+cycles, and PIXELS = 6 makes the drain about 240 cycles longer than that.
+Nothing in the design can shorten it, because a frame of 624 beats needs at
+least 624 cycles on the 64-bit result stream. Words sent during the drain
+wait in the lane FIFOs, which hold 8 words each, and ``lane_ready`` falls
+when a FIFO is full. The testbench keeps sending next-row words during the
+drain, and in the same run ``lane_ready`` was low for 634 cycles. Either the
+guard time between rows must grow to about 640 cycles, or the front-end
+must hold its next-row words for up to about 630 cycles at each row end.
+This is finding R3-1 of the Cochranix-LCOR Design Review, and it is open.
 
-The collector requests a beat only when its output buffer can take every
-beat already in flight, so ``res_tready`` may fall in any cycle without loss.
-When the last beat has been read from the tiles, ``ctl_clear`` clears every
+The tiles' beats are merged in one capture register for each tile column.
+The collector's output buffer holds 7 beats, which covers the round trip of
+6 cycles from a request to the beat's transfer on the stream. A beat is
+requested only when the buffer can take every beat already in flight, so
+``res_tready`` may fall in any cycle without loss. A returned beat is
+accepted only when the collector's own request tag expects it, because
+after a short reset the tiles, which leave reset later, can still return a
+beat requested before it. When the last beat has been read from the tiles,
+``ctl_clear`` clears every
 tile, the four row ends are taken and the block enters the idle state to
 wait for the next row starts.
 
@@ -261,12 +298,13 @@ the end of the sync state follows the same rule.
 
 Both edges of ``rst_n`` pass a two-flop synchronizer in
 ``lcor_reset_sync``. Every flop has a synchronous reset, because no ASAP7
-scan flop has an asynchronous one. The reset tree is a timed pipeline. The
-strip's logic leaves reset first, and the tiles two cycles later through a
-reset register for each tile column. The ``lane_ready`` and ``res_tvalid``
-registers are reset from the pipeline stage one cycle ahead of their unit,
-so they are low in exactly the cycles in which the logic behind them is in
-reset.
+scan flop has an asynchronous one, and ``rst_n`` must therefore be held low
+for at least 8 rising clock edges (Cochranix-LCOR Interface, section 6).
+The reset tree is a timed pipeline. The ``lane_ready`` and result-stream
+registers enter reset from the synchronizer output, one cycle ahead of the
+strip, and leave it together with the strip, no earlier than the logic
+behind them. The tiles leave reset two cycles after the strip, through a
+reset register for each tile column and the tile's pin register.
 
 Reset clears the lane FIFOs, the packet state, the gate table, the expose
 enable, the collector and every counter, and opens every clock gate. The
@@ -286,18 +324,22 @@ func   941 ps (1.0625 GHz) at SS  0            enabled by the logic
 shift  10 ns (100 MHz)            1            open
 =====  =========================  ===========  ============================
 
-Clock gates sit on every lag-bank row, on the tile's pipeline registers and
-on the strip's wide registers. Each is an ``lcor_clock_gate`` whose test
-enable is ``scan_en``.
+A tile has 19 clock gates: one for each counter row, the two code pin
+registers, the two accumulate step registers, the drain beat register, the
+peak stage, the running peak and the held peaks. The strip has 105, on the
+SRAM output, window and crossbar registers, the FIFO entries and heads, the
+collector's store and output registers, the gate-table entries, and the
+decoder's packet and write registers. Each is an ``lcor_clock_gate``, opens
+in reset and takes ``scan_en`` as its test enable.
 
 5.3 Test
 --------
 
 The block has full scan. Each tile has two chains, and the top has eight
 chains that pass its own flops and the 32 tile chains, four tile chains in
-each. With about 2,300 flops a tile, a top chain holds about 4,600 tile flops
-and an eighth of the top's own. By this estimate a load takes about 50 us
-at 10 ns a shift.
+each. With 2,803 flops a tile at synthesis (run tile-synth-1), a top chain
+holds about 5,600 tile flops and an eighth of the top's own. By this
+estimate a load takes about 60 us at 10 ns a shift.
 
 ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the
 tile pins, and ``scan_en`` is a buffered net. A registered scan enable would
@@ -309,45 +351,50 @@ leave the tiles shifting for one cycle after the top has captured.
 6.1 Tile
 --------
 
-The first outline of the tile is derived in the following table.
+The tile's outline is derived in the following table from its first
+synthesis (run tile-synth-1).
 
-=================================  ============
-Quantity                           Value
-=================================  ============
-Flops, 2,300 x 0.36 um2            828 um2
-Other cells, 23,700 x 0.09 um2     2,133 um2
-Cell area                          about 2,950 um2
-Outline at 56% utilization         5,290 um2
-Side of the square                 73 um
-=================================  ============
+======================================  ============
+Quantity                                Value
+======================================  ============
+Cell area at synthesis                  2,907 um2
+Scan flops in place of plain flops      204 um2
+Cell area with scan                     3,111 um2
+Core at 56% utilization                 5,555 um2
+Core side on the row and site grid      74.52 um
+Die side, with 1.08 um at each side     76.68 um
+======================================  ============
 
-The first synthesis sets the final side, and the top's outline follows it.
+The tile's utilization is 56% at the floorplan and 53% after placement
+(run tile-place-1), because timing-driven placement removed buffers that
+synthesis had inserted. The top's outline follows from the die side.
 
 The lag bank is placed in lag slices, each holding one lag's counters, read
 multiplexers and adders. Only the code bits, the pixel selects and the drain
 and peak trees cross the slices. Every signal pin is on the south edge, with
 ``clk`` at its centre, and the input and drain output registers are placed
-along it. The tile has 152 pins on a 73 um edge, or about 0.48 um a pin. The
+along it. The tile has 152 pins on a 76.68 um edge, or about 0.5 um a pin. The
 tile routes on M1 to M6, and its M6 straps are its power pins.
 
 6.2 Top
 -------
 
 The top's outline is derived in the following table, with a tile side of
-73 um.
+76.68 um. The channels are at most 12 um, a little less where the tile
+pitch is rounded down to the row and site grid.
 
 ========================================  ==================
 Dimension                                 Value
 ========================================  ==================
-Tiles across, 4 x 73 um                   292 um
+Tiles across, 4 x 76.68 um                306.72 um
 Channels across, 3 x 12 um                36 um
-Width with about 1 um at each side        about 330 um
+Width with 2.16 um at each side           about 347 um
 Strip                                     about 40 um
 Channel between strip and first row       12 um
-Tiles up, 4 x 73 um                       292 um
+Tiles up, 4 x 76.68 um                    306.72 um
 Channels up, 3 x 12 um                    36 um
-Height with south and north margins       about 385 um
-Area                                      about 0.127 mm2
+Height with 2.16 um south and north       about 399 um
+Area                                      about 0.138 mm2
 ========================================  ==================
 
 The strip runs along the whole south edge and follows the data flow from
@@ -363,8 +410,8 @@ output registers sit on the strip's north edge under their tile columns,
 and the collector sits at the east end beside the ``res_`` pins. The buses
 of a column run north on M7 over the tiles below their target and drop to
 its pins in the channel under it. Over the first tile row a column carries
-the wires of the three tiles above, about 450 wires on about 1,140 M7 tracks
-(73 um at a 0.064 um pitch), or 40% before the M7 power straps.
+the wires of the three tiles above, about 450 wires on about 1,200 M7 tracks
+(76.68 um at a 0.064 um pitch), or 38% before the M7 power straps.
 
 The pin edges are given in the following table.
 
@@ -475,7 +522,7 @@ both directions. A tile path between a pin and its register then has about
 350 ps (376 ps less the uncertainty). Outside, about 560 ps covers the
 strip register's clock-to-output and the wire from the strip to the tile.
 The longest such wire reaches the fourth tile row, whose pins are
-12 + 3 x (73 + 12) = 267 um north of the strip, or about 300 um with the run
+12 + 3 x (76.68 + 12) = 278 um north of the strip, or about 310 um with the run
 along the channel. The tiles are hard blocks, so repeaters on these buses
 can only be placed in the strip and the channels.
 
@@ -489,8 +536,8 @@ estimate.
 10 Targets
 ==========
 
-The targets are given in the following table. Every figure is a target and
-none has been measured yet. The results are recorded with the runs.
+The targets are given in the following table. The measured results are
+recorded with the runs.
 
 =====================  ===========================================  ========================
 Target                 Value                                        Checked by
@@ -519,12 +566,18 @@ IR drop                3% per rail, 0.5% tile and 2.5% top,         sign-off ir
                        3 mW per SRAM
 Test                   full scan, two chains per tile and eight     scan shift simulation
                        at the top, clock gates in every tile
-Event path             at most 10 cycles from lane acceptance to    top bench
-                       counter write
+Event path             at most 10 cycles from lane acceptance to    assertions in ``lcor_top``
+                       counter write                                and ``lcor_tile``, top
+                                                                    bench
 Sustained burst        every lane accepts in every cycle, target    top bench, run
                        tiles retire two events a cycle (100%)       test=workload
 Tile retire rate       two events a cycle, same macro-pixel         tile bench, run
                        included (100%)                              test=workload
-Drain                  416 beats, about 430 cycles                  top bench, run
-                                                                    test=workload
+Drain                  624 beats within the guard time of about     top bench, run
+                       400 cycles between rows                      test=workload
 =====================  ===========================================  ========================
+
+The tile's utilization is 56% at the floorplan and 53% after placement
+(run tile-place-1). The drain takes 640 cycles (top bench, run
+test=workload) and misses the guard time (section 4.2). The clock tree,
+routing, sign-off timing, IR drop and power are not measured yet.

@@ -159,7 +159,9 @@ module lcor_packet_decoder
   // requesting lane for its zone comes before it in that zone's order, and the
   // count of lanes before it selects its update port. The grant is formed for
   // all four pointer values while the pointer of the lane's zone is looked up,
-  // so the lookup does not add to the pop path.
+  // so the lookup does not add to the pop path. The grant is qualified by the
+  // request again because an empty head's zone field is unknown in four-state
+  // simulation, and the pointer looked up with it would make the grant unknown.
   logic                             events_open;
   logic [LANES-1:0]                 pixel_ok;
   logic [LANES-1:0]                 request;
@@ -200,7 +202,7 @@ module lcor_packet_decoder
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      grant[lane]      = grant_at[{LANE_BITS'(lane), lane_pointer[lane]}];
+      grant[lane]      = request[lane] & grant_at[{LANE_BITS'(lane), lane_pointer[lane]}];
       grant_port[lane] = port_at[{LANE_BITS'(lane), lane_pointer[lane]}];
     end
   end

@@ -17,6 +17,7 @@ module lcor_fourstate_tb;
   localparam int                         UNKNOWN_CYCLES  = 4;
   localparam int                         RESET_CYCLES    = 10;
   localparam int                         CHECK_DELAY     = 4;
+  localparam int                         IDLE_CYCLES     = 6;
   localparam int                         SETTLE_CYCLES   = 40;
   localparam int                         WATCHDOG_CYCLES = 4000;
   localparam logic [ROW_NUMBER_BITS-1:0] FIRST_ROW       = 8'd41;
@@ -133,12 +134,13 @@ module lcor_fourstate_tb;
   // ---------------------------------------------------------------------------
   // Lane words
   // ---------------------------------------------------------------------------
+  // Reserved bits are unknown, as they are ignored on input.
   function automatic logic [31:0] row_end_word(input logic [ROW_NUMBER_BITS-1:0] number);
-    return {WORD_EXPOSURE, EXPOSE_ROW_END, 20'd0, number};
+    return {WORD_EXPOSURE, EXPOSE_ROW_END, 20'bx, number};
   endfunction
 
   function automatic logic [31:0] row_start_word();
-    return {WORD_EXPOSURE, EXPOSE_ROW_START, 28'd0};
+    return {WORD_EXPOSURE, EXPOSE_ROW_START, 28'bx};
   endfunction
 
   // One word on every lane. Each lane holds its word until the lane takes it,
@@ -179,6 +181,8 @@ module lcor_fourstate_tb;
     repeat (UNKNOWN_CYCLES) @(negedge clk);
 
     // reset
+    // res_tready stays low until the drain, so that a stream register left
+    // without a reset holds its unknown value.
     rst_n       = 1'b0;
     lane_valid  = '0;
     res_tready  = 1'b0;
@@ -189,10 +193,14 @@ module lcor_fourstate_tb;
     rst_n    = 1'b1;
     in_reset = 1'b0;
 
-    // row protocol from sync
+    // row protocol from sync, with idle lanes between the words
+    repeat (IDLE_CYCLES) @(negedge clk);
     send_all(row_end_word(FIRST_ROW));
+
+    repeat (IDLE_CYCLES) @(negedge clk);
     send_all(row_start_word());
 
+    repeat (IDLE_CYCLES) @(negedge clk);
     frame_expected = 1'b1;
     res_tready     = 1'b1;
     send_all(row_end_word(FIRST_ROW + 1'b1));

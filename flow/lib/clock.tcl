@@ -142,3 +142,185 @@ proc report_clock_tree {clock clock_port limits} {
   }
   return [dict create spreads $spreads failures $failures]
 }
+
+# -----------------------------------------------------------------------------
+# Root and branches
+# -----------------------------------------------------------------------------
+
+# Splits the net of clock_port into the tree's top level. A root buffer of
+# root_master at the port drives every clock gate that the port drove and a
+# branch buffer of branch_master at the centre of the registers that the
+# port drove, which then hang on the branch buffer.
+proc build_clock_root {clock_port root_master branch_master} {
+  set block [ord::get_db_block]
+  set port  [$block findBTerm $clock_port]
+  set net   [$port getNet]
+  set box   [$port getBBox]
+  set core  [$block getCoreArea]
+
+  set gates {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^ICG} [$master getName]]} {
+      lappend gates $iterm
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend registers $iterm
+    } else {
+      error "clock port $clock_port drives [[$iterm getInst] getName] ([$master getName]), neither a gate nor a register"
+    }
+  }
+
+  set root_net [odb::dbNet_create $block ${clock_port}_root]
+  set branch_net [odb::dbNet_create $block ${clock_port}_registers]
+  $root_net setSigType CLOCK
+  $branch_net setSigType CLOCK
+  foreach iterm [concat $gates $registers] {
+    $iterm disconnect
+  }
+  foreach iterm $gates {
+    $iterm connect $root_net
+  }
+  foreach iterm $registers {
+    $iterm connect $branch_net
+  }
+
+  set x_pin [expr {([$box xMin] + [$box xMax]) / 2}]
+  place_buffer ${clock_port}_root_buffer $root_master $net $root_net $x_pin [$core yMin]
+
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [instance_centre [$iterm getInst]] x_register y_register
+    incr x $x_register
+    incr y $y_register
+  }
+  set count [llength $registers]
+  place_buffer ${clock_port}_registers_buffer $branch_master $root_net $branch_net \
+    [expr {$x / $count}] [expr {$y / $count}]
+
+  puts "Clock root: [llength $gates] clock gates and a branch of $count registers"
+}
+
+# Roots of the branches below the top level that build_clock_root made: the
+# clock gates and the registers' branch buffer, by instance name.
+proc clock_branch_roots {clock_port} {
+  set roots [list ${clock_port}_registers_buffer]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      lappend roots [$inst getName]
+    }
+  }
+  return $roots
+}
+
+# Output nets of the branch roots, by name, for the tree builder.
+proc clock_branch_nets {roots} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach root $roots {
+    foreach iterm [[$block findInst $root] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  return $nets
+}
+
+# Branch root of every register: the instance, among those named in roots,
+# that its clock passes last. Returns a dict from the register's clock pin,
+# by its timing name, to the root's name.
+proc clock_branches {roots} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    set branch ""
+    while {$net ne "NULL" && $branch eq ""} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} break
+      if {[$driver getName] in $roots} {
+        set branch [$driver getName]
+        break
+      }
+      set net "NULL"
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$branch eq ""} {
+      error "the clock of [$inst getName] passes none of the branch roots"
+    }
+    dict set found [string map {\\ {}} [$inst getName]]/CLK $branch
+  }
+  return $found
+}
+
+# Mean latency of each branch at corner, in ps, from register_latencies.
+proc branch_latencies {clock clock_port branches corner} {
+  set sums [dict create]
+  dict for {pin times} [dict get [register_latencies $clock $clock_port] $corner] {
+    set branch [dict get $branches $pin]
+    dict lappend sums $branch [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+  }
+  return [dict map {branch values} $sums {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }]
+}
+
+# Delays the branches whose mean latency at corner lies more than tolerance
+# ps below the latest branch's, with buffers of pad_master in front of the
+# root's clock input, about pad_ps each. Parasitics are estimated again
+# after each of at most rounds rounds. Roots are instance names.
+proc balance_clock_branches {clock clock_port roots corner tolerance pad_master pad_ps rounds} {
+  set block    [ord::get_db_block]
+  set master   [[ord::get_db] findMaster $pad_master]
+  set branches [clock_branches $roots]
+  set pads 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set means  [branch_latencies $clock $clock_port $branches $corner]
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set added 0
+    dict for {root mean} $means {
+      set count [expr {round(($target - $mean) / $pad_ps)}]
+      if {$target - $mean <= $tolerance || $count == 0} continue
+      set inst [$block findInst $root]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+          set input $iterm
+        }
+      }
+      lassign [$inst getLocation] x y
+      for {set pad 0} {$pad < $count} {incr pad} {
+        set from [$input getNet]
+        set to [odb::dbNet_create $block clock_pad_net_$pads]
+        $to setSigType CLOCK
+        $input disconnect
+        $input connect $to
+        place_buffer clock_pad_$pads $pad_master $from $to $x $y
+        incr pads
+        incr added
+      }
+    }
+    puts [format "Clock balance round %d: branches %.1f to %.1f ps at %s, %d pads added" \
+            $round [tcl::mathfunc::min {*}[dict values $means]] $target $corner $added]
+    if {$added == 0} break
+  }
+  estimate_parasitics -placement
+  set means [branch_latencies $clock $clock_port $branches $corner]
+  dict for {root mean} $means {
+    puts [format "  %-60s %6.1f ps" $root $mean]
+  }
+  return $pads
+}

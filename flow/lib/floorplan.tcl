@@ -52,6 +52,12 @@ proc scan_width {twins insts} {
   return [expr {$width / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# Centre of an instance in dbu.
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Side of a square that holds area at the utilization in percent, rounded to
 # the nearest multiple of grid.
 proc square_side {area utilization grid} {
@@ -112,4 +118,25 @@ proc bus_bits {port first last} {
 # order given.
 proc south_pins {names x_low x_high} {
   set_io_pin_constraint -pin_names $names -region bottom:$x_low-$x_high -group -order
+}
+
+# -----------------------------------------------------------------------------
+# Buffers
+# -----------------------------------------------------------------------------
+
+# A buffer of master named name from from_net to to_net, placed at x y in
+# dbu for the detailed placer to legalize.
+proc place_buffer {name master from_net to_net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} {
+      $iterm connect $from_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $to_net
+    }
+  }
+  return $inst
 }

@@ -94,12 +94,6 @@ proc open_scan_inputs {scan_pattern input_pin} {
 # Chains
 # -----------------------------------------------------------------------------
 
-# Centre of an instance in dbu.
-proc instance_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Orders the flops in vertical strips of strip_width dbu, from the strip
 # farthest from x_near to the nearest. Strips run up and down in turn, and
 # their number is even, so that the order starts and ends at the bottom.
@@ -130,23 +124,6 @@ proc order_in_strips {flops x_near strip_width} {
     }
   }
   return $order
-}
-
-# A buffer of master named name, from from_net to to_net, placed at x y in
-# dbu for the detailed placer to legalize.
-proc insert_port_buffer {name master from_net to_net x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      $iterm connect $from_net
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $to_net
-    }
-  }
-  return $inst
 }
 
 # Manhattan distance between two points {x y}.
@@ -204,7 +181,7 @@ proc stitch_scan_chains {scan_pattern chains strip_width buffer_master} {
       error "scan input $in_name drives logic already"
     }
     set tail [odb::dbNet_create $block "${in_base}_buffered"]
-    insert_port_buffer "${in_base}_buffer" $buffer_master $in_net $tail [$in_box xMin] $y_row
+    place_buffer "${in_base}_buffer" $buffer_master $in_net $tail [$in_box xMin] $y_row
 
     # flops
     set point [list [$in_box xMin] [$in_box yMin]]
@@ -230,7 +207,7 @@ proc stitch_scan_chains {scan_pattern chains strip_width buffer_master} {
       }
       odb::dbInst_destroy $driver
     }
-    insert_port_buffer "${out_base}_buffer" $buffer_master $tail $out_net [$out_box xMin] $y_row
+    place_buffer "${out_base}_buffer" $buffer_master $tail $out_net [$out_box xMin] $y_row
     set wire [expr {$wire + [manhattan $point [list [$out_box xMin] [$out_box yMin]]]}]
 
     lappend lengths [llength $order]
