@@ -32,7 +32,7 @@ set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out[*]}]
 
 # functional ports, at the scan ports' 40% of the period
-set data_inputs [get_ports {lane_valid[*] lane_data[*] res_tready}]
+set data_inputs  [get_ports {lane_valid[*] lane_data[*] res_tready}]
 set data_outputs [get_ports {lane_ready[*] res_tvalid res_tdata[*] res_tlast}]
 set_input_delay  {*}$outside -max 4000 $data_inputs
 set_input_delay  {*}$outside -min 0    $data_inputs

@@ -7,12 +7,17 @@ TILE_STAMPS = $(TILE_OUT)/stamps
 TILE_VIEWS  = $(TILE_OUT)/views
 TILE_FLOW   = flow/lcor_tile
 TILE_CONFIG = $(TILE_FLOW)/config.mk
+TILE_CTS    = $(TILE_FLOW)/cts.mk
+TILE_ROUTE  = $(TILE_FLOW)/route.mk
 TILE_RTL   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/lcor_tile.json"))["files"]))')
 TILE_SDC    = $(TILE_FLOW)/lcor_tile.sdc constraints/lcor_tile_common.sdc
 TILE_CORES ?= 6
 
-# Every stage after synthesis reads these.
-TILE_COMMON = $(TILE_CONFIG) $(TILE_SDC) $(TILE_FLOW)/setup.tcl $(sort $(wildcard flow/lib/*.tcl))
+# Every stage after synthesis reads these. The clock tree and routing stages
+# read their own settings too.
+TILE_COMMON = $(TILE_CONFIG) $(TILE_SDC) $(TILE_FLOW)/setup.tcl \
+              $(filter-out flow/lib/clock.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+TILE_LATER  = $(TILE_COMMON) flow/lib/clock.tcl $(TILE_CTS) $(TILE_ROUTE)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
 # line. DFFHQx4 has no scan twin. Synthesis maps to LVT alone, and repair
@@ -86,16 +91,16 @@ $(eval $(call tile_stamp,place_global,$(TILE_COMMON) $(TILE_FLOW)/place_global.t
 $(eval $(call tile_stamp,place,$(TILE_COMMON) $(TILE_FLOW)/place_detail.tcl, \
          $(TILE_OUT)/3_3_place_gp.odb,$(TILE_DONT_USE)))
 
-$(eval $(call tile_stamp,cts,$(TILE_COMMON) $(TILE_FLOW)/cts_setup.tcl $(TILE_FLOW)/cts_repair.tcl, \
+$(eval $(call tile_stamp,cts,$(TILE_COMMON) flow/lib/clock.tcl $(TILE_CTS) $(TILE_FLOW)/cts_setup.tcl $(TILE_FLOW)/cts_repair.tcl, \
          $(TILE_OUT)/3_place.odb,$(TILE_DONT_USE)))
 
-$(eval $(call tile_stamp,grt,$(TILE_COMMON) $(TILE_FLOW)/grt_check.tcl, \
+$(eval $(call tile_stamp,grt,$(TILE_LATER) $(TILE_FLOW)/grt_check.tcl, \
          $(TILE_OUT)/4_cts.odb,$(TILE_DONT_USE)))
 
-$(eval $(call tile_stamp,route,$(TILE_COMMON) $(TILE_FLOW)/route_check.tcl, \
+$(eval $(call tile_stamp,route,$(TILE_LATER) $(TILE_FLOW)/route_check.tcl, \
          $(TILE_OUT)/5_1_grt.odb,$(TILE_DONT_USE)))
 
-$(eval $(call tile_stamp,final,$(TILE_COMMON),$(TILE_OUT)/5_route.odb,$(TILE_DONT_USE)))
+$(eval $(call tile_stamp,final,$(TILE_LATER),$(TILE_OUT)/5_route.odb,$(TILE_DONT_USE)))
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -145,7 +150,7 @@ TILE_VIEW_STAGE  ?= $(or $(lastword $(basename $(notdir $(wildcard \
 TILE_VIEW_ODB     = $(TILE_OUT)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_CORNERS = slow typical fast
 
-$(eval $(call tile_stamp,views,$(TILE_COMMON) $(TILE_FLOW)/views.tcl,$(TILE_VIEW_ODB)))
+$(eval $(call tile_stamp,views,$(TILE_LATER) $(TILE_FLOW)/views.tcl,$(TILE_VIEW_ODB)))
 
 $(TILE_VIEWS)/lcor_tile.lef $(TILE_VIEW_CORNERS:%=$(TILE_VIEWS)/lcor_tile_%.lib) &: $(TILE_STAMPS)/views.sum
 	rm -rf $(TILE_VIEWS)

@@ -67,7 +67,7 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb flow/lib/checks.tcl flow/lib/
                             $(TOP_FLOW)/setup.tcl \
                             $(TOP_FLOW)/floorplan_plan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl \
                             $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/tapcell.tcl \
-                            $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl
+                            $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_FLOW)/fastroute.tcl
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
 
 $(TOP_OUT)/3_3_place_gp.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_FLOW)/place_check.tcl

@@ -74,7 +74,7 @@ lib  = { slow = "$tile_views/lcor_tile_slow.lib", typical = "$tile_views/lcor_ti
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are built in the layout; the RTL ties scan_out low"
+reason = "the layout swaps in scan flops and stitches the chains, and the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "reset"

@@ -79,31 +79,17 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/place_global.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/place_detail.tcl
 
 # -----------------------------------------------------------------------------
-# Clock tree
-# -----------------------------------------------------------------------------
-
-# A tree of BUFx12 on M5-like wires. The stock repair after the tree is
-# skipped, because the port budgets count from the built tree's mean arrival:
-# cts_repair.tcl reads the constraints again before it repairs.
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(TILE_FLOW_DIR)/cts_setup.tcl
-export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
-
-# -----------------------------------------------------------------------------
-# Timing repair
-# -----------------------------------------------------------------------------
-
-# Hold is repaired at both corners with 15 ps in hand: hold inside the tile
-# reads 4 to 6 ps worse in flat timing at the top than alone, and the flow's
-# parasitics differ from sign-off's extraction. Setup keeps 10 ps for the
-# latter.
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 10
-
-# -----------------------------------------------------------------------------
-# Routing
+# Routing layers
 # -----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# -----------------------------------------------------------------------------
+# Later stages
+# -----------------------------------------------------------------------------
+
+# The settings of the clock tree and routing stages live in files of their
+# own, so that a change there rebuilds only from that stage.
+include $(TILE_FLOW_DIR)/cts.mk
+include $(TILE_FLOW_DIR)/route.mk

@@ -55,6 +55,25 @@ namespace eval tile {
   # the platform's mean of all layers.
   variable clock_layer M5
 
+  # The root buffer sits at the clock pin and drives the clock gates near it,
+  # a buffer for the gates farther away and a buffer for the ungated
+  # registers. The tree builder then builds one branch below each gate and
+  # below the registers' buffer. The clock cells are SLVT, which takes about
+  # a fifth off the insertion.
+  variable clock_root_buffer   BUFx16f_ASAP7_75t_SL
+  variable clock_branch_buffer BUFx12_ASAP7_75t_SL
+  variable clock_tree_buffer   BUFx16f_ASAP7_75t_SL
+  variable clock_gate_flavour  SL
+  variable clock_near_gates    20
+  variable clock_cluster_size  30
+  variable clock_cluster_um    30
+
+  # The branches are balanced at the slow corner by buffers in front of the
+  # early branches' roots, each worth about pad_ps, to within tolerance_ps.
+  variable clock_pad_buffer    BUFx4_ASAP7_75t_SL
+  variable clock_pad_ps        22
+  variable clock_tolerance_ps  6
+
   # Insertion from the clock pin to the latest flop at the slow corner, and
   # the tile's own skew at both corners, in ps. The tile takes 190 ps of the
   # block's insertion cap and 50 ps of the block's skew, which leaves the top

@@ -105,3 +105,4 @@ export SETUP_SLACK_MARGIN = 0
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL     = $(TOP_FLOW_DIR)/fastroute.tcl

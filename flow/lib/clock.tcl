@@ -20,6 +20,23 @@ proc clock_tree_built {clock_port} {
   return 0
 }
 
+# Moves every clock gate to its twin of the threshold flavour, such as SL.
+proc clock_gates_to_flavour {flavour} {
+  set db [ord::get_db]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+)_ASAP7_75t_[A-Z]+$} $name -> base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_$flavour]
+    if {$twin eq "NULL"} {
+      error "clock gate $name has no twin of flavour $flavour"
+    }
+    $inst swapMaster $twin
+    incr count
+  }
+  puts "Clock gates: $count moved to flavour $flavour"
+}
+
 # -----------------------------------------------------------------------------
 # Insertion and skew
 # -----------------------------------------------------------------------------
@@ -147,60 +164,81 @@ proc report_clock_tree {clock clock_port limits} {
 # Root and branches
 # -----------------------------------------------------------------------------
 
+# Centre of a list of instance terminals' instances, in dbu.
+proc terminals_centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [instance_centre [$iterm getInst]] x_inst y_inst
+    incr x $x_inst
+    incr y $y_inst
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
 # Splits the net of clock_port into the tree's top level. A root buffer of
-# root_master at the port drives every clock gate that the port drove and a
+# root_master at the port drives the clock gates that lie within near_um of
+# it, a buffer of branch_master at the centre of the other gates, and a
 # branch buffer of branch_master at the centre of the registers that the
-# port drove, which then hang on the branch buffer.
-proc build_clock_root {clock_port root_master branch_master} {
+# port drove, which then hang on the branch buffer. The gates and the
+# branch buffer are the roots of the branches that the tree builder builds.
+proc build_clock_root {clock_port root_master branch_master near_um} {
   set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
   set port  [$block findBTerm $clock_port]
   set net   [$port getNet]
   set box   [$port getBBox]
   set core  [$block getCoreArea]
+  set root_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [$core yMin]]
 
-  set gates {}
+  set near {}
+  set far {}
   set registers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[regexp {^ICG} [$master getName]]} {
-      lappend gates $iterm
-    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      if {[manhattan $root_point [instance_centre $inst]] <= $near_um * $dbu} {
+        lappend near $iterm
+      } else {
+        lappend far $iterm
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master]} {
       lappend registers $iterm
     } else {
-      error "clock port $clock_port drives [[$iterm getInst] getName] ([$master getName]), neither a gate nor a register"
+      error "clock port $clock_port drives [$inst getName] ($master), neither a gate nor a register"
     }
+  }
+  foreach iterm [concat $near $far $registers] {
+    $iterm disconnect
   }
 
   set root_net [odb::dbNet_create $block ${clock_port}_root]
-  set branch_net [odb::dbNet_create $block ${clock_port}_registers]
   $root_net setSigType CLOCK
-  $branch_net setSigType CLOCK
-  foreach iterm [concat $gates $registers] {
-    $iterm disconnect
-  }
-  foreach iterm $gates {
+  place_buffer ${clock_port}_root_buffer $root_master $net $root_net {*}$root_point
+  foreach iterm $near {
     $iterm connect $root_net
   }
+
+  if {[llength $far]} {
+    set far_net [odb::dbNet_create $block ${clock_port}_far_gates]
+    $far_net setSigType CLOCK
+    place_buffer ${clock_port}_far_gates_buffer $branch_master $root_net $far_net {*}[terminals_centre $far]
+    foreach iterm $far {
+      $iterm connect $far_net
+    }
+  }
+
+  set branch_net [odb::dbNet_create $block ${clock_port}_registers]
+  $branch_net setSigType CLOCK
+  place_buffer ${clock_port}_registers_buffer $branch_master $root_net $branch_net \
+    {*}[terminals_centre $registers]
   foreach iterm $registers {
     $iterm connect $branch_net
   }
 
-  set x_pin [expr {([$box xMin] + [$box xMax]) / 2}]
-  place_buffer ${clock_port}_root_buffer $root_master $net $root_net $x_pin [$core yMin]
-
-  set x 0
-  set y 0
-  foreach iterm $registers {
-    lassign [instance_centre [$iterm getInst]] x_register y_register
-    incr x $x_register
-    incr y $y_register
-  }
-  set count [llength $registers]
-  place_buffer ${clock_port}_registers_buffer $branch_master $root_net $branch_net \
-    [expr {$x / $count}] [expr {$y / $count}]
-
-  puts "Clock root: [llength $gates] clock gates and a branch of $count registers"
+  puts "Clock root: [llength $near] clock gates near the port, [llength $far] far, a branch of [llength $registers] registers"
 }
 
 # Roots of the branches below the top level that build_clock_root made: the
@@ -266,35 +304,51 @@ proc clock_branches {roots} {
   return $found
 }
 
-# Mean latency of each branch at corner, in ps, from register_latencies.
+# Mean and highest latency of each branch at corner, in ps, from
+# register_latencies, as a dict from branch root to {mean highest}.
 proc branch_latencies {clock clock_port branches corner} {
-  set sums [dict create]
+  set values [dict create]
   dict for {pin times} [dict get [register_latencies $clock $clock_port] $corner] {
     set branch [dict get $branches $pin]
-    dict lappend sums $branch [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+    dict lappend values $branch [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
   }
-  return [dict map {branch values} $sums {
-    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  return [dict map {branch latencies} $values {
+    list [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] \
+         [tcl::mathfunc::max {*}$latencies]
   }]
 }
 
 # Delays the branches whose mean latency at corner lies more than tolerance
-# ps below the latest branch's, with buffers of pad_master in front of the
-# root's clock input, about pad_ps each. Parasitics are estimated again
-# after each of at most rounds rounds. Roots are instance names.
+# ps below that of the latest branch, with buffers of pad_master in front of
+# the root's clock input. A branch is delayed by whole pads for as long as
+# its mean stays below the latest branch's mean and its highest latency
+# below the highest of all, so that the insertion does not grow. A pad is
+# first taken as pad_ps, and then as what the branch's earlier pads gave.
+# Parasitics are estimated again after each of at most rounds rounds. Roots
+# are instance names.
 proc balance_clock_branches {clock clock_port roots corner tolerance pad_master pad_ps rounds} {
   set block    [ord::get_db_block]
-  set master   [[ord::get_db] findMaster $pad_master]
   set branches [clock_branches $roots]
-  set pads 0
+  estimate_parasitics -placement
+  set start   [branch_latencies $clock $clock_port $branches $corner]
+  set target  [tcl::mathfunc::max {*}[lmap entry [dict values $start] {lindex $entry 0}]]
+  set highest [tcl::mathfunc::max {*}[lmap entry [dict values $start] {lindex $entry 1}]]
+  set latest  $start
+  set added   [dict map {root entry} $start {expr 0}]
+  set pads    0
   for {set round 1} {$round <= $rounds} {incr round} {
-    estimate_parasitics -placement
-    set means  [branch_latencies $clock $clock_port $branches $corner]
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set added 0
-    dict for {root mean} $means {
-      set count [expr {round(($target - $mean) / $pad_ps)}]
-      if {$target - $mean <= $tolerance || $count == 0} continue
+    set count_round 0
+    dict for {root entry} $latest {
+      lassign $entry mean high
+      if {$target - $mean <= $tolerance} continue
+      set step $pad_ps
+      if {[dict get $added $root] > 0} {
+        set step [expr {($mean - [lindex [dict get $start $root] 0]) / [dict get $added $root]}]
+      }
+      set room  [expr {min($target - $mean, $highest - $high)}]
+      set count [expr {int(floor($room / $step))}]
+      if {$count <= 0} continue
+
       set inst [$block findInst $root]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
@@ -310,17 +364,20 @@ proc balance_clock_branches {clock clock_port roots corner tolerance pad_master 
         $input connect $to
         place_buffer clock_pad_$pads $pad_master $from $to $x $y
         incr pads
-        incr added
       }
+      dict incr added $root $count
+      incr count_round $count
     }
-    puts [format "Clock balance round %d: branches %.1f to %.1f ps at %s, %d pads added" \
-            $round [tcl::mathfunc::min {*}[dict values $means]] $target $corner $added]
-    if {$added == 0} break
+    estimate_parasitics -placement
+    set latest [branch_latencies $clock $clock_port $branches $corner]
+    set means  [lmap entry [dict values $latest] {lindex $entry 0}]
+    puts [format "Clock balance round %d: %d pads, branch means %.1f to %.1f ps at %s, target %.1f ps" \
+            $round $count_round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+            $corner $target]
+    if {$count_round == 0} break
   }
-  estimate_parasitics -placement
-  set means [branch_latencies $clock $clock_port $branches $corner]
-  dict for {root mean} $means {
-    puts [format "  %-60s %6.1f ps" $root $mean]
+  dict for {root entry} $latest {
+    puts [format "  %-60s mean %6.1f ps, highest %6.1f ps, %d pads" $root {*}$entry [dict get $added $root]]
   }
   return $pads
 }

@@ -58,6 +58,11 @@ proc instance_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Manhattan distance between two points {x y}.
+proc manhattan {from to} {
+  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
+}
+
 # Side of a square that holds area at the utilization in percent, rounded to
 # the nearest multiple of grid.
 proc square_side {area utilization grid} {

@@ -126,11 +126,6 @@ proc order_in_strips {flops x_near strip_width} {
   return $order
 }
 
-# Manhattan distance between two points {x y}.
-proc manhattan {from to} {
-  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
-}
-
 # Stitches the scan flops, whose masters match scan_pattern, into the chains
 # between the port pairs in chains ({scan_in scan_out} each), by location.
 # The flops are split by x into as many groups as chains, west to east, and

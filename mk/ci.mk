@@ -1,0 +1,35 @@
+# ==============================================================================
+# ci.mk : checks made on every landing
+# ==============================================================================
+
+CI_OUT = $(BUILD)/ci
+
+.PHONY: ci ci-function-tile ci-function-top ci-layout
+
+# ------------------------------------------------------------------------------
+# All checks, side by side
+# ------------------------------------------------------------------------------
+
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-top ci-layout fourstate
+
+# ------------------------------------------------------------------------------
+# Benches and mutants
+# ------------------------------------------------------------------------------
+
+ci-function-tile:
+	signoff run signoff/lcor_tile.toml --only lock,design,bench,mutants -j 2 --out $(CI_OUT)/function-tile
+
+ci-function-top:
+	signoff run signoff/lcor_top.toml --only lock,design,bench,mutants -j 6 --out $(CI_OUT)/function-top
+
+# ------------------------------------------------------------------------------
+# Layout through placement
+# ------------------------------------------------------------------------------
+
+# The tile is placed first, and the top is placed against the tile's views
+# from that placed database.
+ci-layout:
+	$(MAKE) --no-print-directory lcor_tile-ci TILE_CORES=4
+	$(MAKE) --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=4
+	$(MAKE) --no-print-directory lcor_top-ci TOP_CORES=3

@@ -1,0 +1,77 @@
+# Cochranix-LCOR
+
+Cochranix-LCOR is the space-time coded flash correlator of a SPAD lidar
+receiver, built as an ASAP7 macro for 1.0625 GHz (941 ps at SS, 0.63 V,
+100 C). Four 32-bit event lanes feed a control strip that decodes packets,
+looks up each event's 32-chip code window in eight SRAMs and sends it to the
+tile of its zone. Sixteen hardened tiles (`lcor_tile`) keep signed 12-bit
+histograms of 32 lags for six macro-pixels each, and at every row end the
+block drains them, with their peaks, on a 64-bit AXI4-Stream.
+
+![Top level placed with its 16 tiles, the strip and eight SRAMs](doc/images/lcor_top_place.png)
+
+The design is not signed off. Its figures come from commit `COMMIT` unless a
+row names another.
+
+## Targets and results
+
+The targets of the specification are given against the measured results in
+the following table. A run name refers to its record under `runs/`.
+
+| Target                                  | Limit                          | Result                                     | Run            |
+|-----------------------------------------|--------------------------------|--------------------------------------------|----------------|
+| Sustained burst, lanes accepting        | 100%                           | 100%                                       | bench-1        |
+| Sustained burst, target tiles retiring  | 100%                           | 100%                                       | bench-1        |
+| Tile retire rate, two events a cycle    | 100%                           | 100%                                       | bench-1        |
+| Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                   | bench-1        |
+| Drain in the guard time                 | about 400 cycles               | 640 cycles (PIXELS = 6), open: R3-1        | bench-1        |
+| Tile setup at SS, placed, ideal clock   | WNS at least -47 ps            | +8.9 ps (scan_en free), +57.8 ps (func)    | tile-place-1   |
+| Top setup at SS, placed, ideal clock    | WNS at least -47 ps            | TOPWNS                                     | top-place-1    |
+| Tile utilization, square outline        | 56%                            | 56% at floorplan, 53% placed, 76.68 um     | tile-place-1   |
+| Channels between tiles                  | at most 12 um                  | TOPCHANNEL                                 | top-place-1    |
+| SLVT share                              | at most 25% of cells           | 0% (tile, placed)                          | tile-place-1   |
+| Clock insertion, pin to every flop      | at most 595 ps                 | not measured yet                           |                |
+| Clock skew, block / tile                | at most 100 ps / 80 ps         | not measured yet                           |                |
+| Static IR drop                          | at most 3% per rail            | not measured yet                           |                |
+| Setup and hold, routed, SS and FF       | no negative slack              | not measured yet                           |                |
+| Full scan, clock gates in every tile    | every flop scan, gates in tiles| flops swapped to SDFH, chains not stitched; 19 gates a tile | tile-place-1 |
+
+## Layout of the repository
+
+| Folder        | Contents                                                         |
+|---------------|------------------------------------------------------------------|
+| `rtl/`        | SystemVerilog of both levels, one module per file                |
+| `model/`      | reference model of the block, a SystemVerilog package            |
+| `tb/`         | tile and top benches, the four-state bench, macro and cell models|
+| `designs/`    | design descriptions of the tile and the top                      |
+| `constraints/`| SDC by level and mode (`func`, `shift`), in ps and fF            |
+| `flow/`       | Tcl of the layout flow: common procedures and one folder a level |
+| `mk/`         | make fragments of each level and of the checks                   |
+| `scripts/`    | the project's own checks and reports                             |
+| `signoff/`    | sign-off configurations, locked limits and open items            |
+| `doc/`        | specification, interface, review table and integration notes     |
+| `runs/`       | table of runs and a record of each run that decided something    |
+
+## Tools
+
+The project needs the `signoff` command of this machine, which is its
+sign-off, together with OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`, asap7
+platform), Yosys with its built-in `read_slang`, Verilator 5, Icarus Verilog 13
+and KLayout. Only SIGNOFF PASS from `signoff run` is a sign-off.
+
+## Use
+
+The checks of every landing, which `.ci/run` runs:
+
+    make ci
+
+The benches of both levels alone:
+
+    make test
+
+The flow of one level through placement, with its checks:
+
+    make lcor_tile-ci
+    make lcor_top-ci
+
+`build/` holds every result and is rebuilt from the committed files.
