@@ -28,8 +28,9 @@ ci-function-top:
 # ------------------------------------------------------------------------------
 
 # The tile is placed first, and the top is placed against the tile's views
-# from that placed database.
+# from that placed database. The flow's stage targets run one at a time, so
+# these makes take no jobs from the one above.
 ci-layout:
-	$(MAKE) --no-print-directory lcor_tile-ci TILE_CORES=4
-	$(MAKE) --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=4
-	$(MAKE) --no-print-directory lcor_top-ci TOP_CORES=3
+	$(MAKE) -j 1 --no-print-directory lcor_tile-ci TILE_CORES=4
+	$(MAKE) -j 1 --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=4
+	$(MAKE) -j 1 --no-print-directory lcor_top-ci TOP_CORES=3

@@ -10,21 +10,26 @@ Each run that decided something is listed in the following table, with
 the commit that it ran on. WNS and TNS are setup figures at the SS corner
 with 5% OCV and 28 ps of uncertainty, from the flow's own timer with ideal
 clocks before the clock tree. "Flow" timing leaves ``scan_en`` free, as the
-flow SDC does, and "func" holds it at 0. Hold, overflow and DRC are
-not measured before the clock tree and routing, which is written as "--".
+flow SDC does, and "func" holds it at 0. Hold is given before any hold
+repair. The overflow of top-place-1 is from a global route made on the
+side. A figure that was not measured is written as "--".
 
-===================  =======  ============  ==========  ======  ====  ========  ===  ===========
-Run                  Commit   Stage         WNS (ps)    TNS     Hold  Overflow  DRC  Area (um2)
-===================  =======  ============  ==========  ======  ====  ========  ===  ===========
-tile-synth-1         df231d6  synthesis     --          --      --    --        --   2,907
-tile-place-1         df231d6  global place  +10.2 flow  0       --    --        --   2,917
+===================  =======  ============  ==========  ===  ======  ========  ===  ==========
+Run                  Commit   Stage         WNS (ps)    TNS  Hold    Overflow  DRC  Area (um2)
+===================  =======  ============  ==========  ===  ======  ========  ===  ==========
+tile-synth-1         df231d6  synthesis     --          --   --      --        --   2,907
+tile-place-1         df231d6  global place  +10.2 flow  0    --      --        --   2,917
                                             +59.9 func
-tile-place-1         df231d6  repair        +8.9 flow   0       --    --        --   2,917
+tile-place-1         df231d6  repair        +8.9 flow   0    --      --        --   2,917
                                             +57.8 func
-===================  =======  ============  ==========  ======  ====  ========  ===  ===========
+top-place-1          a955f11  global place  +42.3       0    -16.9   --        --   3,423
+top-place-1          a955f11  detail place  +40.0       0    -18.1   6 (grt)   --   3,423
+===================  =======  ============  ==========  ===  ======  ========  ===  ==========
 
 The records of the runs are:
 
-* :doc:`tile-synth-1`: first synthesis of the tile and the choice of PIXELS.
-* :doc:`tile-place-1`: the tile's floorplan and placement at 941 ps.
-* :doc:`bench-1`: the tile and top benches and their mutants.
+* ``tile-synth-1.rst``: first synthesis of the tile and the choice of PIXELS.
+* ``tile-place-1.rst``: the tile's floorplan and placement at 941 ps.
+* ``top-place-1.rst``: the top's floorplan and placement at 941 ps.
+* ``bench-1.rst``: the tile and top benches and their mutants.
+* ``fourstate-1.rst``: the four-state reset run and the unknown grant.

@@ -10,8 +10,13 @@ block drains them, with their peaks, on a 64-bit AXI4-Stream.
 
 ![Top level placed with its 16 tiles, the strip and eight SRAMs](doc/images/lcor_top_place.png)
 
-The design is not signed off. Its figures come from commit `COMMIT` unless a
-row names another.
+The picture shows the placed top (run top-place-1): the 4 x 4 tile array
+over the control strip, with the eight SRAMs along the south edge. It is
+drawn by `make lcor_top-image` (`flow/lcor_top/image.tcl`).
+
+The design is not signed off: the clock trees, routing and the sign-off
+run of either level are still to come. The figures below come from the
+commits that `runs/index.rst` names for each run, the latest a955f11.
 
 ## Targets and results
 
@@ -26,9 +31,9 @@ the following table. A run name refers to its record under `runs/`.
 | Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                   | bench-1        |
 | Drain in the guard time                 | about 400 cycles               | 640 cycles (PIXELS = 6), open: R3-1        | bench-1        |
 | Tile setup at SS, placed, ideal clock   | WNS at least -47 ps            | +8.9 ps (scan_en free), +57.8 ps (func)    | tile-place-1   |
-| Top setup at SS, placed, ideal clock    | WNS at least -47 ps            | TOPWNS                                     | top-place-1    |
+| Top setup at SS, placed, ideal clock    | WNS at least -47 ps            | +40.0 ps (tile views from its placement)   | top-place-1    |
 | Tile utilization, square outline        | 56%                            | 56% at floorplan, 53% placed, 76.68 um     | tile-place-1   |
-| Channels between tiles                  | at most 12 um                  | TOPCHANNEL                                 | top-place-1    |
+| Channels between tiles                  | at most 12 um                  | 11.988 um (columns), 11.880 um (rows)      | top-place-1    |
 | SLVT share                              | at most 25% of cells           | 0% (tile, placed)                          | tile-place-1   |
 | Clock insertion, pin to every flop      | at most 595 ps                 | not measured yet                           |                |
 | Clock skew, block / tile                | at most 100 ps / 80 ps         | not measured yet                           |                |
