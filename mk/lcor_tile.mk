@@ -193,10 +193,13 @@ lcor_tile-ci: lcor_tile-check lcor_tile-early
 
 lcor_tile-image: $(TILE_OUT)/lcor_tile.png
 
-$(TILE_OUT)/lcor_tile.png: $(TILE_OUT)/6_final.odb $(TILE_FLOW)/image.tcl
-	TILE_IMAGE_ODB=$(ROOT)/$(TILE_OUT)/6_final.odb TILE_IMAGE=$(ROOT)/$@ \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(TILE_FLOW)/image.tcl \
-	  > $(TILE_OUT)/logs/image.log 2>&1
+$(eval $(call tile_stamp,image,$(TILE_FLOW)/image.py,$(TILE_OUT)/6_final.gds))
+
+# Drawn by KLayout from the GDS, with the platform's layer properties.
+$(TILE_OUT)/lcor_tile.png: $(TILE_STAMPS)/image.sum
+	klayout -zz -rd gds=$(TILE_OUT)/6_final.gds \
+	  -rd lyp=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  -rd png=$@ -r $(TILE_FLOW)/image.py
 
 lcor_tile-clean:
 	rm -rf $(TILE_OUT)

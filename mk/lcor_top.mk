@@ -44,37 +44,80 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              TOP_RTL='$(TOP_RTL)' \
              NUM_CORES=$(TOP_CORES)
 
+TOP_STAMPS = $(TOP_OUT)/stamps
+TOP_TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
+
+# Every stage after synthesis reads these, the tile's views among them.
+TOP_COMMON = $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/units.tcl \
+             $(TOP_FLOW)/floorplan_plan.tcl $(filter-out flow/lib/clock.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+
 .PHONY: lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-check \
-        lcor_top-early lcor_top-image lcor_top-ci lcor_top-clean
+        lcor_top-early lcor_top-image lcor_top-ci lcor_top-clean lcor_top-inputs
 
 lcor_top-synth:     $(TOP_OUT)/1_synth.odb
 lcor_top-floorplan: $(TOP_OUT)/2_floorplan.odb
 lcor_top-place:     $(TOP_OUT)/3_place.odb
 
 # ------------------------------------------------------------------------------
+# Input stamps
+# ------------------------------------------------------------------------------
+
+# A checkout gives every file a new date while build/ survives, so a stage
+# depends on the checksums of its inputs rather than on their dates. Each
+# stamp holds the checksums of a stage's scripts, settings, views and tools,
+# and of the previous stage's database and constraints. It is rewritten, and
+# so becomes newer than the stage's outputs, only when that content changes.
+# The previous stage is an order-only prerequisite, so it is brought up to
+# date before its database is summed.
+#
+# $(call top_stamp,STAGE,FILES,PREVIOUS,SETTINGS)
+define top_stamp
+$(TOP_STAMPS)/$(1).sum: lcor_top-inputs | $(3)
+	@mkdir -p $$(@D)
+	@{ printf '%s\n' '$(strip $(4))' '$(strip $(TOP_TOOLS))'; \
+	   md5sum $(2) $(3) $$(wildcard $(patsubst %.odb,%.sdc,$(filter %.odb,$(3)))); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; \
+	 else mv $$@.new $$@; echo "Inputs of lcor_top $(1) changed"; fi
+endef
+
+lcor_top-inputs:
+
+$(eval $(call top_stamp,outline,$(TOP_TILE_LEF) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan_plan.tcl))
+
+$(eval $(call top_stamp,synth,$(TOP_RTL) designs/lcor_top.json designs/lcor_tile.json $(TOP_CONFIG) \
+         $(TOP_SDC) $(TOP_TILE) flow/lib/checks.tcl,$(TOP_OUT)/outline.mk,$(TOP_SYNTH_DONT_USE)))
+
+$(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl \
+         $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/tapcell.tcl $(TOP_FLOW)/pdn.tcl \
+         $(TOP_FLOW)/pdn_check.tcl $(TOP_FLOW)/fastroute.tcl,$(TOP_OUT)/1_synth.odb,$(TOP_DONT_USE)))
+
+$(eval $(call top_stamp,place_global,$(TOP_COMMON) $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/place_check.tcl \
+         $(TOP_FLOW)/scan_chains.tcl $(TOP_FLOW)/fastroute.tcl,$(TOP_OUT)/2_floorplan.odb,$(TOP_DONT_USE)))
+
+$(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_FLOW)/detail_check.tcl $(TOP_FLOW)/fastroute.tcl, \
+         $(TOP_OUT)/3_3_place_gp.odb,$(TOP_DONT_USE)))
+
+# ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
 
-$(TOP_OUT)/outline.mk: $(TOP_TILE_LEF) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan_plan.tcl
+$(TOP_OUT)/outline.mk: $(TOP_STAMPS)/outline.sum
 	mkdir -p $(TOP_OUT)
 	TOP_LEFS='$(TOP_LEFS)' TOP_OUTLINE=$@ openroad -no_init -exit $(TOP_FLOW)/outline.tcl
 
-$(TOP_OUT)/1_synth.odb: $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(TOP_TILE) $(TOP_OUT)/outline.mk \
-                        flow/lib/checks.tcl
+$(TOP_OUT)/1_synth.odb: $(TOP_STAMPS)/synth.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/1_synth.odb flow/lib/checks.tcl flow/lib/scan.tcl flow/lib/report.tcl \
-                            $(TOP_FLOW)/setup.tcl \
-                            $(TOP_FLOW)/floorplan_plan.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl \
-                            $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/strip.tcl $(TOP_FLOW)/tapcell.tcl \
-                            $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pdn_check.tcl $(TOP_FLOW)/fastroute.tcl
+$(TOP_OUT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan
 
-$(TOP_OUT)/3_3_place_gp.odb: $(TOP_OUT)/2_floorplan.odb $(TOP_FLOW)/place_check.tcl
+# The strip's units are fenced for global placement, and the scan chains are
+# stitched at its end.
+$(TOP_OUT)/3_3_place_gp.odb: $(TOP_STAMPS)/place_global.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(TOP_OUT)/3_place.odb: $(TOP_OUT)/3_3_place_gp.odb $(TOP_FLOW)/detail_check.tcl
+$(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 

@@ -2,8 +2,7 @@
 # check_top_floorplan.tcl : placed top against its floorplan targets
 # ==============================================================================
 
-source flow/lib/checks.tcl
-source flow/lcor_top/floorplan_plan.tcl
+source flow/lcor_top/setup.tcl
 
 read_db $::env(TOP_PLACED_ODB)
 
@@ -136,24 +135,263 @@ proc check_channels {} {
     return $failures
 }
 
-proc check_tile_blockages {} {
+# Only taps, buffers and inverters from repair and the clock tree lie in the
+# tile array's channels, and no cell lies over a tile.
+proc check_tile_keepouts {} {
     set block [ord::get_db_block]
+    set tiles [instances_of lcor_tile]
+    set array_south [tcl::mathfunc::min {*}[lmap tile $tiles {[$tile getBBox] yMin}]]
     set failures {}
-    foreach tile [instances_of lcor_tile] {
-        set box [$tile getBBox]
-        set covered 0
-        foreach blockage [$block getBlockages] {
-            if {[$blockage isSoft]} continue
-            set area [$blockage getBBox]
-            if {[$area xMin] <= [$box xMin] && [$area yMin] <= [$box yMin] &&
-                [$area xMax] >= [$box xMax] && [$area yMax] >= [$box yMax]} {
-                set covered 1
-                break
+    set channel_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        lassign [instance_centre $inst] x y
+        foreach tile $tiles {
+            set box [$tile getBBox]
+            if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+                lappend failures "[$inst getName] lies over [$tile getName]"
             }
         }
-        if {!$covered} {
-            lappend failures "no placement blockage covers [$tile getName]"
+        if {$y > $array_south && ![regexp {^(BUF|INV|HB)} [$master getName]]} {
+            lappend failures "[$inst getName] ([$master getName]) lies in a channel between tiles"
         }
+        if {$y > $array_south} {
+            incr channel_cells
+        }
+    }
+    puts "  $channel_cells buffers and inverters in the channels between tiles"
+    return $failures
+}
+
+# ------------------------------------------------------------------------------
+# Strip units
+# ------------------------------------------------------------------------------
+
+# Registers of the strip by the unit that top::register_unit gives them.
+proc unit_registers {unit_pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![top::is_register $inst]} continue
+        if {[regexp $unit_pattern [top::register_unit [top::plain_name $inst]]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The collector's registers, all but those of the column merge, lie at the
+# strip's east end beside the result pins.
+proc check_collector_east {} {
+    dict with ::lcor_top_targets {}
+    set plan  [lcor_top_plan]
+    set core  [[ord::get_db_block] getCoreArea]
+    set east  [expr {[um [$core xMax]] - $collector_reach}]
+    set north [dict get $plan strip_top]
+    set registers [unit_registers {^collector$}]
+    if {![llength $registers]} {
+        return [list "no collector registers found"]
+    }
+    set failures {}
+    set west_most [um [$core xMax]]
+    foreach inst $registers {
+        lassign [instance_centre $inst] x y
+        set west_most [expr {min($west_most, [um $x])}]
+        if {[um $x] < $east || [um $y] > $north} {
+            lappend failures [format "%s at (%.1f %.1f) is outside the east end, x >= %.1f and y <= %.1f" \
+                                  [top::plain_name $inst] [um $x] [um $y] $east $north]
+        }
+    }
+    puts [format "  %d collector registers, westmost at x %.1f um" [llength $registers] $west_most]
+    return $failures
+}
+
+# Every crossbar register and clock gate of zone z lies on the strip's north
+# edge, under the tile column of zone z.
+proc check_crossbar_columns {} {
+    dict with ::lcor_top_targets {}
+    set plan  [lcor_top_plan]
+    set south [expr {[dict get $plan strip_top] - $crossbar_depth}]
+    set tile_of_zone [dict create]
+    foreach tile [instances_of lcor_tile] {
+        dict set tile_of_zone [lindex [regexp -all -inline {\d+} [top::plain_name $tile]] end] $tile
+    }
+    set failures {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [top::plain_name $inst]
+        if {![regexp {^u_crossbar\.g_zone\[(\d+)\]\.} $name -> zone]} continue
+        if {![top::is_register $inst]} continue
+        incr count
+        set tile [dict get $tile_of_zone $zone]
+        set box  [$tile getBBox]
+        lassign [instance_centre $inst] x y
+        if {$x < [$box xMin] || $x > [$box xMax]} {
+            lappend failures [format "%s at x %.1f is not under the column of zone %d (%.1f to %.1f)" \
+                                  $name [um $x] $zone [um [$box xMin]] [um [$box xMax]]]
+        } elseif {[um $y] < $south || $y > [$box yMin]} {
+            lappend failures [format "%s at y %.1f is not on the strip's north edge (%.1f to %.1f)" \
+                                  $name [um $y] $south [um [$box yMin]]]
+        }
+    }
+    if {$count == 0} {
+        return [list "no crossbar registers found"]
+    }
+    puts "  $count crossbar registers and clock gates"
+    return $failures
+}
+
+# The lane FIFOs' and the decoder's registers lie beside the southwest pins.
+proc check_west_units {} {
+    dict with ::lcor_top_targets {}
+    set plan  [lcor_top_plan]
+    set core  [[ord::get_db_block] getCoreArea]
+    set east  [expr {[um [$core xMin]] + $west_reach}]
+    set north [dict get $plan strip_top]
+    set registers [unit_registers {^west$}]
+    if {![llength $registers]} {
+        return [list "no FIFO or decoder registers found"]
+    }
+    set failures {}
+    set east_most 0.0
+    foreach inst $registers {
+        lassign [instance_centre $inst] x y
+        set east_most [expr {max($east_most, [um $x])}]
+        if {[um $x] > $east || [um $y] > $north} {
+            lappend failures [format "%s at (%.1f %.1f) is outside the west end, x <= %.1f and y <= %.1f" \
+                                  [top::plain_name $inst] [um $x] [um $y] $east $north]
+        }
+    }
+    puts [format "  %d FIFO and decoder registers, eastmost at x %.1f um" [llength $registers] $east_most]
+    return $failures
+}
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# Chain pins that a net reaches, directly or through buffers and inverters:
+# scan inputs of flops, scan inputs of tiles and scan output ports.
+proc scan_terminals {net} {
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port $bterm]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin    [[$iterm getMTerm] getName]
+            if {[regexp $top::scan_pattern $master] && $pin eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {$master eq "lcor_tile" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+                lappend found [list tile $inst $index]
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Each chain runs from its scan input to its scan output through strip flops
+# and tile chains without a branch, and every scan flop is on exactly one
+# chain. The chains hold equal shares of the strip's flops and of the tiles'
+# chains, and none ends on the reset synchronizer's first stage.
+proc check_scan_chains {} {
+    set block [ord::get_db_block]
+    set flops [dict create]
+    set tile_chains 0
+    foreach inst [$block getInsts] {
+        if {[regexp $top::scan_pattern [[$inst getMaster] getName]]} {
+            dict set flops [$inst getId] 0
+        } elseif {[[$inst getMaster] getName] eq "lcor_tile"} {
+            incr tile_chains [llength $top::tile_chains]
+        }
+    }
+    set chain_count [llength $top::scan_chains]
+    set tiles_each  [expr {$tile_chains / $chain_count}]
+    set failures {}
+    set lengths {}
+
+    foreach chain $top::scan_chains {
+        lassign $chain in_name out_name
+        set port [$block findBTerm $in_name]
+        if {$port eq "NULL"} {
+            lappend failures "no port $in_name"
+            continue
+        }
+        set net   [$port getNet]
+        set count 0
+        set tiles 0
+        set last  $in_name
+        set ended ""
+        while {$ended eq ""} {
+            set next [scan_terminals $net]
+            if {[llength $next] != 1} {
+                set ended "reaches [llength $next] chain pins after $last"
+                break
+            }
+            lassign [lindex $next 0] kind object index
+            switch $kind {
+                port {
+                    set ended [expr {[$object getName] eq $out_name ? "ok" : "ends at [$object getName]"}]
+                }
+                flop {
+                    if {[dict get $flops [$object getId]]} {
+                        set ended "passes [top::plain_name $object] a second time"
+                        break
+                    }
+                    dict set flops [$object getId] 1
+                    incr count
+                    set last [top::plain_name $object]
+                    set net  [[$object findITerm QN] getNet]
+                }
+                tile {
+                    incr tiles
+                    set last "[top::plain_name $object]/scan_out\[$index\]"
+                    set net  [[$object findITerm "scan_out\[$index\]"] getNet]
+                }
+            }
+        }
+        puts [format "  %-12s %5d strip flops, %d tile chains, last %s" $in_name $count $tiles $last]
+        if {$ended ne "ok"} {
+            lappend failures "chain from $in_name $ended"
+            continue
+        }
+        if {$tiles != $tiles_each} {
+            lappend failures "chain from $in_name passes $tiles tile chains, not $tiles_each"
+        }
+        if {[regexp $top::scan_last_forbidden $last]} {
+            lappend failures "chain from $in_name ends on $last"
+        }
+        lappend lengths $count
+    }
+
+    set open 0
+    dict for {id on_chain} $flops {
+        if {!$on_chain} {
+            incr open
+        }
+    }
+    if {$open} {
+        lappend failures "$open of [dict size $flops] scan flops are on no chain"
+    }
+    if {[llength $lengths] == $chain_count &&
+        [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        lappend failures "strip flops per chain range from [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
     }
     return $failures
 }
@@ -363,8 +601,10 @@ proc check_macro_legality {} {
 # ------------------------------------------------------------------------------
 
 set failed 0
-foreach check {check_tile_array check_channels check_tile_blockages check_srams
-               check_pins check_layers check_supply_layers check_macro_legality} {
+foreach check {check_tile_array check_channels check_tile_keepouts check_srams
+               check_collector_east check_crossbar_columns check_west_units
+               check_scan_chains check_pins check_layers check_supply_layers
+               check_macro_legality} {
     puts "$check"
     if {[catch {$check} failures]} {
         set failures [list "could not run: $failures"]

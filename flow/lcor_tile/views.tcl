@@ -31,8 +31,8 @@ set_wire_rc -clock -layer $tile::clock_layer
 if {[routed_nets] > 0} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $view_dir/lcor_tile_$corner.spef
-  read_spef $view_dir/lcor_tile_$corner.spef
+  write_spef $view_dir/lcor_tile.spef
+  read_spef $view_dir/lcor_tile.spef
 } else {
   estimate_parasitics -placement
 }

@@ -69,11 +69,10 @@ export SYNTH_HIERARCHICAL = 0
 # DIE_AREA and CORE_AREA, computed from the tile's LEF by outline.tcl.
 include $(TOP_OUTLINE)
 
-export FOOTPRINT_TCL        = $(TOP_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/scan.tcl
-export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macro_place.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/strip.tcl
-export TAPCELL_TCL          = $(TOP_FLOW_DIR)/tapcell.tcl
+export FOOTPRINT_TCL       = $(TOP_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 
 # The stock macro placer still runs after macro_place.tcl. With its default
 # halo of 10 um it stops with MPL-0065, although every macro is fixed.
@@ -92,7 +91,10 @@ export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_check.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
+# strip.tcl fences the strip's units for global placement, and
+# place_check.tcl removes the fences and stitches the scan chains.
 export PLACE_DENSITY         = 0.50
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/strip.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_check.tcl
 

@@ -4,7 +4,7 @@
 
 source flow/lcor_top/setup.tcl
 
-check_constraints [open_scan_inputs $top::scan_pattern SI]
+check_constraints [top::untimed_scan_ends]
 
 # Repair and legalization add buffers without supply connections.
 global_connect

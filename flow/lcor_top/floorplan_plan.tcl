@@ -15,6 +15,10 @@ set ::lcor_top_targets [dict create \
     tile_columns     4 \
     tile_rows        4 \
     lanes            4 \
+    fence_fill       0.45 \
+    collector_reach  40.0 \
+    west_reach       90.0 \
+    crossbar_depth   10.0 \
 ]
 
 # ------------------------------------------------------------------------------

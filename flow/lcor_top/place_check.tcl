@@ -1,10 +1,16 @@
 # ==============================================================================
-# place_check.tcl : checks and figures after global placement
+# place_check.tcl : fences off, scan chains, checks after global placement
 # ==============================================================================
 
 source flow/lcor_top/setup.tcl
 
-check_constraints [open_scan_inputs $top::scan_pattern SI]
+top::remove_fences
+
+# The chains follow the placement, so they are stitched once the flops have
+# their places and before repair and detailed placement.
+source flow/lcor_top/scan_chains.tcl
+
+check_constraints [top::untimed_scan_ends]
 
 # Timing-driven placement adds buffers without supply connections. Cells
 # are not on their rows yet, so the grid is checked as at the floorplan.

@@ -1,65 +1,111 @@
 # ==============================================================================
-# strip.tcl : keep strip logic off the tile array
+# strip.tcl : strip unit fences for global placement
 # ==============================================================================
 
-# These are added after the macro placer, which would count them against the
-# area left for cells.
-set block [ord::get_db_block]
+source flow/lcor_top/setup.tcl
 
-set tiles {}
+# The strip is laid out along the data flow: lane FIFOs and decoder beside
+# the southwest pins, the lanes' SRAM pairs along the south edge, each tile
+# column's crossbar and drain merge registers on the strip's north edge under
+# that column, and the collector at the east end beside the result pins.
+# Fences hold these units during global placement only. They are removed
+# once it ends, so that repair and clock buffers may go anywhere.
+#
+# The fences replace placement blockages, which global placement counts in
+# full against the free area of every fence (GPL-0302, then GPL-0304).
+# Without the blockages the channels between tiles stay clear, because every
+# cell that feeds or reads the tiles sits in a column fence.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set plan  [lcor_top_plan]
+set core  [dict get $plan core]
+dict with ::lcor_top_targets {}
+
+proc um_of {value} {
+    return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+set row_height [dict get $plan row_height]
+set site_width [dict get $plan site_width]
+lassign $core core_west core_south core_east core_north
+set strip_top  [dict get $plan strip_top]
+
+set cells [top::unit_cells]
+
+# ------------------------------------------------------------------------------
+# Column fences
+# ------------------------------------------------------------------------------
+
+set columns {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "lcor_tile"} {
-        lappend tiles $inst
+        lappend columns [um_of [[$inst getBBox] xMin]]
     }
 }
+set columns    [lsort -real -unique $columns]
+set tile_width [dict get $plan tile_width]
 
-# ------------------------------------------------------------------------------
-# Tiles
-# ------------------------------------------------------------------------------
+set band_area 0.0
+for {set column 0} {$column < [llength $columns]} {incr column} {
+    set band_area [expr {max($band_area, [top::cells_area [dict get $cells column$column]])}]
+}
+set band_height [lcor_snap_up [expr {$band_area / $tile_width / $fence_fill}] $row_height]
+set band_bottom [lcor_nm [expr {$strip_top - $band_height}]]
 
-foreach tile $tiles {
-    set box [$tile getBBox]
-    odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+for {set column 0} {$column < [llength $columns]} {incr column} {
+    set west [lindex $columns $column]
+    create_fence strip_column$column [list $west $band_bottom [expr {$west + $tile_width}] $strip_top] \
+        [dict get $cells column$column]
 }
 
 # ------------------------------------------------------------------------------
-# Channels between tiles
+# Collector
 # ------------------------------------------------------------------------------
 
-# Global placement otherwise pulls the drain collector's column multiplexers
-# into the channels between tile rows, whose few horizontal tracks then
-# overflow. Soft blockages keep global placement out, while buffers from
-# repair and the clock tree are still legalized there. Regions cannot hold
-# strip logic in place instead: with any placement blockage present, global
-# placement finds no free area in a region (GPL-0302) and diverges (GPL-0304).
-set lefts   {}
-set rights  {}
-set bottoms {}
-set tops    {}
-foreach tile $tiles {
-    set box [$tile getBBox]
-    lappend lefts   [$box xMin]
-    lappend rights  [$box xMax]
-    lappend bottoms [$box yMin]
-    lappend tops    [$box yMax]
-}
-set lefts   [lsort -integer -unique $lefts]
-set rights  [lsort -integer -unique $rights]
-set bottoms [lsort -integer -unique $bottoms]
-set tops    [lsort -integer -unique $tops]
+set collector_area  [top::cells_area [dict get $cells collector]]
+set collector_width [lcor_snap_up [expr {$collector_area / ($band_bottom - $core_south) / $fence_fill}] $site_width]
+create_fence strip_collector [list [lcor_nm [expr {$core_east - $collector_width}]] $core_south $core_east $band_bottom] \
+    [dict get $cells collector]
 
-set array_left   [lindex $lefts 0]
-set array_right  [lindex $rights end]
-set array_bottom [lindex $bottoms 0]
-set array_top    [lindex $tops end]
+# ------------------------------------------------------------------------------
+# Lane FIFOs and decoder
+# ------------------------------------------------------------------------------
 
-for {set i 1} {$i < [llength $lefts]} {incr i} {
-    set channel [odb::dbBlockage_create $block [lindex $rights [expr {$i - 1}]] $array_bottom \
-                     [lindex $lefts $i] $array_top]
-    $channel setSoft
+# West of the first SRAM, and over it as far as the area needs.
+set sram_west  $core_east
+set sram_north $core_south
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+        set sram_west  [expr {min($sram_west, [um_of [[$inst getBBox] xMin]])}]
+        set sram_north [expr {max($sram_north, [um_of [[$inst getBBox] yMax]])}]
+    }
 }
-for {set i 1} {$i < [llength $bottoms]} {incr i} {
-    set channel [odb::dbBlockage_create $block $array_left [lindex $tops [expr {$i - 1}]] \
-                     $array_right [lindex $bottoms $i]]
-    $channel setSoft
+set west_area  [top::cells_area [dict get $cells west]]
+set west_need  [expr {$west_area / $fence_fill}]
+set west_first [expr {($sram_west - $core_west) * ($band_bottom - $core_south)}]
+set west_group [create_fence strip_west [list $core_west $core_south $sram_west $band_bottom] \
+                    [dict get $cells west]]
+if {$west_need > $west_first} {
+    set over [lcor_snap_up [expr {($west_need - $west_first) / ($band_bottom - $sram_north)}] $site_width]
+    odb::dbBox_create [$west_group getRegion] \
+        [expr {round($sram_west * $dbu)}] [expr {round($sram_north * $dbu)}] \
+        [expr {round(($sram_west + $over) * $dbu)}] [expr {round($band_bottom * $dbu)}]
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+
+foreach region [$block getRegions] {
+    set area 0.0
+    set boxes {}
+    foreach box [$region getBoundaries] {
+        set area [expr {$area + [um_of [$box getDX]] * [um_of [$box getDY]]}]
+        lappend boxes [format "(%.3f %.3f) (%.3f %.3f)" [um_of [$box xMin]] [um_of [$box yMin]] \
+                           [um_of [$box xMax]] [um_of [$box yMax]]]
+    }
+    set insts [concat {*}[lmap group [$region getGroups] {$group getInsts}]]
+    puts [format "Fence %-16s %5d cells %7.1f um2 in %7.1f um2  %s" [$region getName] [llength $insts] \
+              [top::cells_area $insts] $area [join $boxes { }]]
 }
