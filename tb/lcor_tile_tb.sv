@@ -27,7 +27,11 @@ module lcor_tile_tb;
   localparam int FIRST_MIXED     = 3;
   localparam int FIRST_PLACED    = FIRST_MIXED + MIXED_ROUNDS;
   localparam int FIRST_HIGH      = FIRST_PLACED + LOW_TIE_BITS * PLACED_ROUNDS;
-  localparam int PATTERNS        = FIRST_HIGH + TIE_BITS - LOW_TIE_BITS;
+  localparam int SPLIT_BITS      = COUNT_BITS - 2;
+  localparam int SPLIT_PLACES    = 3;
+  localparam int SPLIT_ROUNDS    = (SPLIT_BITS * SPLIT_PLACES + PIXELS - 1) / PIXELS;
+  localparam int FIRST_SPLIT     = FIRST_HIGH + TIE_BITS - LOW_TIE_BITS;
+  localparam int PATTERNS        = FIRST_SPLIT + SPLIT_ROUNDS;
 
   typedef logic signed [COUNT_BITS-1:0] count_t;
   typedef logic [ROW_BITS-1:0]          row_t;
@@ -591,10 +595,17 @@ module lcor_tile_tb;
   // Placed rounds put it on one lag, every lag in turn for the low bits, and
   // for the high bits on one row only, because a large count takes many
   // cycles to build.
+  // Split rounds put the peak on lag 0, 2 or 4 of a row and one lower value
+  // on every other lag. The two differ in one of bits 2 to 11 and in bit 1,
+  // where the lower value is the higher, so a comparison that misses the
+  // upper bit moves the peak. The three places set the peak against each
+  // comparison of the first beat, and the next beat against the running peak.
   function automatic void set_targets(int pattern);
     int          round;
     int          bit_index;
     int          peak_value;
+    int          split_case;
+    int          split_high;
     logic [31:0] choice;
 
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
@@ -648,7 +659,7 @@ module lcor_tile_tb;
         bit_index = 1 + round / PLACED_ROUNDS;
         choice    = 32'b1 << ((round % PLACED_ROUNDS * PIXELS + pixel) % LAGS);
       end
-      if (pattern >= FIRST_HIGH && pixel == pattern % PIXELS) begin
+      if (pattern >= FIRST_HIGH && pattern < FIRST_SPLIT && pixel == pattern % PIXELS) begin
         round     = pattern - FIRST_HIGH;
         bit_index = LOW_TIE_BITS + 1 + round;
         choice    = 32'b1 << (7 * pattern % LAGS);
@@ -657,6 +668,16 @@ module lcor_tile_tb;
         peak_value = (round % 2 == 0) ? (1 << bit_index) | 2 : -2;
         for (int lag = 0; lag < LAGS; lag++)
           target[pixel][lag] = choice[lag] ? peak_value : peak_value - (1 << bit_index);
+      end
+
+      // Split rounds, with the sign bit as 1024 over -1022
+      split_case = (pattern - FIRST_SPLIT) * PIXELS + pixel;
+      if (pattern >= FIRST_SPLIT && split_case < SPLIT_BITS * SPLIT_PLACES) begin
+        bit_index  = 2 + split_case / SPLIT_PLACES;
+        split_high = 1 << ((bit_index < COUNT_BITS - 1) ? bit_index : COUNT_BITS - 2);
+        for (int lag = 0; lag < LAGS; lag++)
+          target[pixel][lag] = split_high - (1 << bit_index) + 2;
+        target[pixel][2 * (split_case % SPLIT_PLACES)] = split_high;
       end
     end
   endfunction
