@@ -1,10 +1,11 @@
 # ==============================================================================
-# lcor_top.mk : top-level flow targets through placement
+# lcor_top.mk : top-level flow targets through the clock tree
 # ==============================================================================
 
 TOP_OUT    = $(BUILD)/lcor_top
 TOP_FLOW   = flow/lcor_top
 TOP_CONFIG = $(TOP_FLOW)/config.mk
+TOP_CTS    = $(TOP_FLOW)/cts.mk
 TOP_RTL   := $(shell python3 -c 'import json, sys; top, tile = (json.load(open(name))["files"] for name in sys.argv[1:3]); \
                print(" ".join(name for name in top if name not in tile or name in sys.argv[3:]))' \
                designs/lcor_top.json designs/lcor_tile.json rtl/lcor_pkg.sv rtl/lcor_clock_gate.sv)
@@ -51,12 +52,13 @@ TOP_TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 TOP_COMMON = $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/units.tcl \
              $(TOP_FLOW)/floorplan_plan.tcl $(filter-out flow/lib/clock.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
-.PHONY: lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-check \
-        lcor_top-early lcor_top-image lcor_top-ci lcor_top-clean lcor_top-inputs
+.PHONY: lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-cts lcor_top-check \
+        lcor_top-clock lcor_top-early lcor_top-image lcor_top-ci lcor_top-clean lcor_top-inputs
 
 lcor_top-synth:     $(TOP_OUT)/1_synth.odb
 lcor_top-floorplan: $(TOP_OUT)/2_floorplan.odb
 lcor_top-place:     $(TOP_OUT)/3_place.odb
+lcor_top-cts:       $(TOP_OUT)/4_cts.odb
 
 # ------------------------------------------------------------------------------
 # Input stamps
@@ -97,6 +99,10 @@ $(eval $(call top_stamp,place_global,$(TOP_COMMON) $(TOP_FLOW)/strip.tcl $(TOP_F
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_FLOW)/detail_check.tcl $(TOP_FLOW)/fastroute.tcl, \
          $(TOP_OUT)/3_3_place_gp.odb,$(TOP_DONT_USE)))
 
+$(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_CTS) flow/lib/clock.tcl $(TOP_FLOW)/clock_setup.tcl \
+         $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/fastroute.tcl, \
+         $(TOP_OUT)/3_place.odb,$(TOP_DONT_USE)))
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -121,6 +127,11 @@ $(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# The trunk and H-tree are built by script and the strip's branches by the
+# tree builder.
+$(TOP_OUT)/4_cts.odb: $(TOP_STAMPS)/cts.sum
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-4_1_cts do-4_cts
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -128,6 +139,12 @@ $(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sum
 lcor_top-check: $(TOP_OUT)/3_place.odb
 	TOP_PLACED_ODB=$(TOP_OUT)/3_place.odb \
 	  openroad -no_init -exit -threads $(TOP_CORES) scripts/check_top_floorplan.tcl
+
+# Clock latencies to the tiles' pins and the strip's registers at both
+# corners, against the tree's targets.
+lcor_top-clock: $(TOP_OUT)/4_cts.odb
+	TOP_CLOCK_ODB=$(ROOT)/$(TOP_OUT)/4_cts.odb \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_top_clock.tcl RUN_LOG_NAME_STEM=clock_tree
 
 lcor_top-early: $(TOP_OUT)/3_place.odb
 	signoff run signoff/lcor_top.toml --early $(TOP_OUT)/3_place.odb -j $(TOP_CORES) \

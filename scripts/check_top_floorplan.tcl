@@ -213,8 +213,10 @@ proc check_crossbar_columns {} {
     set plan  [lcor_top_plan]
     set south [expr {[dict get $plan strip_top] - $crossbar_depth}]
     set tile_of_zone [dict create]
+    set north [[$::block getCoreArea] yMax]
     foreach tile [instances_of lcor_tile] {
         dict set tile_of_zone [lindex [regexp -all -inline {\d+} [top::plain_name $tile]] end] $tile
+        set north [expr {min($north, [[$tile getBBox] yMin])}]
     }
     set failures {}
     set count 0
@@ -229,9 +231,9 @@ proc check_crossbar_columns {} {
         if {$x < [$box xMin] || $x > [$box xMax]} {
             lappend failures [format "%s at x %.1f is not under the column of zone %d (%.1f to %.1f)" \
                                   $name [um $x] $zone [um [$box xMin]] [um [$box xMax]]]
-        } elseif {[um $y] < $south || $y > [$box yMin]} {
+        } elseif {[um $y] < $south || $y > $north} {
             lappend failures [format "%s at y %.1f is not on the strip's north edge (%.1f to %.1f)" \
-                                  $name [um $y] $south [um [$box yMin]]]
+                                  $name [um $y] $south [um $north]]
         }
     }
     if {$count == 0} {

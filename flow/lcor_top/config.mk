@@ -23,6 +23,10 @@ TOP_RTL ?= $(shell python3 -c 'import json, sys; top, tile = (json.load(open(nam
 export VERILOG_FILES = $(addprefix $(TOP_ROOT)/,$(TOP_RTL))
 export SDC_FILE      = $(TOP_FLOW_DIR)/lcor_top.sdc
 
+# The flow unsets SDC_FILE after synthesis, and the clock tree step reads
+# the constraints again from here.
+export TOP_SDC_FILE = $(SDC_FILE)
+
 # ------------------------------------------------------------------------------
 # Hardened views
 # ------------------------------------------------------------------------------
@@ -98,9 +102,6 @@ export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW_DIR)/strip.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/detail_check.tcl
 
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 0
-
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
@@ -108,3 +109,11 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL     = $(TOP_FLOW_DIR)/fastroute.tcl
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+# The clock tree's settings live in a file of their own, so that a change
+# there rebuilds only from that stage.
+include $(TOP_FLOW_DIR)/cts.mk

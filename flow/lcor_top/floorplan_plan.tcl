@@ -16,8 +16,9 @@ set ::lcor_top_targets [dict create \
     tile_rows        4 \
     lanes            4 \
     fence_fill       0.45 \
+    fence_fill_max   0.6 \
     collector_reach  40.0 \
-    west_reach       90.0 \
+    west_reach       70.0 \
     crossbar_depth   10.0 \
 ]
 

@@ -166,7 +166,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
-    # tile chains, from the south
+    # Tile chains, from the south. Every chain ends in a tile, so none ends
+    # on the reset synchronizer's first stage.
     foreach tile $chain_tiles {
         foreach pins $top::tile_chains {
             lassign $pins tile_in tile_out

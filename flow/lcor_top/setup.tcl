@@ -54,7 +54,11 @@ namespace eval top {
             if {[[$inst getMaster] getName] ne "lcor_tile"} continue
             foreach pins $tile_chains {
                 set output [$inst findITerm [lindex $pins 1]]
-                if {[llength [get_timing_edges -to [get_pins "[plain_name $inst]/[lindex $pins 1]"]]]} continue
+                set pin [sta::find_pin "[$inst getName]/[lindex $pins 1]"]
+                if {$pin eq "NULL" || $pin eq ""} {
+                    error "the timer finds no pin [plain_name $inst]/[lindex $pins 1]"
+                }
+                if {[llength [get_timing_edges -to $pin]]} continue
                 set nets [list [$output getNet]]
                 while {[llength $nets]} {
                     set nets [lassign $nets net]
@@ -82,3 +86,4 @@ namespace eval top {
         return $found
     }
 }
+

@@ -4,20 +4,16 @@
 
 source flow/lcor_top/setup.tcl
 
-# The strip is laid out along the data flow: lane FIFOs and decoder beside
-# the southwest pins, the lanes' SRAM pairs along the south edge, each tile
-# column's crossbar and drain merge registers on the strip's north edge under
-# that column, and the collector at the east end beside the result pins.
-# Fences hold these units during global placement only. They are removed
-# once it ends, so that repair and clock buffers may go anywhere.
+# Fences hold the strip's units along the data flow during global placement
+# only. place_check.tcl removes them, so that repair and clock buffers may
+# go anywhere.
 #
-# The fences replace placement blockages, which global placement counts in
-# full against the free area of every fence (GPL-0302, then GPL-0304).
-# Without the blockages the channels between tiles stay clear, because every
-# cell that feeds or reads the tiles sits in a column fence.
+# The fences take the place of placement blockages, which global placement
+# counts in full against the free area of every fence (GPL-0302, then
+# GPL-0304). The channels between tiles stay clear without them, because the
+# cells that feed or read the tiles are fenced under their columns.
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set plan  [lcor_top_plan]
 set core  [dict get $plan core]
 dict with ::lcor_top_targets {}
@@ -72,26 +68,22 @@ create_fence strip_collector [list [lcor_nm [expr {$core_east - $collector_width
 # Lane FIFOs and decoder
 # ------------------------------------------------------------------------------
 
-# West of the first SRAM, and over it as far as the area needs.
-set sram_west  $core_east
-set sram_north $core_south
+# The strip west of the first SRAM, below the column fence. The area over
+# the first SRAM pair stays free for its lookup logic, which is otherwise
+# pushed into the channel above.
+set sram_west $core_east
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
-        set sram_west  [expr {min($sram_west, [um_of [[$inst getBBox] xMin]])}]
-        set sram_north [expr {max($sram_north, [um_of [[$inst getBBox] yMax]])}]
+        set sram_west [expr {min($sram_west, [um_of [[$inst getBBox] xMin]])}]
     }
 }
-set west_area  [top::cells_area [dict get $cells west]]
-set west_need  [expr {$west_area / $fence_fill}]
-set west_first [expr {($sram_west - $core_west) * ($band_bottom - $core_south)}]
-set west_group [create_fence strip_west [list $core_west $core_south $sram_west $band_bottom] \
-                    [dict get $cells west]]
-if {$west_need > $west_first} {
-    set over [lcor_snap_up [expr {($west_need - $west_first) / ($band_bottom - $sram_north)}] $site_width]
-    odb::dbBox_create [$west_group getRegion] \
-        [expr {round($sram_west * $dbu)}] [expr {round($sram_north * $dbu)}] \
-        [expr {round(($sram_west + $over) * $dbu)}] [expr {round($band_bottom * $dbu)}]
+set west_area [top::cells_area [dict get $cells west]]
+set west_fill [expr {$west_area / (($sram_west - $core_west) * ($band_bottom - $core_south))}]
+if {$west_fill > $fence_fill_max} {
+    error [format "strip.tcl: the lane FIFOs and decoder would fill %.0f%% of the strip west of the SRAMs" \
+               [expr {100 * $west_fill}]]
 }
+create_fence strip_west [list $core_west $core_south $sram_west $band_bottom] [dict get $cells west]
 
 # ------------------------------------------------------------------------------
 # Figures
