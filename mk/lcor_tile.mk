@@ -91,10 +91,10 @@ $(eval $(call tile_stamp,place_global,$(TILE_COMMON) $(TILE_FLOW)/place_global.t
 $(eval $(call tile_stamp,place,$(TILE_COMMON) $(TILE_FLOW)/place_detail.tcl, \
          $(TILE_OUT)/3_3_place_gp.odb,$(TILE_DONT_USE)))
 
-$(eval $(call tile_stamp,cts,$(TILE_COMMON) flow/lib/clock.tcl $(TILE_CTS) $(TILE_FLOW)/cts_setup.tcl $(TILE_FLOW)/cts_repair.tcl, \
-         $(TILE_OUT)/3_place.odb,$(TILE_DONT_USE)))
+$(eval $(call tile_stamp,cts,$(TILE_COMMON) flow/lib/clock.tcl $(TILE_CTS) \
+         $(TILE_FLOW)/cts_setup.tcl $(TILE_FLOW)/cts_repair.tcl,$(TILE_OUT)/3_place.odb,$(TILE_DONT_USE)))
 
-$(eval $(call tile_stamp,grt,$(TILE_LATER) $(TILE_FLOW)/grt_check.tcl, \
+$(eval $(call tile_stamp,grt,$(TILE_LATER) $(TILE_FLOW)/grt_setup.tcl $(TILE_FLOW)/grt_check.tcl, \
          $(TILE_OUT)/4_cts.odb,$(TILE_DONT_USE)))
 
 $(eval $(call tile_stamp,route,$(TILE_LATER) $(TILE_FLOW)/route_check.tcl, \
@@ -141,12 +141,16 @@ $(TILE_OUT)/6_final.odb $(TILE_OUT)/6_final.gds &: $(TILE_STAMPS)/final.sum
 # Views
 # -----------------------------------------------------------------------------
 
+# The newest of the stages named, or the last of them where none is built.
+#
+# $(call tile_newest,STAGES)
+tile_newest = $(or $(lastword $(basename $(notdir $(wildcard \
+                $(addprefix $(TILE_OUT)/,$(addsuffix .odb,$(1))))))),$(lastword $(1)))
+
 # The views come from the newest database, so that the top can start from a
 # placed tile, or from the one named in TILE_VIEW_STAGE. Each corner is
 # written in a session of its own.
-TILE_VIEW_STAGES  = 3_place 4_cts 5_route 6_final
-TILE_VIEW_STAGE  ?= $(or $(lastword $(basename $(notdir $(wildcard \
-                      $(addprefix $(TILE_OUT)/,$(addsuffix .odb,$(TILE_VIEW_STAGES))))))),6_final)
+TILE_VIEW_STAGE  ?= $(call tile_newest,3_place 4_cts 5_route 6_final)
 TILE_VIEW_ODB     = $(TILE_OUT)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_CORNERS = slow typical fast
 
@@ -177,9 +181,12 @@ lcor_tile-check: $(TILE_OUT)/3_place.odb
 	TILE_FLOORPLAN_ODB=$(TILE_OUT)/2_floorplan.odb TILE_PLACED_ODB=$(TILE_OUT)/3_place.odb \
 	  openroad -no_init -exit -threads $(TILE_CORES) scripts/check_tile_floorplan.tcl
 
-# Insertion and skew of the tile's clock tree at both corners.
-lcor_tile-clock: $(TILE_OUT)/4_cts.odb
-	TILE_CLOCK_ODB=$(ROOT)/$(TILE_OUT)/$(or $(TILE_CLOCK_STAGE),4_cts).odb \
+# Insertion and skew of the tile's clock tree at both corners, on the newest
+# database from the tree on or the one named in TILE_CLOCK_STAGE.
+TILE_CLOCK_STAGE ?= $(call tile_newest,4_cts 5_route 6_final)
+
+lcor_tile-clock: $(TILE_OUT)/$(TILE_CLOCK_STAGE).odb
+	TILE_CLOCK_ODB=$(ROOT)/$< \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/clock_tree_report.tcl RUN_LOG_NAME_STEM=clock_tree
 
 lcor_tile-early: $(TILE_OUT)/3_place.odb

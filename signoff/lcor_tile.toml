@@ -5,6 +5,8 @@
 include = "signoff/lcor_tile.limits.toml"
 design  = "designs/lcor_tile.json"
 
+# The flow's synthesized netlist, before scan, and its final database and
+# GDS, which the flow streams with the platform's layer map
 [files]
 synth = "build/lcor_tile/1_2_yosys.v"
 odb   = "build/lcor_tile/6_final.odb"

@@ -18,9 +18,10 @@ export POST_CTS_TCL           = $(TILE_FLOW_DIR)/cts_repair.tcl
 # Timing repair
 # -----------------------------------------------------------------------------
 
-# Hold is repaired at both corners with 10 ps in hand, because hold inside
-# the tile reads 4 to 6 ps worse in flat timing at the top than alone, and
-# the flow's parasitics differ from sign-off's extraction. Setup keeps 10 ps
-# for the latter. Nearly every scan link needs a hold buffer at this margin.
-export HOLD_SLACK_MARGIN  = 10
+# Hold is repaired at both corners with 15 ps in hand. Sign-off's extracted
+# hold slack came out 3 ps below the flow's figure at global routing, and
+# hold inside the tile reads 4 to 6 ps worse in flat timing at the top than
+# alone. Setup keeps 10 ps for the extraction. Nearly every scan link needs
+# a hold buffer at this margin.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10

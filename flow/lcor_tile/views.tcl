@@ -19,7 +19,8 @@ foreach library $::env($tile::view_libraries($corner)) {
 }
 read_db $source_odb
 
-# The views leave out the tile's input drive, which the top's own ports add.
+# The views leave out the input drive, which the top's own cells provide at
+# every tile pin.
 set ::tile_timing_views 1
 set ::clock_tree_built [clock_tree_built clk]
 read_sdc flow/lcor_tile/lcor_tile.sdc
