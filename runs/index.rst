@@ -26,6 +26,7 @@ top-place-1          a955f11  global place  +42.3       0    -16.9   --        -
 top-place-1          a955f11  detail place  +40.0       0    -18.1   6 (grt)   --   3,423
 top-place-2          c8da663  detail place  +36.7       0    -14.1   0 (grt)   --   3,557
 top-place-2          c8da663  clock tree    +17.9       0    +7.1    --        --   4,210
+tile-route-1         e90c2d4  sign-off      +19.8       0    +10.3   --        0    3,213
 ===================  =======  ============  ==========  ===  ======  ========  ===  ==========
 
 The records of the runs are:
@@ -34,5 +35,6 @@ The records of the runs are:
 * ``tile-place-1.rst``: the tile's floorplan and placement at 941 ps.
 * ``top-place-1.rst``: the top's floorplan and placement at 941 ps.
 * ``top-place-2.rst``: strip fences, the top's scan chains and first clock tree.
+* ``tile-route-1.rst``: the tile's clock tree, routing and first sign-off run.
 * ``bench-1.rst``: the tile and top benches and their mutants.
 * ``fourstate-1.rst``: the four-state reset run and the unknown grant.

@@ -10,36 +10,47 @@ block drains them, with their peaks, on a 64-bit AXI4-Stream.
 
 ![Top level placed with its 16 tiles, the strip and eight SRAMs](doc/images/lcor_top_place.png)
 
-The picture shows the placed top (run top-place-1): the 4 x 4 tile array
-over the control strip, with the eight SRAMs along the south edge. It is
-drawn by `make lcor_top-image` (`flow/lcor_top/image.tcl`).
+The picture shows the placed top (run top-place-2): the 4 x 4 tile array
+over the control strip, with the eight SRAMs along the south edge, the lane
+FIFOs and decoder at the west end, each column's crossbar registers under
+its tiles and the drain collector at the east end. It is drawn by
+`make lcor_top-image` (`flow/lcor_top/image.tcl`).
 
-The design is not signed off: the clock trees, routing and the sign-off
-run of either level are still to come. The figures below come from the
-commits that `runs/index.rst` names for each run, the latest a955f11.
+The design is not signed off. The tile is routed, and its whole sign-off
+run fails only on three pins 0.5 ps over a slew limit at FF, which stand in
+`signoff/pending`. The top is placed, with its scan chains and a first clock
+tree; its routing and sign-off run are still to come. The figures below come
+from the commits that `runs/index.rst` names for each run, the latest
+e90c2d4.
 
 ## Targets and results
 
 The targets of the specification are given against the measured results in
 the following table. A run name refers to its record under `runs/`.
 
-| Target                                  | Limit                          | Result                                     | Run            |
-|-----------------------------------------|--------------------------------|--------------------------------------------|----------------|
-| Sustained burst, lanes accepting        | 100%                           | 100%                                       | bench-1        |
-| Sustained burst, target tiles retiring  | 100%                           | 100%                                       | bench-1        |
-| Tile retire rate, two events a cycle    | 100%                           | 100%                                       | bench-1        |
-| Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                   | bench-1        |
-| Drain in the guard time                 | about 400 cycles               | 640 cycles (PIXELS = 6), open: R3-1        | bench-1        |
-| Tile setup at SS, placed, ideal clock   | WNS at least -47 ps            | +8.9 ps (scan_en free), +57.8 ps (func)    | tile-place-1   |
-| Top setup at SS, placed, ideal clock    | WNS at least -47 ps            | +40.0 ps (tile views from its placement)   | top-place-1    |
-| Tile utilization, square outline        | 56%                            | 56% at floorplan, 53% placed, 76.68 um     | tile-place-1   |
-| Channels between tiles                  | at most 12 um                  | 11.988 um (columns), 11.880 um (rows)      | top-place-1    |
-| SLVT share                              | at most 25% of cells           | 0% (tile, placed)                          | tile-place-1   |
-| Clock insertion, pin to every flop      | at most 595 ps                 | not measured yet                           |                |
-| Clock skew, block / tile                | at most 100 ps / 80 ps         | not measured yet                           |                |
-| Static IR drop                          | at most 3% per rail            | not measured yet                           |                |
-| Setup and hold, routed, SS and FF       | no negative slack              | not measured yet                           |                |
-| Full scan, clock gates in every tile    | every flop scan, gates in tiles| flops swapped to SDFH, chains not stitched; 19 gates a tile | tile-place-1 |
+| Target                                  | Limit                          | Result                                        | Run            |
+|-----------------------------------------|--------------------------------|-----------------------------------------------|----------------|
+| Sustained burst, lanes accepting        | 100%                           | 100%                                          | bench-1        |
+| Sustained burst, target tiles retiring  | 100%                           | 100%                                          | bench-1        |
+| Tile retire rate, two events a cycle    | 100%                           | 100%                                          | bench-1        |
+| Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                      | bench-1        |
+| Drain in the guard time                 | about 400 cycles               | 640 cycles (PIXELS = 6), open: R3-1           | bench-1        |
+| Tile setup at SS, routed                | no negative slack              | +19.8 ps                                      | tile-route-1   |
+| Tile hold at FF, routed                 | no negative slack              | +10.3 ps                                      | tile-route-1   |
+| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 148 ps and 26 ps                              | tile-route-1   |
+| Tile IR drop                            | at most 0.5% (tile share)      | 0.39%                                         | tile-route-1   |
+| Tile slew, capacitance, fanout          | Liberty and SDC limits         | 3 pins 0.5 ps over 0.32 ns at FF, open        | tile-route-1   |
+| Tile utilization, square outline        | 56%                            | 56% at floorplan, 58.3% routed, 76.68 um die  | tile-route-1   |
+| Top setup at SS, placed, ideal clock    | WNS at least -47 ps            | +36.7 ps                                      | top-place-2    |
+| Top setup and hold after its clock tree | no negative slack              | +17.9 ps and +7.1 ps (estimated parasitics)   | top-place-2    |
+| Clock insertion to the tile pins, SS    | 380 ps (plan), 595 ps to flops | 372.6 ps, 16 pins within 0.9 ps               | top-place-2    |
+| Strip flops in the tile-pin window      | 20 ps (plan)                   | 69 ps spread, 20 ps late on average, open     | top-place-2    |
+| Channels between tiles                  | at most 12 um                  | 11.988 um (columns), 11.880 um (rows)         | top-place-1    |
+| SLVT share                              | at most 25% of cells           | 0% (tile), 3% (top after its tree)            | tile-route-1, top-place-2 |
+| Block clock skew, flat                  | at most 100 ps                 | not measured yet                              |                |
+| Top IR drop                             | at most 2.5% (top share)       | not measured yet                              |                |
+| Top routing and sign-off                | SIGNOFF PASS                   | not run yet                                   |                |
+| Full scan, clock gates in every tile    | every flop on a chain          | 2 chains a tile, 8 at the top, stitched; 19 gates a tile; shift simulation not run | tile-route-1, top-place-2 |
 
 ## Layout of the repository
 
