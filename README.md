@@ -52,6 +52,23 @@ the following table. A run name refers to its record under `runs/`.
 | Top routing and sign-off                | SIGNOFF PASS                   | not run yet                                   |                |
 | Full scan, clock gates in every tile    | every flop on a chain          | 2 chains a tile, 8 at the top, stitched; 19 gates a tile; shift simulation not run | tile-route-1, top-place-2 |
 
+## Known weaknesses
+
+- The drain takes 640 cycles at PIXELS = 6, against a guard time of about
+  400 cycles between rows (review row R3-1, open).
+- The 10-cycle bound on the event path is held by assertions in the RTL of
+  `lcor_top` and `lcor_tile`, since the bench may not reach inside the
+  design. The tile's latency assertions assume a start from zeros and can
+  fire before reset from a random start.
+- The top bench holds `rst_n` low for 5 to 7 rising edges in some runs,
+  under the specified minimum of 8. The design takes those resets, but the
+  runs test below the specification's minimum.
+- One mutant run of the top on six cores stopped inside `signoff` itself
+  (FileNotFoundError on a proof file), and a repeat passed. CI runs that
+  check on four cores.
+- No scan shift simulation, flat timing run or top-level sign-off run has
+  been made yet.
+
 ## Layout of the repository
 
 | Folder        | Contents                                                         |
