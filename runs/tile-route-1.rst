@@ -47,3 +47,35 @@ drivers. The record was then written by a run with ``--record``.
 
 The utilization of 58.3% is above the 56% of the floorplan, because the
 clock tree and hold repair added cells after the outline was set.
+
+Slew fix
+========
+
+The flow's global-route estimate understates ASAP7 wire resistance: the
+net of the three pins, 68 loads over 32 um, read 187 ps there and 320.5 ps
+after extraction. A 10% slew margin at global routing changed nothing. A
+fanout limit of 32 mended the net, but its weak buffers took 19 ps of setup
+on the drain paths (setup +0.6 ps). Repair at global routing now holds
+every slew to 180 ps (``flow/lcor_tile/grt_setup.tcl``), which buffered 133
+nets. The figures of the rebuilt tile are given in the following table.
+
+=========================  ===============
+Figure                     Result
+=========================  ===============
+Setup slack, SS            +7.5 ps
+Hold slack, FF             +12.5 ps
+Clock latency, SS          164.0 ps
+Clock skew, SS / FF        26.1 / 19.2 ps
+IR drop                    0.38%
+Router and DRC markers     0
+Utilization                59.1%
+Power, workload at TT      7.30 mW
+=========================  ===============
+
+Every check then passed, and the only failure left was the pending row for
+the mended slew, which was removed. The whole run that followed gave::
+
+    SIGNOFF PASS lcor_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+ The hold margin of the flow is 15 ps,
+because sign-off read hold 3.3 ps below the flow and flat timing at the top
+is expected to lose 4 to 6 ps more.

@@ -29,8 +29,8 @@ export TILE_SDC_FILE = $(SDC_FILE)
 # Libraries and corners
 # -----------------------------------------------------------------------------
 
-# LVT is the primary flavour (flops, clock and hold buffers, taps). Repair
-# moves cells to SLVT only where a path needs it.
+# LVT is the primary flavour (flops, hold buffers, taps). Repair moves cells
+# to SLVT only where a path needs it, and the clock tree is SLVT.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER       = WC
 

@@ -16,12 +16,11 @@ FIFOs and decoder at the west end, each column's crossbar registers under
 its tiles and the drain collector at the east end. It is drawn by
 `make lcor_top-image` (`flow/lcor_top/image.tcl`).
 
-The design is not signed off. The tile is routed, and its whole sign-off
-run fails only on three pins 0.5 ps over a slew limit at FF, which stand in
-`signoff/pending`. The top is placed, with its scan chains and a first clock
-tree; its routing and sign-off run are still to come. The figures below come
-from the commits that `runs/index.rst` names for each run, the latest
-e90c2d4.
+The block is not signed off. The tile is routed, and its whole sign-off
+run gives SIGNOFF PASS (run tile-route-1). The top is placed, with its scan
+chains and a first clock tree; its routing and sign-off run are still to
+come. The figures below come
+from the commits that `runs/index.rst` names for each run.
 
 ## Targets and results
 
@@ -35,12 +34,12 @@ the following table. A run name refers to its record under `runs/`.
 | Tile retire rate, two events a cycle    | 100%                           | 100%                                          | bench-1        |
 | Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                      | bench-1        |
 | Drain in the guard time                 | about 400 cycles               | 640 cycles (PIXELS = 6), open: R3-1           | bench-1        |
-| Tile setup at SS, routed                | no negative slack              | +19.8 ps                                      | tile-route-1   |
-| Tile hold at FF, routed                 | no negative slack              | +10.3 ps                                      | tile-route-1   |
-| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 148 ps and 26 ps                              | tile-route-1   |
-| Tile IR drop                            | at most 0.5% (tile share)      | 0.39%                                         | tile-route-1   |
-| Tile slew, capacitance, fanout          | Liberty and SDC limits         | 3 pins 0.5 ps over 0.32 ns at FF, open        | tile-route-1   |
-| Tile utilization, square outline        | 56%                            | 56% at floorplan, 58.3% routed, 76.68 um die  | tile-route-1   |
+| Tile setup at SS, routed                | no negative slack              | +7.5 ps                                       | tile-route-1   |
+| Tile hold at FF, routed                 | no negative slack              | +12.5 ps                                      | tile-route-1   |
+| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 164.0 ps and 26.1 ps                          | tile-route-1   |
+| Tile IR drop                            | at most 0.5% (tile share)      | 0.38%                                         | tile-route-1   |
+| Tile slew, capacitance, fanout          | Liberty and SDC limits         | met                                           | tile-route-1   |
+| Tile utilization, square outline        | 56%                            | 56% at floorplan, 59.1% routed, 76.68 um die  | tile-route-1   |
 | Top setup at SS, placed, ideal clock    | WNS at least -47 ps            | +36.7 ps                                      | top-place-2    |
 | Top setup and hold after its clock tree | no negative slack              | +17.9 ps and +7.1 ps (estimated parasitics)   | top-place-2    |
 | Clock insertion to the tile pins, SS    | 380 ps (plan), 595 ps to flops | 372.6 ps, 16 pins within 0.9 ps               | top-place-2    |
