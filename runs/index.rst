@@ -27,7 +27,7 @@ top-place-1          a955f11  detail place  +40.0       0    -18.1   6 (grt)   -
 top-place-2          c8da663  detail place  +36.7       0    -14.1   0 (grt)   --   3,557
 top-place-2          c8da663  clock tree    +17.9       0    +7.1    --        --   4,210
 tile-route-1         e90c2d4  sign-off      +19.8       0    +10.3   --        0    3,213
-tile-route-1         FIXREV   sign-off      +7.5        0    +12.5   0 (grt)   0    3,257
+tile-route-1         0a900d1  sign-off      +7.5        0    +12.5   0 (grt)   0    3,257
 ===================  =======  ============  ==========  ===  ======  ========  ===  ==========
 
 The records of the runs are:
