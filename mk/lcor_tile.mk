@@ -156,20 +156,24 @@ TILE_VIEW_CORNERS = slow typical fast
 
 $(eval $(call tile_stamp,views,$(TILE_LATER) $(TILE_FLOW)/views.tcl,$(TILE_VIEW_ODB)))
 
+# The views are written to a folder of their own and then take the old
+# one's place, so that a top run in progress never finds them half written.
 $(TILE_VIEWS)/lcor_tile.lef $(TILE_VIEW_CORNERS:%=$(TILE_VIEWS)/lcor_tile_%.lib) &: $(TILE_STAMPS)/views.sum
-	rm -rf $(TILE_VIEWS)
-	mkdir -p $(TILE_VIEWS)
+	rm -rf $(TILE_VIEWS).new
+	mkdir -p $(TILE_VIEWS).new
 	for corner in $(TILE_VIEW_CORNERS); do \
-	  TILE_VIEW_CORNER=$$corner TILE_VIEW_ODB=$(ROOT)/$(TILE_VIEW_ODB) TILE_VIEW_DIR=$(ROOT)/$(TILE_VIEWS) \
+	  TILE_VIEW_CORNER=$$corner TILE_VIEW_ODB=$(ROOT)/$(TILE_VIEW_ODB) TILE_VIEW_DIR=$(ROOT)/$(TILE_VIEWS).new \
 	    $(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/$(TILE_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    > $(TILE_OUT)/logs/views_$$corner.log 2>&1 || { tail -20 $(TILE_OUT)/logs/views_$$corner.log; exit 1; }; \
 	  grep '^Views of' $(TILE_OUT)/logs/views_$$corner.log; \
 	done
 	if [ $(TILE_VIEW_STAGE) = 6_final ]; then \
-	  cp $(TILE_OUT)/6_final.gds $(TILE_VIEWS)/lcor_tile.gds; \
-	  cp $(TILE_OUT)/6_final.v   $(TILE_VIEWS)/lcor_tile.v; \
+	  cp $(TILE_OUT)/6_final.gds $(TILE_VIEWS).new/lcor_tile.gds; \
+	  cp $(TILE_OUT)/6_final.v   $(TILE_VIEWS).new/lcor_tile.v; \
 	fi
-	echo $(TILE_VIEW_STAGE) > $(TILE_VIEWS)/stage.txt
+	echo $(TILE_VIEW_STAGE) > $(TILE_VIEWS).new/stage.txt
+	rm -rf $(TILE_VIEWS)
+	mv $(TILE_VIEWS).new $(TILE_VIEWS)
 
 lcor_tile-views: $(TILE_VIEWS)/lcor_tile.lef
 
