@@ -8,6 +8,8 @@ source flow/lcor_top/clock_setup.tcl
 set source_odb $::env(TOP_CLOCK_ODB)
 
 # Tile clock pins at the slow corner: latest latency and spread, in ps.
+# The strip's flops must lie in the same 20 ps window, moved by the tile's
+# own register latency.
 set tile_insertion_limit 380
 set tile_spread_limit    20
 
@@ -79,6 +81,20 @@ if {$high > $tile_insertion_limit} {
 }
 if {$high - $low > $tile_spread_limit} {
     lappend failures [format "tile pin spread %.1f ps at slow, limit %d ps" [expr {$high - $low}] $tile_spread_limit]
+}
+
+set window_low  [expr {$mean - $tile_spread_limit / 2.0 + $top::tile_clock_latency}]
+set window_high [expr {$mean + $tile_spread_limit / 2.0 + $top::tile_clock_latency}]
+set outside 0
+dict for {pin latency} [dict get $strip slow] {
+    if {$latency < $window_low || $latency > $window_high} {
+        incr outside
+    }
+}
+puts [format "slow  strip window %6.1f to %6.1f ps: %d of %d strip flops outside" \
+          $window_low $window_high $outside [dict size [dict get $strip slow]]]
+if {$outside} {
+    lappend failures [format "%d strip flops outside the window %.1f to %.1f ps at slow" $outside $window_low $window_high]
 }
 
 if {[llength $failures]} {

@@ -76,11 +76,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Strip branches balanced and delayed to the tiles
+# Strip leaves balanced and delayed to the tiles
 # ------------------------------------------------------------------------------
 
-# Pads of pad_master go in front of a clock input, at its cell.
-proc add_pads {input count prefix} {
+# Pads of master go in front of a clock input, at its cell.
+proc add_pads {input count master prefix} {
     set block [ord::get_db_block]
     lassign [instance_centre [$input getInst]] x y
     for {set pad 0} {$pad < $count} {incr pad} {
@@ -90,105 +90,260 @@ proc add_pads {input count prefix} {
         $to setSigType CLOCK
         $input disconnect
         $input connect $to
-        place_buffer ${prefix}_pad_$index $top::clock_pad_buffer $from $to $x $y
+        place_buffer ${prefix}_pad_$index $master $from $to $x $y
     }
 }
 set ::top_clock_pads 0
 
-# Root of each strip flop's branch: the clock gate or the ungated branch's
-# buffer that its clock passes last.
-set roots [dict create]
-foreach inst [$block getInsts] {
-    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
-        dict set roots [$inst getName] [$inst findITerm CLK]
-    }
-}
-set register_root [$block findInst clk_strip_registers_buffer]
-dict set roots [$register_root getName] [$register_root findITerm A]
-set branch_of [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp $top::scan_pattern [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    set root ""
-    while {$root eq "" && $net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq ""} break
-        if {[dict exists $roots [$driver getName]]} {
-            set root [$driver getName]
-            break
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    if {$root eq ""} {
-        error "clock_repair.tcl: the clock of [$inst getName] passes no strip branch root"
-    }
-    dict set branch_of "[top::plain_name $inst]/CLK" $root
+# Tree of the strip below its branch buffer: each clock gate or buffer with
+# the cells that its output drives. A flop or an SRAM is a sink, and its
+# leaf is the cell that drives its clock pin.
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
-proc branch_means {branch_of} {
-    set values [dict create]
-    dict for {pin latency} [dict get [top::register_clock_latencies] slow] {
-        dict lappend values [dict get $branch_of $pin] $latency
+set children [dict create]
+set leaf_of  [dict create]
+set nodes    [list [$block findInst clk_strip_buffer]]
+for {set index 0} {$index < [llength $nodes]} {incr index} {
+    set node [lindex $nodes $index]
+    set output ""
+    foreach iterm [$node getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set output $iterm
+        }
     }
-    return [dict map {root latencies} $values {
+    dict set children [$node getName] {}
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst   [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(ICG|BUF)} $master]} {
+            dict lappend children [$node getName] [$inst getName]
+            lappend nodes $inst
+        } elseif {[regexp $top::scan_pattern $master] || $master eq "fakeram7_128x64"} {
+            dict set leaf_of "[top::plain_name $inst]/[[$load getMTerm] getName]" [$node getName]
+        } else {
+            error "clock_repair.tcl: the strip's clock reaches [$inst getName] ($master)"
+        }
+    }
+}
+
+proc strip_latencies {corner} {
+    return [dict merge [dict get [top::register_clock_latencies] $corner] \
+                       [dict get [top::block_clock_latencies fakeram7_128x64] $corner]]
+}
+
+# Mean latency of each leaf's sinks at SS, and the latest leaf mean below
+# each node of the tree.
+proc leaf_means {leaf_of} {
+    set values [dict create]
+    dict for {pin latency} [strip_latencies slow] {
+        if {![dict exists $leaf_of $pin]} {
+            error "clock_repair.tcl: $pin is not on the strip's tree"
+        }
+        dict lappend values [dict get $leaf_of $pin] $latency
+    }
+    return [dict map {leaf latencies} $values {
         expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}
     }]
 }
 
-# The early branches are delayed to the latest branch's mean at the slow
-# corner, each pad first taken as pad_ps and then as what the branch's
-# earlier pads gave.
-set start  [branch_means $branch_of]
-set target [tcl::mathfunc::max {*}[dict values $start]]
-puts [format "Clock branches: %d, means %.1f to %.1f ps at slow" [dict size $start] \
-          [tcl::mathfunc::min {*}[dict values $start]] $target]
-set added  [dict map {root mean} $start {expr 0}]
-set means  $start
-for {set round 1} {$round <= 4} {incr round} {
+proc latest_below {node children means} {
+    set latest [expr {[dict exists $means $node] ? [dict get $means $node] : -1e9}]
+    foreach child [dict get $children $node] {
+        set latest [expr {max($latest, [latest_below $child $children $means])}]
+    }
+    dict set ::top_latest $node $latest
+    return $latest
+}
+
+# Pads go as high in the tree as the latest leaf below allows, so that
+# neighbouring flops share as much of their clock path as possible and the
+# derates leave hold more margin. A node whose subtree ends more than
+# tolerance_ps early gets whole pads of pad_ps in front of its clock input,
+# counted down at a node with nodes below it and to the nearest at a leaf.
+proc pad_subtree {node children shift target} {
+    set late  [expr {[dict get $::top_latest $node] + $shift}]
+    set count 0
+    if {$target - $late > $top::clock_tolerance_ps} {
+        set steps [expr {($target - $late) / $top::clock_pad_ps}]
+        set count [expr {[llength [dict get $children $node]] ? int(floor($steps)) : int(round($steps))}]
+        set count [expr {min($count, $top::clock_pad_round)}]
+    }
+    if {$count > 0} {
+        add_pads [clock_input [[ord::get_db_block] findInst $node]] $count $top::clock_pad_buffer clk_tree
+        set shift [expr {$shift + $count * $top::clock_pad_ps}]
+    }
+    set added $count
+    foreach child [dict get $children $node] {
+        incr added [pad_subtree $child $children $shift $target]
+    }
+    return $added
+}
+
+set means  [leaf_means $leaf_of]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "Clock leaves: %d in a tree of %d nodes, means %.1f to %.1f ps at slow" [dict size $means] \
+          [dict size $children] [tcl::mathfunc::min {*}[dict values $means]] $target]
+for {set round 1} {$round <= $top::clock_leaf_rounds} {incr round} {
+    latest_below clk_strip_buffer $children $means
     set count_round 0
-    dict for {root mean} $means {
-        if {$target - $mean <= $top::clock_tolerance_ps} continue
-        set step [expr {[dict get $added $root] ? ($mean - [dict get $start $root]) / [dict get $added $root] : $top::clock_pad_ps}]
-        set step [expr {max($step, $top::clock_pad_ps)}]
-        set count [expr {min($top::clock_pad_round, int(floor(($target - $mean) / $step)))}]
-        if {$count <= 0} continue
-        add_pads [dict get $roots $root] $count clk_branch
-        dict incr added $root $count
-        incr count_round $count
+    foreach child [dict get $children clk_strip_buffer] {
+        incr count_round [pad_subtree $child $children 0 $target]
     }
     estimate_parasitics -placement
-    set means [branch_means $branch_of]
-    puts [format "Clock branch round %d: %d pads, branch means %.1f to %.1f ps at slow, target %.1f ps" \
+    set means [leaf_means $leaf_of]
+    puts [format "Clock tree round %d: %d pads, leaf means %.1f to %.1f ps at slow, target %.1f ps" \
               $round $count_round [tcl::mathfunc::min {*}[dict values $means]] \
               [tcl::mathfunc::max {*}[dict values $means]] $target]
     if {$count_round == 0} break
 }
 
+# ------------------------------------------------------------------------------
+# Scan order by clock leaf
+# ------------------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so a shift
+# path often joins flops on different leaves, whose clock paths part near
+# the strip's root and carry the derates' full spread into hold. Each
+# chain's strip flops are reordered so that the flops of one leaf follow
+# each other, leaves in the order of their flops' mean place in the chain.
+# The next scan input on a net, through the buffers that repair put there.
+proc scan_successor {net} {
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[$iterm getMTerm] getName] in {SI scan_in[0]}} {
+                return $iterm
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Removes the buffers that drive nothing once a scan input has left their
+# net, up to the first net with other loads.
+proc remove_dead_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} return
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+foreach pins $top::scan_chains {
+    set in_name [lindex $pins 0]
+    set net [$block findNet "[string map {[ _ ] {}} $in_name]_buffered"]
+    if {$net eq "NULL"} {
+        error "clock_repair.tcl: the chain of $in_name has no buffered input net"
+    }
+    set head  $net
+    set order {}
+    while {1} {
+        set next [scan_successor $net]
+        if {$next eq ""} {
+            error "clock_repair.tcl: the chain of $in_name breaks at [$net getName]"
+        }
+        set inst [$next getInst]
+        if {![regexp $top::scan_pattern [[$inst getMaster] getName]]} break
+        lappend order $inst
+        set net [[$inst findITerm QN] getNet]
+    }
+    set tile_input $next
+
+    set positions [dict create]
+    set index 0
+    foreach flop $order {
+        dict lappend positions [dict get $leaf_of "[top::plain_name $flop]/CLK"] [list $index $flop]
+        incr index
+    }
+    set groups {}
+    dict for {leaf members} $positions {
+        set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+        lappend groups [list $mean $members]
+    }
+    set reordered {}
+    foreach group [lsort -real -index 0 $groups] {
+        foreach member [lindex $group 1] {
+            lappend reordered [lindex $member 1]
+        }
+    }
+
+    set joins_before 0
+    set joins_after  0
+    for {set flop 1} {$flop < [llength $order]} {incr flop} {
+        foreach {list counter} [list $order joins_before $reordered joins_after] {
+            set this [dict get $leaf_of "[top::plain_name [lindex $list $flop]]/CLK"]
+            set last [dict get $leaf_of "[top::plain_name [lindex $list [expr {$flop - 1}]]]/CLK"]
+            if {$this ne $last} {
+                incr $counter
+            }
+        }
+    }
+
+    set left {}
+    foreach iterm [concat [lmap flop $reordered {$flop findITerm SI}] [list $tile_input]] {
+        lappend left [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+    set tail $head
+    foreach flop $reordered {
+        [$flop findITerm SI] connect $tail
+        set tail [[$flop findITerm QN] getNet]
+    }
+    $tile_input connect $tail
+    foreach name $left {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            remove_dead_buffers $net
+        }
+    }
+    puts [format "Scan chain %s: %d strip flops on %d leaves, %d shift paths between leaves, %d before" \
+              $in_name [llength $reordered] [dict size $positions] $joins_after $joins_before]
+}
+
 # The whole strip is then delayed in front of its branch buffer while its
 # mean lies more than tolerance_ps below the tiles' clock pins plus the
-# tiles' own insertion.
+# tile's own register latency.
 set input [[$block findInst clk_strip_buffer] findITerm A]
 set start ""
 set pads  0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
     set tiles [lindex [top::latency_range [dict get [top::block_clock_latencies lcor_tile] slow]] 1]
-    set strip [lindex [top::latency_range [dict get [top::register_clock_latencies] slow]] 1]
+    set strip [lindex [top::latency_range [strip_latencies slow]] 1]
     if {$start eq ""} {
         set start $strip
     }
     set target [expr {$tiles + $top::tile_clock_latency}]
-    set step   [expr {$pads ? ($strip - $start) / $pads : $top::clock_pad_ps}]
-    set step   [expr {max($step, $top::clock_pad_ps / 2.0)}]
-    set count  [expr {min($top::clock_pad_round, int(floor(($target - $strip) / $step)))}]
+    set step   [expr {$pads ? ($strip - $start) / $pads : $top::clock_strip_pad_ps}]
+    set step   [expr {max($step, $top::clock_strip_pad_ps / 2.0)}]
+    set count  [expr {min(2 * $top::clock_pad_round, int(round(($target - $strip) / $step)))}]
     puts [format "Clock strip round %d: tiles %.1f ps, strip mean %.1f ps, target %.1f ps, %d pads" \
               $round $tiles $strip $target [expr {max($count, 0)}]]
-    if {$target - $strip <= $top::clock_tolerance_ps || $count <= 0} break
-    add_pads $input $count clk_strip
+    if {abs($target - $strip) <= $top::clock_tolerance_ps || $count <= 0} break
+    add_pads $input $count $top::clock_strip_pad clk_strip
     incr pads $count
     estimate_parasitics -placement
 }

@@ -27,22 +27,28 @@ namespace eval top {
     variable clock_trunk_step   110.0
     variable clock_htree_splits {columns rows rows columns}
 
-    # The strip's registers hang on the root, node 0 of the trunk, and the
-    # tree builder builds their branches. The branches are balanced, and the
-    # whole strip is then delayed, by pads of about pad_ps, at most
-    # pad_round of them a round, to within tolerance_ps of the tiles' clock
-    # pins plus the tiles' own insertion, which is 0 for views written
-    # before the tile's clock tree.
-    variable clock_strip_tap     0
+    # The strip's registers hang on the trunk where it turns north at the
+    # strip's centre, and the tree builder builds their branches. Every leaf
+    # of the strip's tree (the cell that drives a flop's or an SRAM's clock
+    # pin) is then delayed to the latest leaf by pads of about pad_ps, at
+    # most pad_round of them a round, to within tolerance_ps. The whole strip
+    # is then delayed to within tolerance_ps of the tiles' clock pins plus
+    # the tile's own register latency at SS, so that the strip's registers
+    # and the tiles' registers share one window. tile_clock_latency is the
+    # midpoint of the routed tile's register latencies at SS, 124.4 to
+    # 150.5 ps (run tile-route-1).
     variable clock_gate_flavour  SL
     variable clock_tree_buffer   BUFx16f_ASAP7_75t_SL
     variable clock_cluster_size  30
     variable clock_cluster_um    30
-    variable clock_pad_buffer    BUFx4_ASAP7_75t_SL
-    variable clock_pad_ps        22
-    variable clock_pad_round     4
-    variable clock_tolerance_ps  10
-    variable tile_clock_latency  0
+    variable clock_pad_buffer    BUFx2_ASAP7_75t_SL
+    variable clock_pad_ps        14
+    variable clock_pad_round     3
+    variable clock_leaf_rounds   6
+    variable clock_tolerance_ps  6
+    variable clock_strip_pad     BUFx4_ASAP7_75t_SL
+    variable clock_strip_pad_ps  22
+    variable tile_clock_latency  137.5
 
     # --------------------------------------------------------------------------
     # Latencies

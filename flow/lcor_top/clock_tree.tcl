@@ -192,14 +192,36 @@ set geometry [dict create pin_xs $pin_xs channel_ys $channel_ys tiles $tiles]
 htree_node clk_tile [lindex $trunk_nets end] $centre_x $centre_y $columns $rows 0 $geometry
 
 # ------------------------------------------------------------------------------
+# Trunk rule
+# ------------------------------------------------------------------------------
+
+# The trunk and the H-tree carry the whole clock over up to 600 um, so their
+# nets are routed at double width and spacing, which halves their
+# resistance and their coupling. The port's net and the leaf nets to the
+# tiles' clock pins keep the default rule, because the router finds no
+# access to those pins for a double-width wire (DRT-0073).
+create_ndr -name clock_trunk \
+    -width   {M4:2x M5:2x M6:2x M7:2x} \
+    -spacing {M4:2x M5:2x M6:2x M7:2x}
+set trunk_rule_nets 0
+foreach net [$block getNets] {
+    if {[regexp {^(clk_root|clk_trunk_\d+|clk_tile(_\d){1,3})$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunk_rule_nets
+    }
+}
+puts "Clock trunk rule on $trunk_rule_nets nets"
+
+# ------------------------------------------------------------------------------
 # Strip branch
 # ------------------------------------------------------------------------------
 
-# The strip hangs on the root (strip_tap 0) or on a trunk node, early enough
-# that its branches can be delayed to the tiles. A buffer at the centre of
-# the strip's clock gates and one at the centre of its other registers start
-# the two branches that the tree builder builds out. The clock gates are
-# moved to SLVT, which shortens the gated branches.
+# The strip hangs on the trunk node where the trunk turns north, at the
+# strip's centre, so that the trunk's delay to there counts towards the
+# strip's delay to the tiles. A buffer at the centre of the strip's clock
+# gates and one at the centre of its other registers start the two branches
+# that the tree builder builds out. The clock gates are moved to SLVT, which
+# shortens the gated branches.
 clock_gates_to_flavour $top::clock_gate_flavour
 set gate_pins     {}
 set register_pins {}
@@ -210,10 +232,17 @@ foreach iterm $strip_pins {
         lappend register_pins $iterm
     }
 }
-set tap_nets   [concat [list $root_net] $trunk_nets]
-set tap_points [concat [list [list $pin_x $root_y]] $trunk]
-lassign [lindex $tap_points $top::clock_strip_tap] tap_x tap_y
-set strip_net [clock_buffer clk_strip $top::clock_trunk_buffer [lindex $tap_nets $top::clock_strip_tap] $tap_x $tap_y]
+set strip_tap -1
+for {set node 0} {$node < [llength $trunk]} {incr node} {
+    if {[manhattan [lindex $trunk $node] [list $centre_x $strip_y]] < 0.01} {
+        set strip_tap $node
+    }
+}
+if {$strip_tap < 0} {
+    error "clock_tree.tcl: the trunk has no node at the strip's centre"
+}
+lassign [lindex $trunk $strip_tap] tap_x tap_y
+set strip_net [clock_buffer clk_strip $top::clock_trunk_buffer [lindex $trunk_nets $strip_tap] $tap_x $tap_y]
 foreach {name pins} [list clk_strip_gates $gate_pins clk_strip_registers $register_pins] {
     lassign [terminals_centre $pins] x y
     set net [clock_buffer $name $top::clock_tree_buffer $strip_net [um_of $x] [um_of $y]]
@@ -239,7 +268,7 @@ global_connect
 
 puts [format "Clock tree: root at the pin, %d trunk buffers, %d H-tree buffers to %d tile pins, strip branch at trunk node %d for %d clock gates and %d registers, %d SRAM clock pins open" \
           [llength $trunk] [expr {[llength $::top_clock_buffers] - [llength $trunk] - 4}] [dict size $tile_pins] \
-          $top::clock_strip_tap [llength $gate_pins] [llength $register_pins] $sram_count]
+          $strip_tap [llength $gate_pins] [llength $register_pins] $sram_count]
 
 # ------------------------------------------------------------------------------
 # Tree builder

@@ -50,6 +50,16 @@ proc lcor_um {dbu} {
     return [expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
 }
 
+# Least common multiple of two lengths in database units, in um.
+proc lcor_common_grid {first second} {
+    set a $first
+    set b $second
+    while {$b} {
+        lassign [list $b [expr {$a % $b}]] a b
+    }
+    return [lcor_um [expr {$first / $a * $second}]]
+}
+
 # ------------------------------------------------------------------------------
 # Plan
 # ------------------------------------------------------------------------------
@@ -74,9 +84,17 @@ proc lcor_top_plan {} {
     set sram_width  [lcor_um [$sram getWidth]]
     set sram_height [lcor_um [$sram getHeight]]
 
-    # tile pitch on the site and row grid, channel no wider than the target
-    set pitch_x   [lcor_snap_down [expr {$tile_width + $channel_max}] $site_width]
-    set pitch_y   [lcor_snap_down [expr {$tile_height + $channel_max}] $row_height]
+    # The tile pitch is a multiple of the site and of the M5 track pitch
+    # across, and of the row and of the M4 track pitch up, so that every
+    # tile's pins lie on the top's tracks. With the site grid alone, three
+    # tile columns had their M5 clock pins off the tracks and the router
+    # found no access to them (DRT-0073). The channel is no wider than the
+    # target.
+    set tech    [[ord::get_db] getTech]
+    set grid_x  [lcor_common_grid [$site getWidth]  [[$tech findLayer M5] getPitch]]
+    set grid_y  [lcor_common_grid [$site getHeight] [[$tech findLayer M4] getPitch]]
+    set pitch_x [lcor_snap_down [expr {$tile_width + $channel_max}] $grid_x]
+    set pitch_y [lcor_snap_down [expr {$tile_height + $channel_max}] $grid_y]
     set channel_x [lcor_nm [expr {$pitch_x - $tile_width}]]
     set channel_y [lcor_nm [expr {$pitch_y - $tile_height}]]
     set strip_channel [lcor_snap_down $channel_max $row_height]
