@@ -34,5 +34,40 @@ mutants:
 
 include $(wildcard mk/*.mk)
 
+# ------------------------------------------------------------------------------
+# Sign-off and hand-off
+# ------------------------------------------------------------------------------
+
+# Every level is built to GDS, the tile first, because the top's levels
+# check reads the tile's own run under build/signoff. The project's own
+# scripts run after the command, and every one of them runs even when an
+# earlier one fails, so that a run lists every miss.
+SIGNOFF_SCRIPTS = lcor_tile-check lcor_tile-clock lcor_top-check lcor_top-clock \
+                  fourstate scan flat-timing
+
+signoff:
+	$(MAKE) --no-print-directory lcor_tile
+	$(MAKE) --no-print-directory lcor_top
+	status=0; \
+	signoff run signoff/lcor_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/lcor_top.toml -j $(THREADS) || status=1; \
+	for script in $(SIGNOFF_SCRIPTS); do \
+	  $(MAKE) --no-print-directory $$script || { echo "FAIL $$script"; status=1; }; \
+	done; \
+	exit $$status
+
+# The views that go to the SoC's integration, for each level.
+HANDOFF = $(BUILD)/handoff
+
+handoff: lcor_tile lcor_top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/lcor_tile $(HANDOFF)/lcor_top
+	cp $(addprefix $(TILE_VIEWS)/,lcor_tile.gds lcor_tile.lef lcor_tile_slow.lib lcor_tile_fast.lib \
+	     lcor_tile.v lcor_tile.spef lcor_tile.sdc) $(HANDOFF)/lcor_tile
+	cp $(addprefix $(TOP_VIEWS)/,lcor_top.gds lcor_top.lef lcor_top_slow.lib lcor_top_fast.lib \
+	     lcor_top.v lcor_top_slow.spef lcor_top_fast.spef lcor_top.sdc) $(HANDOFF)/lcor_top
+	cp $(TILE_VIEWS)/lcor_tile.v $(HANDOFF)/lcor_top
+	ls -l $(HANDOFF)/*
+
 clean:
 	rm -rf $(BUILD)/lcor_tile $(BUILD)/lcor_top $(BUILD)/check

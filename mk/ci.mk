@@ -18,13 +18,13 @@ ci:
 # ------------------------------------------------------------------------------
 
 ci-function-tile:
-	signoff run signoff/lcor_tile.toml --only lock,design,bench,mutants -j 2 --out $(CI_OUT)/function-tile
+	signoff run signoff/lcor_tile.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/function-tile
 
 # One mutant run on six cores stopped inside signoff itself (FileNotFoundError
 # on a proof file that another job had removed), and a second one passed.
 # Four cores keep the run near ten minutes with fewer jobs side by side.
 ci-function-top:
-	signoff run signoff/lcor_top.toml --only lock,design,bench,mutants -j 4 --out $(CI_OUT)/function-top
+	signoff run signoff/lcor_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function-top
 
 # ------------------------------------------------------------------------------
 # Layout through placement

@@ -1,11 +1,12 @@
 # ==============================================================================
-# lcor_top.mk : top-level flow targets through the clock tree
+# lcor_top.mk : top-level flow, checks and hand-off views
 # ==============================================================================
 
 TOP_OUT    = $(BUILD)/lcor_top
 TOP_FLOW   = flow/lcor_top
 TOP_CONFIG = $(TOP_FLOW)/config.mk
 TOP_CTS    = $(TOP_FLOW)/cts.mk
+TOP_ROUTE  = $(TOP_FLOW)/route.mk
 TOP_RTL   := $(shell python3 -c 'import json, sys; top, tile = (json.load(open(name))["files"] for name in sys.argv[1:3]); \
                print(" ".join(name for name in top if name not in tile or name in sys.argv[3:]))' \
                designs/lcor_top.json designs/lcor_tile.json rtl/lcor_pkg.sv rtl/lcor_clock_gate.sv)
@@ -17,6 +18,7 @@ TOP_TILE_VIEWS ?= $(BUILD)/lcor_tile/views
 TOP_TILE_LEF    = $(TOP_TILE_VIEWS)/lcor_tile.lef
 TOP_TILE_SLOW   = $(TOP_TILE_VIEWS)/lcor_tile_slow.lib
 TOP_TILE_FAST   = $(TOP_TILE_VIEWS)/lcor_tile_fast.lib
+TOP_TILE_GDS    = $(TOP_TILE_VIEWS)/lcor_tile.gds
 TOP_TILE        = $(TOP_TILE_LEF) $(TOP_TILE_SLOW) $(TOP_TILE_FAST)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -42,23 +44,34 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              TOP_TILE_LEF=$(ROOT)/$(TOP_TILE_LEF) \
              TOP_TILE_SLOW=$(ROOT)/$(TOP_TILE_SLOW) \
              TOP_TILE_FAST=$(ROOT)/$(TOP_TILE_FAST) \
+             TOP_TILE_GDS=$(ROOT)/$(TOP_TILE_GDS) \
              TOP_RTL='$(TOP_RTL)' \
              NUM_CORES=$(TOP_CORES)
 
 TOP_STAMPS = $(TOP_OUT)/stamps
 TOP_TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 
-# Every stage after synthesis reads these, the tile's views among them.
+# Every stage after synthesis reads these, the tile's views among them. The
+# clock tree and routing stages read their own settings too.
 TOP_COMMON = $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/units.tcl \
              $(TOP_FLOW)/floorplan_plan.tcl $(filter-out flow/lib/clock.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+TOP_LATER  = $(TOP_COMMON) $(TOP_CTS) $(TOP_ROUTE) flow/lib/clock.tcl $(TOP_FLOW)/clock_setup.tcl \
+             $(TOP_FLOW)/fastroute.tcl
 
-.PHONY: lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-cts lcor_top-check \
-        lcor_top-clock lcor_top-early lcor_top-image lcor_top-ci lcor_top-clean lcor_top-inputs
+.PHONY: lcor_top lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-cts lcor_top-grt \
+        lcor_top-route lcor_top-final lcor_top-views lcor_top-check lcor_top-clock lcor_top-early \
+        lcor_top-image lcor_top-ci lcor_top-clean lcor_top-inputs
+
+# The hand-off views of a full run come from the final database.
+lcor_top: lcor_top-views lcor_top-image
 
 lcor_top-synth:     $(TOP_OUT)/1_synth.odb
 lcor_top-floorplan: $(TOP_OUT)/2_floorplan.odb
 lcor_top-place:     $(TOP_OUT)/3_place.odb
 lcor_top-cts:       $(TOP_OUT)/4_cts.odb
+lcor_top-grt:       $(TOP_OUT)/5_1_grt.odb
+lcor_top-route:     $(TOP_OUT)/5_route.odb
+lcor_top-final:     $(TOP_OUT)/6_final.odb
 
 # ------------------------------------------------------------------------------
 # Input stamps
@@ -99,9 +112,16 @@ $(eval $(call top_stamp,place_global,$(TOP_COMMON) $(TOP_FLOW)/strip.tcl $(TOP_F
 $(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_FLOW)/detail_check.tcl $(TOP_FLOW)/fastroute.tcl, \
          $(TOP_OUT)/3_3_place_gp.odb,$(TOP_DONT_USE)))
 
-$(eval $(call top_stamp,cts,$(TOP_COMMON) $(TOP_CTS) flow/lib/clock.tcl $(TOP_FLOW)/clock_setup.tcl \
-         $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_repair.tcl $(TOP_FLOW)/fastroute.tcl, \
+$(eval $(call top_stamp,cts,$(TOP_LATER) $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_repair.tcl, \
          $(TOP_OUT)/3_place.odb,$(TOP_DONT_USE)))
+
+$(eval $(call top_stamp,grt,$(TOP_LATER) $(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/grt_check.tcl, \
+         $(TOP_OUT)/4_cts.odb,$(TOP_DONT_USE)))
+
+$(eval $(call top_stamp,route,$(TOP_LATER) $(TOP_FLOW)/route_check.tcl,$(TOP_OUT)/5_1_grt.odb,$(TOP_DONT_USE)))
+
+$(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
+         $(TOP_OUT)/5_route.odb,$(TOP_DONT_USE)))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -132,6 +152,45 @@ $(TOP_OUT)/3_place.odb: $(TOP_STAMPS)/place.sum
 $(TOP_OUT)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-4_1_cts do-4_cts
 
+$(TOP_OUT)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt
+
+$(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sum
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The GDS is streamed by the flow's KLayout script from the final DEF, with
+# the tiles' GDS merged in.
+$(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds &: $(TOP_STAMPS)/final.sum
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-gds
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+
+# Each corner is written in a session of its own, into a folder that then
+# takes the old one's place.
+TOP_VIEWS        = $(TOP_OUT)/views
+TOP_VIEW_CORNERS = slow fast
+
+$(eval $(call top_stamp,views,$(TOP_LATER) $(TOP_FLOW)/views.tcl,$(TOP_OUT)/6_final.odb))
+
+$(TOP_VIEWS)/lcor_top.lef $(TOP_VIEW_CORNERS:%=$(TOP_VIEWS)/lcor_top_%.lib) &: $(TOP_STAMPS)/views.sum
+	rm -rf $(TOP_VIEWS).new
+	mkdir -p $(TOP_VIEWS).new
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  TOP_VIEW_CORNER=$$corner TOP_VIEW_ODB=$(ROOT)/$(TOP_OUT)/6_final.odb TOP_VIEW_DIR=$(ROOT)/$(TOP_VIEWS).new \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    > $(TOP_OUT)/logs/views_$$corner.log 2>&1 || { tail -20 $(TOP_OUT)/logs/views_$$corner.log; exit 1; }; \
+	  grep '^Views of' $(TOP_OUT)/logs/views_$$corner.log; \
+	done
+	cp $(TOP_OUT)/6_final.gds $(TOP_VIEWS).new/lcor_top.gds
+	cp $(TOP_OUT)/6_final.v   $(TOP_VIEWS).new/lcor_top.v
+	rm -rf $(TOP_VIEWS)
+	mv $(TOP_VIEWS).new $(TOP_VIEWS)
+
+lcor_top-views: $(TOP_VIEWS)/lcor_top.lef
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -142,8 +201,11 @@ lcor_top-check: $(TOP_OUT)/3_place.odb
 
 # Clock latencies to the tiles' pins and the strip's registers at both
 # corners, against the tree's targets.
-lcor_top-clock: $(TOP_OUT)/4_cts.odb
-	TOP_CLOCK_ODB=$(ROOT)/$(TOP_OUT)/4_cts.odb \
+TOP_CLOCK_STAGE ?= $(or $(lastword $(basename $(notdir $(wildcard \
+                     $(addprefix $(TOP_OUT)/,4_cts.odb 5_route.odb 6_final.odb))))),4_cts)
+
+lcor_top-clock: $(TOP_OUT)/$(TOP_CLOCK_STAGE).odb
+	TOP_CLOCK_ODB=$(ROOT)/$< \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_top_clock.tcl RUN_LOG_NAME_STEM=clock_tree
 
 lcor_top-early: $(TOP_OUT)/3_place.odb
@@ -156,10 +218,14 @@ lcor_top-ci: lcor_top-check lcor_top-early
 # Picture
 # ------------------------------------------------------------------------------
 
+# The picture is drawn from the newest database.
+TOP_IMAGE_STAGE ?= $(or $(lastword $(basename $(notdir $(wildcard \
+                     $(addprefix $(TOP_OUT)/,3_place.odb 4_cts.odb 6_final.odb))))),3_place)
+
 lcor_top-image: $(TOP_OUT)/lcor_top.png
 
-$(TOP_OUT)/lcor_top.png: $(TOP_OUT)/3_place.odb $(TOP_FLOW)/image.tcl
-	TOP_IMAGE_ODB=$(ROOT)/$(TOP_OUT)/3_place.odb TOP_IMAGE=$(ROOT)/$@ \
+$(TOP_OUT)/lcor_top.png: $(TOP_OUT)/$(TOP_IMAGE_STAGE).odb $(TOP_FLOW)/image.tcl
+	TOP_IMAGE_ODB=$(ROOT)/$(TOP_OUT)/$(TOP_IMAGE_STAGE).odb TOP_IMAGE=$(ROOT)/$@ \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui $(TOP_FLOW)/image.tcl \
 	  > $(TOP_OUT)/logs/image.log 2>&1
 

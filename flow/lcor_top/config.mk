@@ -35,6 +35,7 @@ TOP_TILE_VIEWS ?= $(TOP_ROOT)/build/lcor_tile/views
 TOP_TILE_LEF   ?= $(TOP_TILE_VIEWS)/lcor_tile.lef
 TOP_TILE_SLOW  ?= $(TOP_TILE_VIEWS)/lcor_tile_slow.lib
 TOP_TILE_FAST  ?= $(TOP_TILE_VIEWS)/lcor_tile_fast.lib
+TOP_TILE_GDS   ?= $(TOP_TILE_VIEWS)/lcor_tile.gds
 
 TOP_SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 TOP_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
@@ -114,6 +115,7 @@ export FASTROUTE_TCL     = $(TOP_FLOW_DIR)/fastroute.tcl
 # Later stages
 # ------------------------------------------------------------------------------
 
-# The clock tree's settings live in a file of their own, so that a change
-# there rebuilds only from that stage.
+# The clock tree's and the routing's settings live in files of their own,
+# so that a change there rebuilds only from that stage.
 include $(TOP_FLOW_DIR)/cts.mk
+include $(TOP_FLOW_DIR)/route.mk

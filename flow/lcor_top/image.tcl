@@ -1,5 +1,5 @@
 # ==============================================================================
-# image.tcl : layout picture of the placed top
+# image.tcl : layout picture of the top
 # ==============================================================================
 
 read_db $::env(TOP_IMAGE_ODB)

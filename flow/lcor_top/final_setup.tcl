@@ -1,0 +1,8 @@
+# ==============================================================================
+# final_setup.tcl : M8 and M9 resistance for the drop analysis
+# ==============================================================================
+
+# The platform gives M8 and M9 no resistance, which stops the final drop
+# analysis (PSM-0021). These are the values of the extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

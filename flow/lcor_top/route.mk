@@ -1,0 +1,30 @@
+# ==============================================================================
+# route.mk : routing and final settings of the top
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_check.tcl
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# The global router's range reaches M8 with no capacity there (see
+# fastroute.tcl), so the detailed router is held to M7 by its own limits,
+# which replace the flow's stock arguments.
+export DETAILED_ROUTE_ARGS   = -bottom_routing_layer M2 -top_routing_layer M7 \
+                               -verbose 1 -drc_report_iter_step 5
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_check.tcl
+
+# ------------------------------------------------------------------------------
+# Final database and GDS
+# ------------------------------------------------------------------------------
+
+# The tiles are merged from their own GDS. The SRAMs have no layout in the
+# kit and stay empty cells.
+export ADDITIONAL_GDS       = $(TOP_TILE_GDS)
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_setup.tcl

@@ -1,0 +1,67 @@
+# ==============================================================================
+# views.tcl : block abstract, constraints and one corner's timing model
+# ==============================================================================
+
+source flow/lcor_top/setup.tcl
+source flow/lib/clock.tcl
+
+set corner     $::env(TOP_VIEW_CORNER)
+set source_odb $::env(TOP_VIEW_ODB)
+set view_dir   $::env(TOP_VIEW_DIR)
+
+# ------------------------------------------------------------------------------
+# Design at one corner
+# ------------------------------------------------------------------------------
+
+# One corner a session, as write_timing_model gives every view the slow
+# corner's clock-to-output when several are loaded.
+array set view_libraries {
+    slow SLOW_LIB_FILES
+    fast FAST_LIB_FILES
+}
+foreach library $::env($view_libraries($corner)) {
+    read_liberty $library
+}
+read_db $source_odb
+
+# The views leave out the input drive, which the SoC's own cells provide at
+# every pin, so set_driving_cell is ignored while the constraints are read.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+set ::clock_tree_built [clock_tree_built clk]
+read_sdc flow/lcor_top/lcor_top.sdc
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+if {[routed_nets] == 0} {
+    error "views.tcl: [file tail $source_odb] is not routed"
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $view_dir/lcor_top_$corner.spef
+read_spef $view_dir/lcor_top_$corner.spef
+set_propagated_clock [all_clocks]
+
+# write_timing_model counts source latency into the arcs.
+set_clock_latency -source 0 [all_clocks]
+
+puts [format "Views of %s at %s: %d routed nets" [file tail $source_odb] $corner [routed_nets]]
+
+# ------------------------------------------------------------------------------
+# Timing model
+# ------------------------------------------------------------------------------
+
+write_timing_model -library_name lcor_top_$corner -cell_name lcor_top \
+    $view_dir/lcor_top_$corner.lib
+
+# ------------------------------------------------------------------------------
+# Abstract and constraints
+# ------------------------------------------------------------------------------
+
+# The abstract and the constraints are the same at every corner, so the slow
+# session writes them. The supplies are pins on the M9 mesh.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $view_dir/lcor_top.lef
+    check_abstract $view_dir/lcor_top.lef M9
+    write_sdc -no_timestamp $view_dir/lcor_top.sdc
+}
