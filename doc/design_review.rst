@@ -110,8 +110,10 @@ tile's clock tree and the ir checks have not been run yet.
      - high
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered
        at the tile pins, and ``scan_en`` is a buffered net.
-     - Scan shift simulation script (planned), which loads a pattern, gives
-       one capture cycle and unloads every chain.
+     - Scan shift simulation (``make scan``, run scan-1), which loads a
+       pattern, gives one capture cycle and unloads every chain of the tile
+       and of the top. A netlist with the tile's ``scan_en`` behind a
+       register fails it while its flush passes.
    * - DR-9
      - A root buffer, a row clock gate and two buffer levels take about
        180 ps inside a tile at SS with wire. With 440 ps to the tile pin,

@@ -30,10 +30,11 @@ ci-function-top:
 # Layout through placement
 # ------------------------------------------------------------------------------
 
-# The tile is placed first, and the top is placed against the tile's views
-# from that placed database. The flow's stage targets run one at a time, so
+# The tile is placed first, its chains are shifted in simulation, and the
+# top is placed against the tile's views from that placed database. The flow's stage targets run one at a time, so
 # these makes take no jobs from the one above.
 ci-layout:
 	$(MAKE) -j 1 --no-print-directory lcor_tile-ci TILE_CORES=4
 	$(MAKE) -j 1 --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=4
+	$(MAKE) -j 1 --no-print-directory scan-tile SCAN_THREADS=3
 	$(MAKE) -j 1 --no-print-directory lcor_top-ci TOP_CORES=3

@@ -59,8 +59,8 @@ write_timing_model -library_name lcor_tile_$corner -cell_name lcor_tile \
 # Abstract
 # -----------------------------------------------------------------------------
 
-# The abstract and the constraints are the same at every corner, so the
-# slow session writes them.
+# The abstract, the constraints and the netlist are the same at every
+# corner, so the slow session writes them.
 # The top routes M7 over the tile, so every layer up to the tile's top layer
 # must be blocked over the whole core, and the supplies must be pins on the
 # top layer alone.
@@ -68,4 +68,6 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/lcor_tile.lef
   check_abstract $view_dir/lcor_tile.lef $tile::top_layer
   write_sdc -no_timestamp $view_dir/lcor_tile.sdc
+  source $::env(SCRIPTS_DIR)/util.tcl
+  write_verilog -remove_cells [find_physical_only_masters] $view_dir/lcor_tile.v
 }
