@@ -380,21 +380,24 @@ tile routes on M1 to M6, and its M6 straps are its power pins.
 -------
 
 The top's outline is derived in the following table, with a tile side of
-76.68 um. The channels are at most 12 um, a little less where the tile
-pitch is rounded down to the row and site grid.
+76.68 um. The tile pitch is rounded down to a multiple of the site and of
+the M5 track pitch across (0.432 um), and of the row and of the M4 track
+pitch up (2.16 um), so that every tile's pins lie on the top's routing
+tracks. Both channels are then 11.88 um, and the die is 346.68 um x
+398.52 um.
 
 ========================================  ==================
 Dimension                                 Value
 ========================================  ==================
 Tiles across, 4 x 76.68 um                306.72 um
-Channels across, 3 x 12 um                36 um
-Width with 2.16 um at each side           about 347 um
-Strip                                     about 40 um
-Channel between strip and first row       12 um
+Channels across, 3 x 11.88 um             35.64 um
+Width with 2.16 um at each side           346.68 um
+Strip, 148 rows                           39.96 um
+Channel between strip and first row       11.88 um
 Tiles up, 4 x 76.68 um                    306.72 um
-Channels up, 3 x 12 um                    36 um
-Height with 2.16 um south and north       about 399 um
-Area                                      about 0.138 mm2
+Channels up, 3 x 11.88 um                 35.64 um
+Height with 2.16 um south and north       398.52 um
+Area                                      0.138 mm2
 ========================================  ==================
 
 The strip runs along the whole south edge and follows the data flow from
@@ -456,6 +459,25 @@ Total                           595 ps
 The tile's tree is closed first. The top's target is then 595 ps less the
 tile's measured latency.
 
+The trunk and the H-tree are built by the flow's own script, from BUFx16f
+buffers in SLVT with a BUFx12f leaf buffer under each tile, and their inner
+nets are routed at double width and spacing. The strip hangs on the trunk
+where it turns north at the strip's centre. Its branches are built by the
+tree builder, one below each clock gate and one for the ungated flops. Each
+SRAM gets its own clock buffer beside its clock pin, driven from the leaf
+net nearest to it. The strip's tree is then balanced by BUFx2 pads, put as
+high in the tree as the latest leaf below allows, so that neighbouring
+flops share most of their clock path and the derates cost hold little. The
+whole strip is delayed last, at its branch buffer, towards the tile pins'
+arrival plus the tile's own register latency (137.5 ps at SS, the midpoint
+of the routed tile's 124.4 to 150.5 ps).
+
+The scan chains are stitched by location at global placement, before the
+tree exists. After the tree, each chain's strip flops are reordered so
+that the flops on one clock leaf follow each other, because a shift path
+between two leaves carries the derates of both clock paths into its hold
+check.
+
 The skew budget is given in the following table, against 100 ps across the
 block and 80 ps within a tile.
 
@@ -495,6 +517,19 @@ Total  3.0%       per rail
 The eight SRAMs are assumed to draw 24 mW together. The strip over the SRAM
 row is the densest part of the block, at about 2 W/mm2 (an estimate), so
 the feed points must include points over it.
+
+The feed points that the drop analysis assumes are given in the following
+table. The SoC's grid must land on them.
+
+=====  ============================================  ================================
+Rail   x (um)                                        y (um)
+=====  ============================================  ================================
+VDD    10.36 to 312.76 in steps of 43.2 (8 straps)   12.96 to 358.56 in steps of 43.2
+VSS    7.16 to 309.56 in steps of 43.2 (8 straps)    12.96 to 358.56 in steps of 43.2
+=====  ============================================  ================================
+
+Each point lies on an M9 strap of its rail, every other strap, so there are
+72 points a rail. The first row, at 12.96 um, lies over the SRAMs.
 
 9 Timing budgets
 ================

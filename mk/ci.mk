@@ -4,35 +4,42 @@
 
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci ci-function-tile ci-function-top ci-layout
+.PHONY: ci ci-function-tile ci-function-top ci-coverage ci-layout
 
 # ------------------------------------------------------------------------------
 # All checks, side by side
 # ------------------------------------------------------------------------------
 
 ci:
-	$(MAKE) --no-print-directory -j 4 ci-function-tile ci-function-top ci-layout fourstate
+	$(MAKE) --no-print-directory -j 5 ci-function-tile ci-function-top ci-coverage ci-layout fourstate
 
 # ------------------------------------------------------------------------------
 # Benches and mutants
 # ------------------------------------------------------------------------------
 
 ci-function-tile:
-	signoff run signoff/lcor_tile.toml --only lock,design,bench,coverage,mutants -j 2 --out $(CI_OUT)/function-tile
+	signoff run signoff/lcor_tile.toml --only lock,design,bench,mutants -j 2 --out $(CI_OUT)/function-tile
 
 # One mutant run on six cores stopped inside signoff itself (FileNotFoundError
 # on a proof file that another job had removed), and a second one passed.
-# Four cores keep the run near ten minutes with fewer jobs side by side.
+# The top's mutants take about 14 minutes on four cores, the longest job of
+# the landing, so they get five.
 ci-function-top:
-	signoff run signoff/lcor_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function-top
+	signoff run signoff/lcor_top.toml --only lock,design,bench,mutants -j 5 --out $(CI_OUT)/function-top
+
+# Coverage of both levels, beside the mutants
+ci-coverage:
+	signoff run signoff/lcor_tile.toml --only coverage -j 1 --out $(CI_OUT)/coverage-tile
+	signoff run signoff/lcor_top.toml --only coverage -j 2 --out $(CI_OUT)/coverage-top
 
 # ------------------------------------------------------------------------------
 # Layout through placement
 # ------------------------------------------------------------------------------
 
 # The tile is placed first, its chains are shifted in simulation, and the
-# top is placed against the tile's views from that placed database. The flow's stage targets run one at a time, so
-# these makes take no jobs from the one above.
+# top is placed against the tile's views from that placed database. The
+# flow's stage targets run one at a time, so these makes take no jobs from
+# the one above.
 ci-layout:
 	$(MAKE) -j 1 --no-print-directory lcor_tile-ci TILE_CORES=4
 	$(MAKE) -j 1 --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=4

@@ -76,6 +76,7 @@ Every check then passed, and the only failure left was the pending row for
 the mended slew, which was removed. The whole run that followed gave::
 
     SIGNOFF PASS lcor_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
- The hold margin of the flow is 15 ps,
+
+The hold margin of the flow is 15 ps,
 because sign-off read hold 3.3 ps below the flow and flat timing at the top
 is expected to lose 4 to 6 ps more.

@@ -373,6 +373,19 @@ report_latencies "before repair"
 # Repair
 # ------------------------------------------------------------------------------
 
+# Slews are held to 180 ps here, with 10% in hand, well inside the Liberty
+# limit of 320 ps, because placement estimates underestimate the resistance
+# of long ASAP7 wires. The same repair at global routing took about five
+# minutes for every thousand nets on this block, since each buffer it adds
+# is routed again.
+# The limit goes back to the Liberty's 320 ps afterwards, as the database's
+# constraints carry it to global routing.
+set_max_transition 180 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+set_max_transition 320 [current_design]
+detailed_placement
+estimate_parasitics -placement
+
 repair_timing_helper
 
 detailed_placement
