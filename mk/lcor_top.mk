@@ -118,7 +118,8 @@ $(eval $(call top_stamp,cts,$(TOP_LATER) $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/
 $(eval $(call top_stamp,grt,$(TOP_LATER) $(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/grt_check.tcl, \
          $(TOP_OUT)/4_cts.odb,$(TOP_DONT_USE)))
 
-$(eval $(call top_stamp,route,$(TOP_LATER) $(TOP_FLOW)/route_check.tcl,$(TOP_OUT)/5_1_grt.odb,$(TOP_DONT_USE)))
+$(eval $(call top_stamp,route,$(TOP_LATER) $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/route_check.tcl, \
+         $(TOP_OUT)/5_1_grt.odb,$(TOP_DONT_USE)))
 
 $(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
          $(TOP_OUT)/5_route.odb,$(TOP_DONT_USE)))
@@ -155,8 +156,13 @@ $(TOP_OUT)/4_cts.odb: $(TOP_STAMPS)/cts.sum
 $(TOP_OUT)/5_1_grt.odb: $(TOP_STAMPS)/grt.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_1_grt
 
+# The detailed router takes its layers from route_setup.tcl, in place of the
+# layer arguments that route.mk gives, which this router refuses (DRT-0509).
 $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sum
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	  PRE_DETAIL_ROUTE_TCL=$(ROOT)/$(TOP_FLOW)/route_setup.tcl \
+	  DETAILED_ROUTE_ARGS='-verbose 1 -drc_report_iter_step 5' \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The GDS is streamed by the flow's KLayout script from the final DEF, with
 # the tiles' GDS merged in.
