@@ -28,6 +28,8 @@ top-place-2          c8da663  detail place  +36.7       0    -14.1   0 (grt)   -
 top-place-2          c8da663  clock tree    +17.9       0    +7.1    --        --   4,210
 tile-route-1         e90c2d4  sign-off      +19.8       0    +10.3   --        0    3,213
 tile-route-1         0a900d1  sign-off      +7.5        0    +12.5   0 (grt)   0    3,257
+top-route-1          b885026  clock tree    +15.9       0    +9.8    --        --   --
+top-route-1          b885026  global route  +10.8       0    +4.3    0 (grt)   --   4,396
 ===================  =======  ============  ==========  ===  ======  ========  ===  ==========
 
 The records of the runs are:
@@ -39,3 +41,11 @@ The records of the runs are:
 * ``tile-route-1.rst``: the tile's clock tree, routing and first sign-off run.
 * ``bench-1.rst``: the tile and top benches and their mutants.
 * ``fourstate-1.rst``: the four-state reset run and the unknown grant.
+* ``scan-1.rst``: scan shift through every chain of the tile and the top.
+* ``flat-1.rst``: first flat timing of the top with its tiles (estimated).
+
+Run top-route-1 has no record of its own yet. Its figures are from the
+flow's reports (``top_4_cts.txt``, ``5_1_grt``) at b885026: 2,106 hold
+buffers after the tree against 7,289 with one pad set a leaf, strip flops
+465 to 519 ps and tile pins 334 ps at SS, and 0 overflow. Its detailed
+routing was started and not completed.

@@ -17,10 +17,11 @@ its tiles and the drain collector at the east end. It is drawn by
 `make lcor_top-image` (`flow/lcor_top/image.tcl`).
 
 The block is not signed off. The tile is routed, and its whole sign-off
-run gives SIGNOFF PASS (run tile-route-1). The top is placed, with its scan
-chains and a first clock tree; its routing and sign-off run are still to
-come. The figures below come
-from the commits that `runs/index.rst` names for each run.
+run gives SIGNOFF PASS (run tile-route-1, repeated on the same GDS at
+c568c2c). The top has its clock tree and a global route with no overflow;
+its detailed routing, GDS and sign-off run have not been completed. The
+figures below come from the commits that `runs/index.rst` names for each
+run, and the top's clock-tree and global-route figures from b885026.
 
 ## Targets and results
 
@@ -41,15 +42,16 @@ the following table. A run name refers to its record under `runs/`.
 | Tile slew, capacitance, fanout          | Liberty and SDC limits         | met                                           | tile-route-1   |
 | Tile utilization, square outline        | 56%                            | 56% at floorplan, 59.1% routed, 76.68 um die  | tile-route-1   |
 | Top setup at SS, placed, ideal clock    | WNS at least -47 ps            | +36.7 ps                                      | top-place-2    |
-| Top setup and hold after its clock tree | no negative slack              | +17.9 ps and +7.1 ps (estimated parasitics)   | top-place-2    |
-| Clock insertion to the tile pins, SS    | 380 ps (plan), 595 ps to flops | 372.6 ps, 16 pins within 0.9 ps               | top-place-2    |
-| Strip flops in the tile-pin window      | 20 ps (plan)                   | 69 ps spread, 20 ps late on average, open     | top-place-2    |
-| Channels between tiles                  | at most 12 um                  | 11.988 um (columns), 11.880 um (rows)         | top-place-1    |
-| SLVT share                              | at most 25% of cells           | 0% (tile), 3% (top after its tree)            | tile-route-1, top-place-2 |
-| Block clock skew, flat                  | at most 100 ps                 | not measured yet                              |                |
+| Top setup and hold after its clock tree | no negative slack              | +15.9 ps and +9.8 ps (estimated parasitics)   | top-route-1    |
+| Top setup and hold at global route      | no negative slack              | +10.8 ps and +4.3 ps, 0 overflow              | top-route-1    |
+| Clock insertion to the tile pins, SS    | 380 ps (plan), 595 ps to flops | 334.6 ps, 16 pins within 0.9 ps               | top-route-1    |
+| Strip flops in the tile-pin window      | 20 ps (plan)                   | 465 to 519 ps against 462 to 482 ps, open     | top-route-1    |
+| Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
+| SLVT share                              | at most 25% of cells           | 1.3% of 425,317 cells (`make cells`)          | top-route-1    |
+| Block clock skew, flat                  | at most 100 ps                 | 121 ps on the first tree (estimate), open     | flat-1         |
 | Top IR drop                             | at most 2.5% (top share)       | not measured yet                              |                |
-| Top routing and sign-off                | SIGNOFF PASS                   | not run yet                                   |                |
-| Full scan, clock gates in every tile    | every flop on a chain          | 2 chains a tile, 8 at the top, stitched; 19 gates a tile; shift simulation not run | tile-route-1, top-place-2 |
+| Top routing and sign-off                | SIGNOFF PASS                   | detailed routing started, not completed       |                |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,160 flops hold all 49,286; load, capture, unload pass; 19 gates a tile | scan-1 |
 
 ## Known weaknesses
 
@@ -65,8 +67,16 @@ the following table. A run name refers to its record under `runs/`.
 - One mutant run of the top on six cores stopped inside `signoff` itself
   (FileNotFoundError on a proof file), and a repeat passed. CI runs that
   check on four cores.
-- No scan shift simulation, flat timing run or top-level sign-off run has
-  been made yet.
+- The top's detailed routing, GDS and whole sign-off run, the flat timing
+  on final netlists and the scan run on the final top netlist have not been
+  made. Flat timing and the scan run so far used the top after its first
+  clock tree with estimated parasitics (runs flat-1, scan-1).
+- The top's route stage overrides the detailed router's arguments of
+  `flow/lcor_top/route.mk` on the make command line, because the router
+  refuses their layer flags (DRT-0509). route.mk still names them.
+- The strip's flops are 20 to 40 ps later than the tiles' flops at SS, so
+  the plan's 20 ps window is missed, and func-mode paths from two tiles to
+  `scan_out` missed their 376 ps budget in the flat estimate.
 
 ## Layout of the repository
 
@@ -100,6 +110,15 @@ The checks of every landing, which `.ci/run` runs:
 The benches of both levels alone:
 
     make test
+
+Every level to GDS, the sign-off runs and the project's own scripts
+(hours, outside CI), and the hand-off views:
+
+    make signoff
+    make handoff
+
+The project's own checks alone: `make scan`, `make flat-timing`,
+`make cells`, `make fourstate`, `make lcor_tile-clock`, `make lcor_top-clock`.
 
 The flow of one level through placement, with its checks:
 
