@@ -153,6 +153,18 @@ module lcor_tile
   // ---------------------------------------------------------------------------
   // An update or clear sampled at the pins in cycle t is written into the
   // counters at the clock edge that ends cycle t + 2.
+  //
+  // The checks start at the first clock edge with reset_n low. Before it the
+  // flops hold whatever a simulator gave them at time 0, and the netlist
+  // simulation starts them at random values.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   logic [PIXELS-1:0] pin_hit;
   logic [PIXELS-1:0] bank_hit;
 
@@ -162,33 +174,33 @@ module lcor_tile
     assign bank_hit[index] = update_row[0][index] | update_row[1][index];
 
     update_reaches_row : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!checks_on)
       !($past(pin_hit[index] & reset_n, 2) & $past(reset_n)) | bank_hit[index]
     );
 
     row_write_has_update : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!checks_on)
       !bank_hit[index] | ($past(pin_hit[index] & reset_n, 2) & $past(reset_n))
     );
 
     one_port_per_row : assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!checks_on)
       !(update_row[0][index] & update_row[1][index])
     );
   end
 
   clear_reaches_bank : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_on)
     !($past(ctl_clear & reset_n, 2) & $past(reset_n)) | clear_write
   );
 
   bank_clear_has_request : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_on)
     !clear_write | ($past(ctl_clear & reset_n, 2) & $past(reset_n))
   );
 
   drain_latency : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!checks_on)
     drn_valid == ($past(drn_req & reset_n, 3) & $past(reset_n, 2) & $past(reset_n) & reset_n)
   );
 
