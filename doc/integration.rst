@@ -61,9 +61,9 @@ signals on M1 to M7 and keeps M8 and M9 for power.
 The supplies are ``VDD`` and ``VSS``. The block's M8 and M9 mesh is fed at
 points on M9 where the SoC's grid lands, and these points must include
 points over the SRAM row along the south edge, the densest part of the
-block. The drop analysis assumes 72 points a rail, on every other M9 strap
-in rows 43.2 um apart, as listed in the Cochranix-LCOR Specification,
-section 8. The static drop from the feed points to the cells is held within 3%
+block. The drop analysis assumes 72 pads a rail, each over 12.8 um of
+every other M9 strap, in rows 43.2 um apart, as listed in the
+Cochranix-LCOR Specification, section 8. The static drop from the feed points to the cells is held within 3%
 per rail, 2.5% in the top's grid and 0.5% in a tile's. The SoC's own drop up
 to the feed points is not part of this budget. Each SRAM is assumed to draw
 3 mW.

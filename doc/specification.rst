@@ -501,7 +501,30 @@ across the block.
 A tile's grid uses M1 and M2 rails and M5 and M6 straps, and the M6 straps
 are its power pins. The top adds M7 straps over the whole die and a mesh on
 M8 and M9, fed at points on M9 where the SoC's grid lands. The SRAMs'
-supply pins are M4 stripes across each macro.
+supply pins are M4 stripes across each macro. Each SRAM gets M5 straps at
+a 1.08 um pitch and M6 straps at 2.7 um over it, and the top's M7 and M8
+straps lie at 5.4 um and 10.8 um, twice as dense as the tile rows alone
+would need, because the SRAM row draws most of the strip's current. The
+SRAMs' grid keeps no halo on their north edge, so the row above them keeps
+its rail vias.
+
+The top's grid is given in the following table.
+
+=====  =======  =======  ==============================
+Layer  Width    Pitch    Where
+=====  =======  =======  ==============================
+M1     0.018    0.54     rails
+M2     0.018    0.54     rails
+M5     0.12     5.4      strip and channels
+M5     0.12     1.08     over each SRAM
+M6     0.288    5.4      strip and channels
+M6     0.288    2.7      over each SRAM
+M7     0.544    5.4      whole die
+M8     1.6      10.8     whole die
+M9     1.6      21.6     whole die
+=====  =======  =======  ==============================
+
+Widths and pitches are in um, and a pitch is that of one rail.
 
 The static drop limit of 3% per rail is shared out as given in the
 following table, because the drops of the two levels add.
@@ -514,22 +537,27 @@ Top    2.5%       M9 feed points, 3 mW for each of the eight SRAMs
 Total  3.0%       per rail
 =====  =========  ===================================================
 
-The eight SRAMs are assumed to draw 24 mW together. The strip over the SRAM
-row is the densest part of the block, at about 2 W/mm2 (an estimate), so
-the feed points must include points over it.
+The eight SRAMs are assumed to draw 24 mW together. The drop analysis adds
+these 3 mW to each SRAM's own Liberty power, so it counts about 6 mW an
+SRAM, which leaves margin. The strip over the SRAM row is the densest part
+of the block, at about 2 W/mm2 (an estimate), so the feed points must
+include points over it.
 
-The feed points that the drop analysis assumes are given in the following
-table. The SoC's grid must land on them.
+The SoC's grid lands on the block in pads, each over 12.8 um of one M9
+strap. The pad centres that the drop analysis assumes are given in the
+following table. The SoC's grid must land on them.
 
 =====  ============================================  ================================
-Rail   x (um)                                        y (um)
+Rail   Pad centre x (um)                             Pad centre y (um)
 =====  ============================================  ================================
 VDD    10.36 to 312.76 in steps of 43.2 (8 straps)   12.96 to 358.56 in steps of 43.2
-VSS    7.16 to 309.56 in steps of 43.2 (8 straps)    12.96 to 358.56 in steps of 43.2
+VSS    28.76 to 331.16 in steps of 43.2 (8 straps)   12.96 to 358.56 in steps of 43.2
 =====  ============================================  ================================
 
-Each point lies on an M9 strap of its rail, every other strap, so there are
-72 points a rail. The first row, at 12.96 um, lies over the SRAMs.
+Each pad lies on an M9 strap of its rail, every other strap, so there are
+72 pads a rail, and the pads of the two rails alternate along each row. The
+first row, at 12.96 um, lies over the SRAMs. The analysis models a pad as
+five points 3.2 um apart along its strap.
 
 9 Timing budgets
 ================

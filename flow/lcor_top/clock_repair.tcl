@@ -10,6 +10,105 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer $top::clock_layer
 
 # ------------------------------------------------------------------------------
+# Wide leaves
+# ------------------------------------------------------------------------------
+
+# The tree builder gives some leaf buffers flops over more than 100 um of
+# the strip, and their routed wires then miss the clock slew limit (113 ps
+# at TT against 60 on the first routed top). Such a leaf is cut at its
+# widest gaps in x until each part spans at most clock_leaf_span um, and
+# each further part gets a copy of the leaf buffer, on the same input net,
+# at its centre. The copies keep the tree's depth, and the balancing below
+# evens out their latencies.
+proc load_span {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+
+proc load_centre {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc split_at_gaps {loads max_span} {
+    set parts [list [lsort -real -index 1 $loads]]
+    set done  {}
+    while {[llength $parts]} {
+        set parts [lassign $parts part]
+        if {[llength $part] < 2 || [load_span $part] <= $max_span} {
+            lappend done $part
+            continue
+        }
+        set cut 1
+        set widest -1.0
+        for {set index 1} {$index < [llength $part]} {incr index} {
+            set gap [expr {[lindex $part $index 1] - [lindex $part [expr {$index - 1}] 1]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+        lappend parts [lrange $part 0 [expr {$cut - 1}]] [lrange $part $cut end]
+    }
+    return $done
+}
+
+set dbu    [$block getDbUnitsPerMicron]
+set copies 0
+set wide   0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads  {}
+    set sinks  0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+            continue
+        }
+        if {![$iterm isInputSignal]} continue
+        if {[regexp $top::scan_pattern [[$inst getMaster] getName]]} {
+            incr sinks
+        }
+        lassign [instance_centre $inst] x y
+        lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {$driver eq "" || !$sinks || [llength $loads] < 2} continue
+    if {[load_span $loads] <= $top::clock_leaf_span} continue
+    incr wide
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+        puts "Clock leaf [$net getName] spans [format %.1f [load_span $loads]] um behind [$driver getName], left as it is"
+        continue
+    }
+    set input [[$driver findITerm A] getNet]
+    set parts [split_at_gaps $loads $top::clock_leaf_span]
+    lassign [instance_centre $driver] driver_x driver_y
+    set nearest [lindex [lsort -real -index 1 [lmap part $parts {
+        lassign [load_centre $part] x y
+        list $part [expr {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu))}]
+    }]] 0 0]
+    foreach part $parts {
+        if {$part eq $nearest} continue
+        incr copies
+        set copy_net [odb::dbNet_create $block clknet_split_$copies]
+        $copy_net setSigType CLOCK
+        foreach load $part {
+            set iterm [lindex $load 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        lassign [load_centre $part] x y
+        place_buffer clkbuf_split_$copies [[$driver getMaster] getName] $input $copy_net \
+            [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
+}
+puts "Clock leaves wider than $top::clock_leaf_span um: $wide, $copies leaf buffer copies"
+
+# ------------------------------------------------------------------------------
 # SRAM clocks
 # ------------------------------------------------------------------------------
 

@@ -41,6 +41,7 @@ namespace eval top {
     variable clock_tree_buffer   BUFx16f_ASAP7_75t_SL
     variable clock_cluster_size  30
     variable clock_cluster_um    30
+    variable clock_leaf_span     40.0
     variable clock_pad_buffer    BUFx2_ASAP7_75t_SL
     variable clock_pad_ps        14
     variable clock_pad_round     3

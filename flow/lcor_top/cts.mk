@@ -19,7 +19,9 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/clock_repair.tcl
 # Timing repair
 # ------------------------------------------------------------------------------
 
-# Hold is repaired at both corners with 10 ps in hand, as in the tile, and
-# setup keeps 10 ps for the difference to sign-off's extraction.
-export HOLD_SLACK_MARGIN  = 10
+# Hold is repaired at both corners with 15 ps in hand, and setup keeps 10 ps
+# for the difference to sign-off's extraction. On the first routed top,
+# sign-off read hold on the scan inputs up to 21 ps worse than the flow, most
+# of it in the wire of a wide clock leaf at FF.
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 10

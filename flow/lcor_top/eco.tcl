@@ -11,7 +11,8 @@
 #
 # This is a trial outside the flow (make lcor_top-eco), which writes
 # TOP_ECO_ODB. Its one run made the top worse: see the record of run
-# top-route-2 under runs/.
+# top-route-2 under runs/. That run also split the wide clock leaves, which
+# the clock tree stage now does itself.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
@@ -54,129 +55,6 @@ eco_extract before
 eco_report before
 
 # ------------------------------------------------------------------------------
-# Clock leaves
-# ------------------------------------------------------------------------------
-
-# The tree builder gave some of the strip's leaf buffers sinks over more
-# than 100 um of the strip (up to 113 ps of clock slew at TT, against 60).
-# Such a leaf is cut at its widest gaps until each part spans at most
-# max_span um (width and height), and each further part gets a copy of the
-# leaf buffer, on the same input net, at its centre. Returns the nets whose
-# loads changed, which must be routed again.
-proc split_clock_leaves {max_span} {
-    set block [ord::get_db_block]
-    set dbu   [$block getDbUnitsPerMicron]
-    set touched {}
-    set copies 0
-    foreach net [$block getNets] {
-        if {![string match clknet_leaf_* [$net getName]]} continue
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            } else {
-                lassign [[$iterm getInst] getLocation] x y
-                lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-            }
-        }
-        if {$driver eq "" || [llength $loads] < 2} continue
-        set groups [split_by_gaps [list [lsort -real -index 1 $loads]] $max_span]
-        if {[llength $groups] < 2} continue
-
-        set buffer [$driver getInst]
-        set input  ""
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm isInputSignal]} {
-                set input [$iterm getNet]
-            }
-        }
-        if {$input eq "" || $input eq "NULL"} {
-            error "split_clock_leaves: [$buffer getName] has no input net"
-        }
-        lassign [$buffer getLocation] bx by
-        # The driver keeps the part nearest to it.
-        set nearest [lindex [lsort -real -index 1 [lmap group $groups {
-            lassign [group_centre $group] cx cy
-            list $group [expr {abs($cx - $bx / double($dbu)) + abs($cy - $by / double($dbu))}]
-        }]] 0 0]
-        foreach group $groups {
-            if {$group eq $nearest} continue
-            incr copies
-            set name  "clkbuf_eco_split_$copies"
-            set copy  [odb::dbInst_create $block [$buffer getMaster] $name]
-            set wire  [odb::dbNet_create $block "clknet_eco_split_$copies"]
-            $wire setSigType CLOCK
-            foreach iterm [$copy getITerms] {
-                set mterm [$iterm getMTerm]
-                if {[$mterm getSigType] in {POWER GROUND}} continue
-                if {[$mterm getIoType] eq "INPUT"} {
-                    $iterm connect $input
-                } elseif {[$mterm getIoType] eq "OUTPUT"} {
-                    $iterm connect $wire
-                }
-            }
-            foreach load $group {
-                set iterm [lindex $load 0]
-                $iterm disconnect
-                $iterm connect $wire
-            }
-            lassign [group_centre $group] cx cy
-            $copy setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
-            $copy setPlacementStatus PLACED
-            lappend touched [$wire getName]
-            puts [format "ECO clock: %s takes %d of the sinks of %s, at (%.1f, %.1f)" \
-                      $name [llength $group] [$net getName] $cx $cy]
-        }
-        lappend touched [$net getName] [$input getName]
-    }
-    puts "ECO clock: $copies leaf buffer copies"
-    return [lsort -unique $touched]
-}
-
-proc group_span {group} {
-    set xs [lmap load $group {lindex $load 1}]
-    set ys [lmap load $group {lindex $load 2}]
-    return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-}
-
-proc group_centre {group} {
-    set n [llength $group]
-    set sx 0.0
-    set sy 0.0
-    foreach load $group {
-        set sx [expr {$sx + [lindex $load 1]}]
-        set sy [expr {$sy + [lindex $load 2]}]
-    }
-    return [list [expr {$sx / $n}] [expr {$sy / $n}]]
-}
-
-# Each group is sorted by x. A group wider than max_span is cut at its
-# widest gap in x, until every group fits.
-proc split_by_gaps {groups max_span} {
-    set done {}
-    while {[llength $groups]} {
-        set groups [lassign $groups group]
-        if {[llength $group] < 2 || [group_span $group] <= $max_span} {
-            lappend done $group
-            continue
-        }
-        set cut 1
-        set widest -1.0
-        for {set i 1} {$i < [llength $group]} {incr i} {
-            set gap [expr {[lindex $group $i 1] - [lindex $group [expr {$i - 1}] 1]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set cut $i
-            }
-        }
-        lappend groups [lrange $group 0 [expr {$cut - 1}]] [lrange $group $cut end]
-    }
-    return $done
-}
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -188,8 +66,6 @@ foreach inst [$block getInsts] {
 
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-
-set clock_nets [split_clock_leaves 50.0]
 
 # Hold is repaired with 20 ps of margin: sign-off's FF hold on the scan_in
 # paths read 8.6 ps worse than this session's on the first routed top.
@@ -230,9 +106,6 @@ foreach inst [$block getInsts] {
             dict set nets [$net getName] $net
         }
     }
-}
-foreach name $clock_nets {
-    dict set nets $name [$block findNet $name]
 }
 puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets on their pins"
 
