@@ -14,28 +14,32 @@ flow SDC does, and "func" holds it at 0. Hold is given before any hold
 repair. The overflow of top-place-1 is from a global route made on the
 side. A figure that was not measured is written as "--".
 
-===================  =======  ============  ==========  ===  ======  ========  ===  ==========
-Run                  Commit   Stage         WNS (ps)    TNS  Hold    Overflow  DRC  Area (um2)
-===================  =======  ============  ==========  ===  ======  ========  ===  ==========
-tile-synth-1         df231d6  synthesis     --          --   --      --        --   2,907
-tile-place-1         df231d6  global place  +10.2 flow  0    --      --        --   2,917
+===================  =======  ============  ==========  ===  ======  ========  =====  ==========
+Run                  Commit   Stage         WNS (ps)    TNS  Hold    Overflow  DRC    Area (um2)
+===================  =======  ============  ==========  ===  ======  ========  =====  ==========
+tile-synth-1         df231d6  synthesis     --          --   --      --        --     2,907
+tile-place-1         df231d6  global place  +10.2 flow  0    --      --        --     2,917
                                             +59.9 func
-tile-place-1         df231d6  repair        +8.9 flow   0    --      --        --   2,917
+tile-place-1         df231d6  repair        +8.9 flow   0    --      --        --     2,917
                                             +57.8 func
-top-place-1          a955f11  global place  +42.3       0    -16.9   --        --   3,423
-top-place-1          a955f11  detail place  +40.0       0    -18.1   6 (grt)   --   3,423
-top-place-2          c8da663  detail place  +36.7       0    -14.1   0 (grt)   --   3,557
-top-place-2          c8da663  clock tree    +17.9       0    +7.1    --        --   4,210
-tile-route-1         e90c2d4  sign-off      +19.8       0    +10.3   --        0    3,213
-tile-route-1         0a900d1  sign-off      +7.5        0    +12.5   0 (grt)   0    3,257
-top-route-1          b885026  clock tree    +15.9       0    +9.8    --        --   --
-top-route-1          b885026  global route  +10.8       0    +4.3    0 (grt)   --   4,396
-tile-route-1         71699bd  sign-off      +7.5        0    +12.5   --        0    3,257
-top-route-2          71699bd  clock tree    +21.4       0    +9.8    --        --   4,243
-top-route-2          71699bd  global route  +10.1       0    +3.3    0 (grt)   --   4,396
-top-route-2          71699bd  sign-off      -32.4       -103 -18.2   --        0    4,396
-top-route-2          trial    ECO sign-off  -56.3       -193 -4.5    --        4,843 --
-===================  =======  ============  ==========  ===  ======  ========  ===  ==========
+top-place-1          a955f11  global place  +42.3       0    -16.9   --        --     3,423
+top-place-1          a955f11  detail place  +40.0       0    -18.1   6 (grt)   --     3,423
+top-place-2          c8da663  detail place  +36.7       0    -14.1   0 (grt)   --     3,557
+top-place-2          c8da663  clock tree    +17.9       0    +7.1    --        --     4,210
+tile-route-1         e90c2d4  sign-off      +19.8       0    +10.3   --        0      3,213
+tile-route-1         0a900d1  sign-off      +7.5        0    +12.5   0 (grt)   0      3,257
+top-route-1          b885026  clock tree    +15.9       0    +9.8    --        --     --
+top-route-1          b885026  global route  +10.8       0    +4.3    0 (grt)   --     4,396
+tile-route-1         71699bd  sign-off      +7.5        0    +12.5   --        0      3,257
+top-route-2          71699bd  clock tree    +21.4       0    +9.8    --        --     4,243
+top-route-2          71699bd  global route  +10.1       0    +3.3    0 (grt)   --     4,396
+top-route-2          71699bd  sign-off      -32.4       -103 -18.2   --        0      4,396
+top-route-2          trial    ECO sign-off  -56.3       -193 -4.5    --        4,843   --
+tile-route-1         5327b45  sign-off      +1.6        0    +10.8   --        0      3,242
+top-route-3          e93ed50  clock tree    +8.1        0    +10.0   --        --     4,299
+top-route-3          e93ed50  global route  +21.4       0    +9.4    0 (grt)   --     4,621
+top-route-3          e93ed50  sign-off      -10.8       -17  +8.7    --        0      4,621
+===================  =======  ============  ==========  ===  ======  ========  =====  ==========
 
 The records of the runs are:
 
@@ -51,3 +55,6 @@ The records of the runs are:
 * ``top-route-1.rst``: the top's reworked clock tree and first global route.
 * ``top-route-2.rst``: the routed top, its sign-off runs, a trial ECO and
   the project's checks on the final netlists.
+* ``top-route-3.rst``: both levels rebuilt with the tile's assertion start,
+  the top's new grid, clock leaves and layer assignment, and a routing ECO
+  trial.
