@@ -54,12 +54,12 @@ TOP_TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 # Every stage after synthesis reads these, the tile's views among them. The
 # clock tree and routing stages read their own settings too.
 TOP_COMMON = $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/units.tcl \
-             $(TOP_FLOW)/floorplan_plan.tcl $(filter-out flow/lib/clock.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+             $(TOP_FLOW)/floorplan_plan.tcl $(filter-out flow/lib/clock.tcl flow/lib/abstract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 TOP_LATER  = $(TOP_COMMON) $(TOP_CTS) $(TOP_ROUTE) flow/lib/clock.tcl $(TOP_FLOW)/clock_setup.tcl \
              $(TOP_FLOW)/fastroute.tcl
 
 .PHONY: lcor_top lcor_top-synth lcor_top-floorplan lcor_top-place lcor_top-cts lcor_top-grt \
-        lcor_top-route lcor_top-eco lcor_top-final lcor_top-views lcor_top-check lcor_top-clock lcor_top-early \
+        lcor_top-route lcor_top-eco lcor_top-final lcor_top-views lcor_top-check lcor_top-clock lcor_top-early lcor_top-rc \
         lcor_top-image lcor_top-ci lcor_top-clean lcor_top-inputs
 
 # The hand-off views of a full run come from the final database.
@@ -115,7 +115,7 @@ $(eval $(call top_stamp,place,$(TOP_COMMON) $(TOP_FLOW)/detail_check.tcl $(TOP_F
 $(eval $(call top_stamp,cts,$(TOP_LATER) $(TOP_FLOW)/clock_tree.tcl $(TOP_FLOW)/clock_repair.tcl, \
          $(TOP_OUT)/3_place.odb,$(TOP_DONT_USE)))
 
-$(eval $(call top_stamp,grt,$(TOP_LATER) $(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/grt_check.tcl, \
+$(eval $(call top_stamp,grt,$(TOP_LATER) $(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/layer_rc.tcl $(TOP_FLOW)/grt_check.tcl, \
          $(TOP_OUT)/4_cts.odb,$(TOP_DONT_USE)))
 
 $(eval $(call top_stamp,route,$(TOP_LATER) $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/route_check.tcl, \
@@ -186,7 +186,7 @@ $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds &: $(TOP_STAMPS)/final.sum
 TOP_VIEWS        = $(TOP_OUT)/views
 TOP_VIEW_CORNERS = slow fast
 
-$(eval $(call top_stamp,views,$(TOP_LATER) $(TOP_FLOW)/views.tcl,$(TOP_OUT)/6_final.odb))
+$(eval $(call top_stamp,views,$(TOP_LATER) $(TOP_FLOW)/views.tcl flow/lib/abstract.tcl,$(TOP_OUT)/6_final.odb))
 
 $(TOP_VIEWS)/lcor_top.lef $(TOP_VIEW_CORNERS:%=$(TOP_VIEWS)/lcor_top_%.lib) &: $(TOP_STAMPS)/views.sum
 	rm -rf $(TOP_VIEWS).new
@@ -220,6 +220,21 @@ TOP_CLOCK_STAGE ?= $(or $(lastword $(basename $(notdir $(wildcard \
 lcor_top-clock: $(TOP_OUT)/$(TOP_CLOCK_STAGE).odb
 	TOP_CLOCK_ODB=$(ROOT)/$< \
 	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/report_top_clock.tcl RUN_LOG_NAME_STEM=clock_tree
+
+# Global routing's parasitics at SS against sign-off's extraction of the
+# routed top, net by net. The factors of layer_rc.tcl come from this, with
+# the platform's layer values (TOP_RC_LAYERS empty); naming layer_rc.tcl
+# there shows what is left after the scaling.
+TOP_RC_OUT    = $(TOP_OUT)/rc
+TOP_RC_LAYERS ?=
+
+lcor_top-rc: $(TOP_OUT)/5_1_grt.odb
+	mkdir -p $(TOP_RC_OUT)
+	RC_GRT_ODB=$(ROOT)/$< RC_ESTIMATE_SPEF=$(ROOT)/$(TOP_RC_OUT)/estimate.spef \
+	  RC_LAYER_FILE=$(if $(TOP_RC_LAYERS),$(ROOT)/$(TOP_RC_LAYERS)) \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/rc_correlation.tcl RUN_LOG_NAME_STEM=rc_correlation \
+	  > $(TOP_RC_OUT)/estimate.log 2>&1 || { tail -20 $(TOP_RC_OUT)/estimate.log; exit 1; }
+	scripts/rc_correlation.py $(TOP_RC_OUT)/estimate.spef $(BUILD)/signoff/lcor_top/parasitics/SS.spef 10
 
 lcor_top-early: $(TOP_OUT)/3_place.odb
 	signoff run signoff/lcor_top.toml --early $(TOP_OUT)/3_place.odb -j $(TOP_CORES) \

@@ -22,9 +22,7 @@ module lcor_code_lookup
   input  logic [$clog2(CODE_WORDS)-1:0]         write_word,
   input  logic [CODE_CHIPS/CODE_WORDS-1:0]      write_data,
 
-  output logic                                  window_valid,
-  output logic                                  window_port,
-  output logic [ZONE_BITS-1:0]                  window_zone,
+  output logic [ZONES-1:0][1:0]                 window_select,
   output logic [PIXEL_BITS-1:0]                 window_pixel,
   output logic [LAGS-1:0]                       window_code
 );
@@ -199,13 +197,23 @@ module lcor_code_lookup
     end
   end
 
+  // The window's tile port is decoded here, a stage ahead of the crossbar:
+  // bit [z][p] is set when the window goes to port p of zone z. Each bit
+  // then drives one bus of the crossbar, rather than one valid, zone and
+  // port driving the match logic of all 32 buses across the strip.
   logic window_clock;
+  logic [ZONES-1:0][1:0] select_next;
+
+  always_comb begin
+    select_next = '0;
+    select_next[read_zone][read_port] = read_valid;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window_valid <= 1'b0;
+      window_select <= '0;
     end else begin
-      window_valid <= read_valid;
+      window_select <= select_next;
     end
   end
 
@@ -217,8 +225,6 @@ module lcor_code_lookup
   );
 
   always_ff @(posedge window_clock) begin
-    window_port  <= read_port;
-    window_zone  <= read_zone;
     window_pixel <= read_pixel;
     window_code  <= window_next;
   end

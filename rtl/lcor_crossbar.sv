@@ -9,9 +9,7 @@ module lcor_crossbar
   input  logic                                        rst_n,
   input  logic                                        scan_en,
 
-  input  logic [LANES-1:0]                            window_valid,
-  input  logic [LANES-1:0]                            window_port,
-  input  logic [LANES-1:0][ZONE_BITS-1:0]             window_zone,
+  input  logic [LANES-1:0][ZONES-1:0][1:0]            window_select,
   input  logic [LANES-1:0][PIXEL_BITS-1:0]            window_pixel,
   input  logic [LANES-1:0][LAGS-1:0]                  window_code,
 
@@ -24,7 +22,8 @@ module lcor_crossbar
   // Output buses
   // ---------------------------------------------------------------------------
   // Allocation gives each tile port at most one lane a cycle, so every bus
-  // merges its matching lanes with OR.
+  // merges its matching lanes with OR. Each lane's lookup decodes the zone
+  // and port of its window a stage ahead (window_select).
   for (genvar zone = 0; zone < ZONES; zone++) begin : g_zone
     for (genvar port = 0; port < 2; port++) begin : g_port
       logic [LANES-1:0]       match;
@@ -40,7 +39,7 @@ module lcor_crossbar
         bus_pixel = '0;
         bus_code  = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-          match[lane] = window_valid[lane] & (window_zone[lane] == ZONE_BITS'(zone)) & (window_port[lane] == 1'(port));
+          match[lane] = window_select[lane][zone][port];
           bus_pixel   = bus_pixel | ({PIXEL_BITS{match[lane]}} & window_pixel[lane]);
           bus_code    = bus_code | ({LAGS{match[lane]}} & window_code[lane]);
         end

@@ -112,33 +112,29 @@ module lcor_top
   // ---------------------------------------------------------------------------
   // Code lookups
   // ---------------------------------------------------------------------------
-  logic [LANES-1:0]                   window_valid;
-  logic [LANES-1:0]                   window_port;
-  logic [LANES-1:0][ZONE_BITS-1:0]    window_zone;
+  logic [LANES-1:0][ZONES-1:0][1:0]  window_select;
   logic [LANES-1:0][PIXEL_BITS-1:0]   window_pixel;
   logic [LANES-1:0][LAGS-1:0]         window_code;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lookup
     lcor_code_lookup u_lookup (
-      .clk          (clk),
-      .rst_n        (strip_rst_n),
-      .scan_en      (scan_en),
-      .read_enable  (read_enable[lane]),
-      .grant        (grant[lane]),
-      .grant_port   (grant_port[lane]),
-      .zone         (head_word[lane][29:26]),
-      .pixel        (head_word[lane][25:23]),
-      .chip         (head_word[lane][CHIP_BITS-1:0]),
-      .gate         (gate[lane]),
-      .write_valid  (write_valid),
-      .write_zone   (write_zone),
-      .write_word   (write_word),
-      .write_data   (write_data),
-      .window_valid (window_valid[lane]),
-      .window_port  (window_port[lane]),
-      .window_zone  (window_zone[lane]),
-      .window_pixel (window_pixel[lane]),
-      .window_code  (window_code[lane])
+      .clk           (clk),
+      .rst_n         (strip_rst_n),
+      .scan_en       (scan_en),
+      .read_enable   (read_enable[lane]),
+      .grant         (grant[lane]),
+      .grant_port    (grant_port[lane]),
+      .zone          (head_word[lane][29:26]),
+      .pixel         (head_word[lane][25:23]),
+      .chip          (head_word[lane][CHIP_BITS-1:0]),
+      .gate          (gate[lane]),
+      .write_valid   (write_valid),
+      .write_zone    (write_zone),
+      .write_word    (write_word),
+      .write_data    (write_data),
+      .window_select (window_select[lane]),
+      .window_pixel  (window_pixel[lane]),
+      .window_code   (window_code[lane])
     );
   end
 
@@ -150,17 +146,15 @@ module lcor_top
   logic [ZONES-1:0][1:0][LAGS-1:0]        upd_code;
 
   lcor_crossbar u_crossbar (
-    .clk          (clk),
-    .rst_n        (strip_rst_n),
-    .scan_en      (scan_en),
-    .window_valid (window_valid),
-    .window_port  (window_port),
-    .window_zone  (window_zone),
-    .window_pixel (window_pixel),
-    .window_code  (window_code),
-    .upd_valid    (upd_valid),
-    .upd_pixel    (upd_pixel),
-    .upd_code     (upd_code)
+    .clk           (clk),
+    .rst_n         (strip_rst_n),
+    .scan_en       (scan_en),
+    .window_select (window_select),
+    .window_pixel  (window_pixel),
+    .window_code   (window_code),
+    .upd_valid     (upd_valid),
+    .upd_pixel     (upd_pixel),
+    .upd_code      (upd_code)
   );
 
   // ---------------------------------------------------------------------------

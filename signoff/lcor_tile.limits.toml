@@ -40,3 +40,11 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "bench_retire_pct"
 min    = 100
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: square, 56% utilization
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 5880                      # 76.68 um square

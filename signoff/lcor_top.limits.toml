@@ -90,3 +90,11 @@ min    = 100
 [[goal]]
 figure = "bench_burst_retire_pct"
 min    = 100
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze: 4 x 4 tiles, 12 um channels, control strip
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 138160                    # 346.68 x 398.52 um

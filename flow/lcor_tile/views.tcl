@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/lcor_tile/setup.tcl
+source flow/lib/abstract.tcl
 
 set corner     $::env(TILE_VIEW_CORNER)
 set source_odb $::env(TILE_VIEW_ODB)
@@ -62,10 +63,11 @@ write_timing_model -library_name lcor_tile_$corner -cell_name lcor_tile \
 # The abstract, the constraints and the netlist are the same at every
 # corner, so the slow session writes them.
 # The top routes M7 over the tile, so every layer up to the tile's top layer
-# must be blocked over the whole core, and the supplies must be pins on the
+# must be blocked over the whole die, and the supplies must be pins on the
 # top layer alone.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/lcor_tile.lef
+  obstruct_die $view_dir/lcor_tile.lef $tile::top_layer
   check_abstract $view_dir/lcor_tile.lef $tile::top_layer
   write_sdc -no_timestamp $view_dir/lcor_tile.sdc
   source $::env(SCRIPTS_DIR)/util.tcl

@@ -19,7 +19,11 @@ set_wire_rc -clock -layer $top::clock_layer
 # widest gaps in x until each part spans at most clock_leaf_span um, and
 # each further part gets a copy of the leaf buffer, on the same input net,
 # at its centre. The copies keep the tree's depth, and the balancing below
-# evens out their latencies.
+# evens out their latencies. Some leaf buffers also stand far from their
+# flops: on run top-route-3, the one of a lookup's window register stood
+# 60 to 95 um east of its 7 flops, and those flops read 61.4 ps of clock
+# slew at TT against 60. Each leaf buffer is moved to the centre of its
+# flops when it stands more than clock_leaf_reach um from it.
 proc load_span {loads} {
     set xs [lmap load $loads {lindex $load 1}]
     set ys [lmap load $loads {lindex $load 2}]
@@ -59,6 +63,7 @@ proc split_at_gaps {loads max_span} {
 set dbu    [$block getDbUnitsPerMicron]
 set copies 0
 set wide   0
+set moved  0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -78,19 +83,30 @@ foreach net [$block getNets] {
         lappend loads [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
     if {$driver eq "" || !$sinks || [llength $loads] < 2} continue
-    if {[load_span $loads] <= $top::clock_leaf_span} continue
-    incr wide
     if {![regexp {^BUF} [[$driver getMaster] getName]]} {
-        puts "Clock leaf [$net getName] spans [format %.1f [load_span $loads]] um behind [$driver getName], left as it is"
+        if {[load_span $loads] > $top::clock_leaf_span} {
+            incr wide
+            puts "Clock leaf [$net getName] spans [format %.1f [load_span $loads]] um behind [$driver getName], left as it is"
+        }
         continue
     }
     set input [[$driver findITerm A] getNet]
     set parts [split_at_gaps $loads $top::clock_leaf_span]
+    if {[llength $parts] > 1} {
+        incr wide
+    }
     lassign [instance_centre $driver] driver_x driver_y
     set nearest [lindex [lsort -real -index 1 [lmap part $parts {
         lassign [load_centre $part] x y
         list $part [expr {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu))}]
     }]] 0 0]
+    # The driver keeps the part nearest to it, and moves to that part's
+    # centre when it lies further than clock_leaf_reach um away.
+    lassign [load_centre $nearest] x y
+    if {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu)) > $top::clock_leaf_reach} {
+        incr moved
+        $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    }
     foreach part $parts {
         if {$part eq $nearest} continue
         incr copies
@@ -107,6 +123,7 @@ foreach net [$block getNets] {
     }
 }
 puts "Clock leaves wider than $top::clock_leaf_span um: $wide, $copies leaf buffer copies"
+puts "Leaf buffers moved to their loads from over $top::clock_leaf_reach um away: $moved"
 
 # ------------------------------------------------------------------------------
 # SRAM clocks

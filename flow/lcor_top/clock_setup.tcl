@@ -36,12 +36,17 @@ namespace eval top {
     # the tile's own register latency at SS, so that the strip's registers
     # and the tiles' registers share one window. tile_clock_latency is the
     # midpoint of the routed tile's register latencies at SS, 124.4 to
-    # 150.5 ps (run tile-route-1).
+    # 150.5 ps (run tile-route-1). Before that, a strip leaf wider than
+    # clock_leaf_span um is cut in parts, each with its own leaf buffer, and
+    # a leaf buffer further than clock_leaf_reach um from the centre of its
+    # flops is moved there (clock_repair.tcl). The span was 40 um on run
+    # top-route-3, where 6 flops still read 61.4 ps of clock slew at TT.
     variable clock_gate_flavour  SL
     variable clock_tree_buffer   BUFx16f_ASAP7_75t_SL
     variable clock_cluster_size  30
     variable clock_cluster_um    30
-    variable clock_leaf_span     40.0
+    variable clock_leaf_span     30.0
+    variable clock_leaf_reach    10.0
     variable clock_pad_buffer    BUFx2_ASAP7_75t_SL
     variable clock_pad_ps        14
     variable clock_pad_round     3

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source flow/lcor_top/setup.tcl
+source flow/lib/abstract.tcl
 source flow/lib/clock.tcl
 
 set corner     $::env(TOP_VIEW_CORNER)
@@ -104,6 +105,7 @@ proc keep_supply_shapes_on {lef_file top_layer} {
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $view_dir/lcor_top.lef
     keep_supply_shapes_on $view_dir/lcor_top.lef M9
+    obstruct_die $view_dir/lcor_top.lef M9
     check_abstract $view_dir/lcor_top.lef M9
     write_sdc -no_timestamp $view_dir/lcor_top.sdc
 }
