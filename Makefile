@@ -56,18 +56,12 @@ signoff:
 	done; \
 	exit $$status
 
-# The views that go to the SoC's integration, for each level.
-HANDOFF = $(BUILD)/handoff
-
+# The views that go to the SoC's integration, for each level, and a check
+# of each view (mk/handoff.mk). The top's timing models are held to the
+# flat timing of the sign-off build, so that build comes first.
 handoff: lcor_tile lcor_top
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/lcor_tile $(HANDOFF)/lcor_top
-	cp $(addprefix $(TILE_VIEWS)/,lcor_tile.gds lcor_tile.lef lcor_tile_slow.lib lcor_tile_fast.lib \
-	     lcor_tile.v lcor_tile.spef lcor_tile.sdc) $(HANDOFF)/lcor_tile
-	cp $(addprefix $(TOP_VIEWS)/,lcor_top.gds lcor_top.lef lcor_top_slow.lib lcor_top_fast.lib \
-	     lcor_top.v lcor_top_slow.spef lcor_top_fast.spef lcor_top.sdc) $(HANDOFF)/lcor_top
-	cp $(TILE_VIEWS)/lcor_tile.v $(HANDOFF)/lcor_top
-	ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory handoff-views
+	$(MAKE) --no-print-directory handoff-check
 
 clean:
 	rm -rf $(BUILD)/lcor_tile $(BUILD)/lcor_top $(BUILD)/check

@@ -13,11 +13,15 @@ The table keeps the results of two reviews of the architecture by reviewers
 who had no part in it, the first (DR) before design work began and the
 second (R2) after its fixes. Finding R3-1 follows from setting PIXELS to 6
 after the first synthesis of the tile, and was measured in the top bench.
+Findings R4-1 to R4-5 come from a review of the changed row protocol against
+the requirements, made without running anything. Each was then turned into
+a directed test and run on the design.
 
 Each finding is given in the following table with its failing case, its
-severity, the fix and the test or run that covers it. The bench runs named
-there have been run. The scan shift simulation, the flat-timing script, the
-tile's clock tree and the ir checks have not been run yet.
+severity, the fix and the test or run that covers it. A finding whose case
+does not occur in the design is marked as held. Every top bench run named
+there was run on the current design in run bench-2. The other checks are
+recorded with their own runs.
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +191,84 @@ tile's clock tree and the ir checks have not been run yet.
        cycles. A frame of 624 beats needs at least 624 cycles on the 64-bit
        result stream, so the design cannot shorten the drain.
      - high
-     - None in the design. The guard time or the front-end's buffering must
-       change. Either the guard time between rows grows to about 640
-       cycles, or the front-end holds its next-row words for up to about
-       630 cycles at each row end. Open.
-     - Top bench, run test=workload (drain_cycles).
+     - None in the design. The guard time of about 400 cycles in the
+       requirements belongs to the planned 4 macro-pixels, and the drain
+       follows the row resolution as PIXELS grows. PIXELS = 6 stands. The
+       specification (section 4.2) sets the SoC's guard time between rows
+       to at least 640 cycles. Words sent inside it wait in the lane FIFOs
+       and are not lost.
+     - Top bench, run test=workload (drain_cycles), and run
+       test=drain_stall, whose task guard_row sends the next row's events
+       640 cycles after the last row end and checks that ``lane_ready``
+       stays high.
+   * - R4-1
+     - The block alone is reset in mid-row after rows were counted. Reset
+       clears the expose enable and every range gate, and a code-write
+       packet still in a lane FIFO is lost. After sync every event is
+       discarded and every frame is zero until the host sends its
+       configuration again, which the interface did not say.
+     - medium
+     - None in the design. The interface (sections 4.1 and 6.1) lists what
+       the host sends again after such a reset: the enable, every gate and
+       every code-write packet sent after the row end of the last frame
+       received whole.
+     - Top bench, run test=reset_packet, task reset_config. It counts two
+       rows, resets in mid-row with a packet behind lane 1's held row end,
+       and checks a zero frame, a frame with the enable alone (gates 0,
+       old code word), and a frame after the gates and packet are sent
+       again.
+   * - R4-2
+     - A reset of the block alone during a drain cuts the frame without
+       ``res_tlast``, and a receiver that frames by ``res_tlast`` joins it
+       to the next frame. The same happens when the reset comes after the
+       drain has ended with beats waiting behind a low ``res_tready``, and
+       the offered beat is withdrawn, which the port rules did not allow.
+     - medium
+     - None in the design. The interface (sections 1 and 6.1) states that
+       ``res_tvalid`` is low from the fourth edge of the reset and an
+       offered beat is withdrawn, that the SoC drops the beats received
+       since the last ``res_tlast`` when it releases ``rst_n``, and that a
+       frame of other than 624 beats is dropped.
+     - Top bench, run test=reset_traffic, task reset_stream, with a
+       receiver in the bench that frames by ``res_tlast``. Three cases:
+       reset at beat 300 with ``res_tready`` high, reset after the drain
+       has ended with 3 beats waiting, and reset at beat 200 with a beat
+       offered under a low ``res_tready``. Each cut frame has no
+       ``res_tlast``, and the next frame is whole and checked beat by beat.
+   * - R4-3
+     - Lanes 0 to 2 hold row end 40 and lane 3 still has events when the
+       block alone is reset. The lanes then deliver row ends 41, 41, 41 and
+       40. Lane 3's 40 is behind and dropped, and counting starts at row
+       42, so row 41 is lost as well.
+     - low
+     - None in the design. The interface (section 4.1) states that a reset
+       loses every row up to and including the first row whose row end all
+       four lanes deliver after it.
+     - Top bench, run test=reset_traffic, task reset_rows_ahead, which
+       checks that the one frame after the reset is of the third row.
+   * - R4-4
+     - The interface let the clear at sync exit overtake the last events of
+       an aborted row. An event allocated in the cycle before a mismatch
+       could reach the counters after the clear and be counted into the
+       next frame.
+     - medium
+     - Held. The decoder's flush count holds sync exit until every
+       allocated event has reached its tile, as it holds the drain. The
+       interface (section 4.1) now states it.
+     - Top bench, run test=row_barrier, task sync_flush, with the event
+       allocated one, two and three cycles before the mismatch and the next
+       frame checked.
+   * - R4-5
+     - Two lanes write one zone's gate, or the enable, between a row end and
+       the next row start in different cycles, one held a cycle behind a
+       code-write packet. Only writes of one cycle had a stated outcome.
+     - low
+     - The order between lanes is free there, and the host writes each gate
+       and the enable on one lane only (interface sections 4.1 and 5). The
+       reference model accepts either value for such a write.
+     - Top bench, run test=enable, task free_config, with a gate and an
+       enable behind packets that complete in one cycle, and a gate alone
+       against one behind a packet. Each frame must match the count with
+       one of the two values. In run bench-2 one of the three frames took
+       the value of the lane that the model took first, so both orders
+       occur in the design.

@@ -33,7 +33,8 @@ scan_out       out    8      south  scan chain outputs
 A word is transferred on lane L in a cycle in which ``lane_valid[L]`` and
 ``lane_ready[L]`` are both high. A result beat is transferred in a cycle in
 which ``res_tvalid`` and ``res_tready`` are both high. ``res_tvalid``,
-``res_tdata`` and ``res_tlast`` are held while ``res_tready`` is low.
+``res_tdata`` and ``res_tlast`` are held while ``res_tready`` is low, except
+at a reset of the block, which withdraws an offered beat (section 6.1).
 ``lane_ready`` can fall in any cycle, and a lane may lower ``lane_valid``
 without a transfer.
 
@@ -201,8 +202,10 @@ The rules behind the held words are these:
   block waits until every event already allocated has been written into its
   tile, and then enters drain.
 * sync: when all four lanes hold a row end with the same row number, the
-  four are taken, every tile is cleared, and the block enters idle. No
-  frame is sent.
+  block waits until every event already allocated has been written into
+  its tile. The four are then taken, every tile is cleared, and the block
+  enters idle. No frame is sent. An event allocated just before a mismatch
+  is therefore cleared with the rest of its row.
 * A row end is behind when another lane's held row end is ahead of it by 1
   to 127 rows, modulo 256. In row and in sync, when all four lanes hold a
   row end and the numbers differ, every row end that is behind is taken and
@@ -216,11 +219,23 @@ Events behind a held word wait in their FIFO, and ``lane_ready`` falls when
 the FIFO is full. Because configuration between a row end and the next row
 start is taken before the next row begins, it applies to every event of the
 next row. Within a row, the order of configuration and events is kept
-within a lane and is free between lanes.
+within a lane and is free between lanes. Between a row end and the next row
+start the order between lanes is free as well. When two lanes write one
+zone's range gate, or the expose enable, there in different cycles, either
+value can remain. The host therefore writes each gate and the enable on one
+lane only between two row starts.
 
-After a reset of the block alone, the row in progress is lost: the block
-starts in sync, discards events, and counts again from the first row start
-after the four lanes have delivered row ends with one row number.
+After a reset of the block alone, the block starts in sync and discards
+events. It loses the row in progress and every later row up to and
+including the first row whose row end all four lanes deliver after the
+reset, and it counts again from the next row start. A frame that was being
+sent is cut (section 6.1), so its row is lost as well. Row ends that were
+held at the heads when the reset came are lost with the FIFOs. For example,
+when lanes 0 to 2 hold the row end of row 40 and lane 3 still sends events
+of row 40, the lanes then deliver the row ends 41, 41, 41 and 40. The row
+end 40 on lane 3 is behind and is dropped, the block leaves sync at the row
+ends 41, and the first row counted is row 42. What the host must send again
+after such a reset is given in section 6.1.
 
 4.2 Frame format
 ----------------
@@ -276,12 +291,21 @@ Expose enables in one cycle                   the highest-numbered lane's value 
 Configuration and events in one row           order kept within a lane, free between lanes
 Configuration behind a row end                applies to every event of the next row
 Row ends of all four lanes                    drain after every allocated event is written
+Row-number mismatch with events allocated     sync is left only after every allocated event
+                                              is written, so the clear at its exit removes
+                                              them
+Range gates for one zone, or expose enables,  either value remains; the host writes each
+on two lanes between rows in different        gate and the enable on one lane only
+cycles
 ``res_tready`` low during a drain             the frame pauses; no beat is lost or repeated
 Reset of the block in mid-traffic             words already accepted are lost; the block
                                               starts in sync (section 4.1)
 Reset in the middle of a code-write packet    the partial packet is dropped by the sequence
                                               rule; the code tables keep their contents
-Reset during a drain                          the frame ends without ``res_tlast``
+Reset during a drain                          the frame ends without ``res_tlast``, and the
+                                              SoC drops it (section 6.1)
+Reset with beats waiting behind a low         the offered beat is withdrawn and the frame
+``res_tready``, in a drain or after it        ends without ``res_tlast``
 ============================================  ==============================================
 
 6 Reset
@@ -298,6 +322,42 @@ clears the lane FIFOs, the packet state, the range gates, the expose
 enable, the drain collector and every counter, and opens every clock gate.
 It does not clear the code tables.
 
+6.1 Reset of the block alone
+----------------------------
+
+A reset of the block alone, while the front-end and the SoC's receiver keep
+running, loses every word in the lane FIFOs and the rows given in section
+4.1. The code tables keep every code word whose write was made before the
+reset. A code-write packet whose words were still in a FIFO, or only partly
+taken, is lost. Every code-write packet sent ahead of the row end of a row
+whose frame was received whole was written before that frame ended.
+
+After the reset, the gates of every zone and the expose enable are 0, so
+every event is discarded and every frame is zero. Before the row start from
+which it wants counts, the host must send again:
+
+* the expose enable,
+* the range gate of every zone,
+* every code-write packet that it sent after the row end of the last row
+  whose frame it received whole before the reset.
+
+This configuration is sent like any other, once ``lane_ready`` is high
+again: in the sync state, or after the row ends that end it and before the
+row start.
+
+On the result stream, ``res_tvalid`` is low from the fourth rising edge of
+``clk`` after ``rst_n`` falls, even while ``res_tready`` is low, as
+AXI4-Stream allows at a reset. A beat that was offered and not taken is
+withdrawn. A frame that was being sent, or whose last beats were still
+waiting in the collector's output buffer, ends without ``res_tlast``. Beats
+can still be transferred in the first three cycles of the reset, and they
+belong to the cut frame. The receiver frames the stream by ``res_tlast``, and
+when the SoC releases ``rst_n`` it drops the beats received since the last
+``res_tlast``. The next beat is then the first beat of a whole frame. A
+frame that ends with ``res_tlast`` after other than FRAME_BEATS beats (624
+for PIXELS = 6) can only come from a receiver that was not cleared, and is
+dropped.
+
 7 Throughput and latency
 ========================
 
@@ -312,7 +372,8 @@ no code write, is written into its tile's counters at most 10 cycles after
 the cycle in which it was accepted.
 
 A drain takes 624 beats for PIXELS = 6, about 640 cycles with
-``res_tready`` held high.
+``res_tready`` held high. The guard time that the SoC leaves between rows
+for it is given in the Cochranix-LCOR Specification, section 4.2 (Drain).
 
 8 Tile ports
 ============

@@ -90,8 +90,9 @@ PIXELS  Cells
 6       24,118
 ======  ======
 
-With PIXELS = 6 a frame is 50% longer than with PIXELS = 4, and the drain
-no longer fits the guard time between rows (section 4.2).
+With PIXELS = 6 a frame is 50% longer than with PIXELS = 4, and the guard
+time that the SoC leaves between rows for the drain grows with it (section
+4.2).
 
 2 Units
 =======
@@ -259,16 +260,27 @@ PIXELS  Beats per zone  Frame beats
 ======  ==============  ============
 
 With ``res_tready`` held high, the drain of 624 beats takes 640 cycles
-(top bench, run test=workload). The guard time between rows is about 400
-cycles, and PIXELS = 6 makes the drain about 240 cycles longer than that.
-Nothing in the design can shorten it, because a frame of 624 beats needs at
-least 624 cycles on the 64-bit result stream. Words sent during the drain
-wait in the lane FIFOs, which hold 8 words each, and ``lane_ready`` falls
-when a FIFO is full. The testbench keeps sending next-row words during the
-drain, and in the same run ``lane_ready`` was low for 634 cycles. Either the
-guard time between rows must grow to about 640 cycles, or the front-end
-must hold its next-row words for up to about 630 cycles at each row end.
-This is finding R3-1 of the Cochranix-LCOR Design Review, and it is open.
+from the last row end taken to the last beat of the frame (top bench, run
+test=workload). A frame of 624 beats needs at least 624 cycles on the
+64-bit result stream, so the drain cannot be made shorter. The guard time
+of about 400 cycles in the requirements belongs to the planned 4
+macro-pixels, whose frame of 416 beats drains in about 430 cycles. The
+drain follows the row resolution, which grows with PIXELS. At PIXELS = 6 the
+SoC must therefore leave a guard time of at least 640 cycles between the
+last row end of a row and the first event of the next row. Each cycle in
+which ``res_tready`` is low during the drain lengthens it by up to one cycle.
+
+The next row's configuration and row start can be sent inside the guard
+time. They wait in the lane FIFOs behind the held row ends and are applied
+when the drain ends. No word sent inside the guard time is lost, but a lane
+whose FIFO of 8 words is full lowers ``lane_ready`` until the drain ends, so
+events sent too early wait at the port. With a gate write and the row start
+sent at once behind the row ends and the events 640 cycles after the last
+row end, ``lane_ready`` stayed high throughout (top bench, run
+test=drain_stall, run bench-2). With 625 cycles it also stayed high, and
+with 600 cycles it fell. When the front-end sends events through the whole
+drain, as the run test=workload does, ``lane_ready`` is low for 634 cycles.
+This is finding R3-1 of the Cochranix-LCOR Design Review.
 
 The tiles' beats are merged in one capture register for each tile column.
 The collector's output buffer holds 7 beats, which covers the round trip of
@@ -310,7 +322,10 @@ Reset clears the lane FIFOs, the packet state, the gate table, the expose
 enable, the collector and every counter, and opens every clock gate. The
 block leaves reset in the sync state. Reset does not clear the SRAMs, so
 the code tables must be loaded after power-up. The block has one clock
-domain, and a reset of the block alone loses the row in progress.
+domain. A reset of the block alone loses the row in progress and every row
+up to the first row end that all four lanes deliver after it, and the host
+must then send the enable, the gates and its later code writes again
+(Cochranix-LCOR Interface, sections 4.1 and 6.1).
 
 5.2 Clocking
 ------------
@@ -478,22 +493,94 @@ that the flops on one clock leaf follow each other, because a shift path
 between two leaves carries the derates of both clock paths into its hold
 check.
 
-The skew budget is given in the following table, against 100 ps across the
-block and 80 ps within a tile.
+Skew is taken between the midpoints of each flop's early and late arrival,
+so the 5% derates are left out of it. They act on the paths, and every
+slack in this section already carries them. The windows of the clock tree
+count from a reference at each corner, which is the centre of the 16 tile
+clock pins' range plus the midpoint of the tile's own register latency in
+its timing view (137.7 ps at SS and 95.4 ps at FF for the tile of run
+top-route-3). The skew budget is given in the following table, against 100
+ps across the block and 80 ps within a tile.
 
-=============================================  ======
-Part                                           Budget
-=============================================  ======
-Tile's own skew                                50 ps
-Arrivals at the 16 tile pins and strip flops   20 ps
-Derates                                        30 ps
-Block total                                    100 ps
-=============================================  ======
+===============================================  ======
+Part                                             Budget
+===============================================  ======
+Tile's own skew                                  50 ps
+Spread of the 16 tile clock pins                 30 ps
+Strip flops after the tiles' latest register     0 ps
+Strip flops before the tiles' earliest register  15 ps
+Margin                                           5 ps
+Block total                                      100 ps
+===============================================  ======
 
 A tile is held to 50 ps of its own skew, well inside its limit of 80 ps.
 Two tiles that each used the full 80 ps could differ by 80 ps plus the
-tile-pin mismatch and the derates, which is more than the 100 ps allowed
-across the block.
+spread of their clock pins, which would leave nothing for the strip. The
+tiles' registers lie within (50 + 30) / 2 = 40 ps of the reference, so
+every strip flop must lie between 55 ps before and 40 ps after it.
+
+7.1 Tile boundary windows
+-------------------------
+
+A strip flop that launches into a tile or captures from one is also held
+to a window around that tile's own clock pin plus the same midpoint. Its
+offset is its latency less that reference, and is positive when the flop
+is later. The room of a path is the offset at which its slack would reach
+0 with all else unchanged. It is the slack plus the offset for setup into
+a tile and for hold out of a tile, where a later flop costs slack, and the
+slack less the offset for hold into a tile and for setup out of a tile.
+The worst room of each class in the flat timing of the routed top (run
+clock-window-1, on the netlists and parasitics of run top-route-3) is
+given in the following table, in ps, with the slack and offset of the path
+that sets it.
+
+===================  =====  ======  ========  ======  ===========
+Paths                Check  Corner  Slack     Offset  Room
+===================  =====  ======  ========  ======  ===========
+strip to tile        setup  SS      +66.8     +9.1    75.9 late
+strip to tile        hold   SS      +80.5     -6.5    87.0 early
+tile to strip        setup  SS      over 200  --      over 180
+tile to strip        hold   SS      +70.0     -12.1   57.9 late
+strip to first row   hold   FF      +7.6      -32.2   39.8 early
+strip to upper rows  hold   FF      +42.7     -33.0   75.7 early
+tile to strip        hold   FF      +58.8     -37.5   21.3 late
+===================  =====  ======  ========  ======  ===========
+
+Every path across the tile boundary has more than 200 ps of setup slack at
+FF. The worst setup path into a tile runs from ``tile_rst_n`` to a drain
+register of tile 12 in the fourth row. The worst hold path into a tile runs
+from a crossbar output register of zone 3 to its tile in the first row,
+beside the strip, whose buses are the shortest. The worst hold path out of
+a tile runs from a drain register of tile 3 to the collector.
+
+Each window keeps 5 ps of slack in hand on the worst path of its class, on
+top of the uncertainty that the slacks already carry. A boundary flop
+inside the strip's window lies at most 15 ps (half the tile pins' spread)
+further from its own tile's reference, so at most 70 ps early or 55 ps
+late, and that window serves every class with at least 75 ps of room early
+or 60 ps late. The three classes below those figures get windows of their
+own, the room less 5 ps and rounded down. The paths found from one tile
+to another are the joins of the scan chains, and the worst of them keeps
++124.3 ps of hold at FF, so the spread of the tile pins is set by the skew
+budget alone.
+
+The windows are given in the following table. ``make lcor_top-clock``
+checks each of them on the top's database at both corners.
+
+====================================================  ======  ======
+Figure                                                SS      FF
+====================================================  ======  ======
+Latest tile clock pin                                 380 ps  --
+Spread of the tile clock pins                         30 ps   30 ps
+Strip flops, before the reference                     55 ps   55 ps
+Strip flops, after the reference                      40 ps   40 ps
+Flops launching into the first row, before its own    --      34 ps
+Flops capturing from a tile, after its own            52 ps   16 ps
+====================================================  ======  ======
+
+A window is a bound for a whole class, set by its worst path. A flop whose
+own path is longer can lie further out and still meet its hold, which the
+flat timing shows for that path.
 
 8 Power
 =======
@@ -616,8 +703,9 @@ Result ready           470 ps outside                               sign-off tim
 Tile ports             60% outside, 40% inside                      flat-timing script
 Clock insertion        at most 595 ps from ``clk`` to every flop    flat-timing script
                        at SS (380 + 190 + 25 ps)
-Clock skew             at most 100 ps in the block, 80 ps in a      flat-timing script
-                       tile (tile held to 50 ps, tile pins 20 ps)
+Clock skew             at most 100 ps in the block, 80 ps in a      flat-timing script,
+                       tile (tile held to 50 ps, tile pins 30 ps,   ``make lcor_top-clock``
+                       strip windows of section 7)
 Vt mix                 SLVT at most 25% of cells, LVT free          project check
 Tile utilization       56% in a square outline                      floorplan check
 Channels               at most 12 um                                floorplan check
@@ -636,11 +724,13 @@ Sustained burst        every lane accepts in every cycle, target    top bench, r
                        tiles retire two events a cycle (100%)       test=workload
 Tile retire rate       two events a cycle, same macro-pixel         tile bench, run
                        included (100%)                              test=workload
-Drain                  624 beats within the guard time of about     top bench, run
-                       400 cycles between rows                      test=workload
+Drain                  624 beats within the SoC's guard time of at  top bench, runs
+                       least 640 cycles between rows (PIXELS = 6)   test=workload and
+                                                                    test=drain_stall
 =====================  ===========================================  ========================
 
 The tile's utilization is 56% at the floorplan and 53% after placement
 (run tile-place-1). The drain takes 640 cycles (top bench, run
-test=workload) and misses the guard time (section 4.2). The clock tree,
-routing, sign-off timing, IR drop and power are not measured yet.
+test=workload), which sets the guard time between rows (section 4.2). The
+clock tree, routing, sign-off timing, IR drop and power are not measured
+yet.

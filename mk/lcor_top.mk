@@ -161,15 +161,14 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# A trial ECO on the routed top (eco.tcl), outside the flow: it writes
-# $(TOP_OUT)/eco/5_route.odb and leaves the flow's databases alone. Its one
-# run made the top worse (runs/top-route-2.rst).
+# The ECO stage on the routed top (eco.tcl) is not part of the flow yet: it
+# writes 5_eco.odb beside the flow's databases, and the final stage still
+# reads 5_route.odb. Its trials left router markers (runs/top-eco-1.rst).
 lcor_top-eco: $(TOP_OUT)/5_route.odb
-	mkdir -p $(TOP_OUT)/eco
-	TOP_ECO_ODB=$(ROOT)/$(TOP_OUT)/eco/5_route.odb \
-	  $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl \
-	  RUN_LOG_NAME_STEM=eco_trial > $(TOP_OUT)/eco/eco.log 2>&1 || { tail -30 $(TOP_OUT)/eco/eco.log; exit 1; }
-	grep '^ECO' $(TOP_OUT)/eco/eco.log
+	rm -f $(TOP_OUT)/5_eco.odb $(TOP_OUT)/5_eco.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_eco > $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }
+	grep '^ECO' $(TOP_OUT)/logs/5_eco.out
 
 # The GDS is streamed by the flow's KLayout script from the final DEF, with
 # the tiles' GDS merged in.

@@ -134,6 +134,13 @@ package lcor_model_pkg;
   // whose result depends on that order is reported as a test problem. So is a
   // counter that saturates under events of both signs, because its value then
   // depends on which events the block merges into one update.
+  //
+  // Between rows, two lanes that write one zone's gate or the expose enable
+  // leave either value, because the order between lanes is free there. Only
+  // words that arrive alone in one round, with nothing ahead of them, are
+  // taken in one cycle, where the highest lane wins. Otherwise the model
+  // counts the row a second time with the other value (other_beats), and a
+  // frame may match either count.
 
   class lcor_model;
 
@@ -157,6 +164,28 @@ package lcor_model_pkg;
     int                   packet_index[LANES];
     logic [63:0]          packet_data [LANES];
 
+    // writes of the next row's gates and enable, by lane
+    int                   round;
+    int                   lane_round     [LANES][$];
+    bit                   lane_alone     [LANES][$];
+    int                   last_push      [LANES];
+    int                   word_round;
+    bit                   word_alone;
+    int                   gate_round     [ZONES][LANES];
+    bit                   gate_alone     [ZONES][LANES];
+    logic [GATE_BITS-1:0] gate_by_lane   [ZONES][LANES];
+    int                   gate_last      [ZONES];
+    int                   enable_round   [LANES];
+    bit                   enable_alone   [LANES];
+    bit                   enable_by_lane [LANES];
+    int                   enable_last;
+
+    // the row counted with the other value of a free write
+    bit                   other_on;
+    logic [GATE_BITS-1:0] other_gate  [ZONES];
+    bit                   other_expose;
+    int                   other_count [ZONES][PIXELS][LAGS];
+
     // order records of the row in progress
     lane_set_t            gate_lanes       [ZONES];
     lane_set_t            event_lanes      [ZONES];
@@ -167,6 +196,7 @@ package lcor_model_pkg;
 
     // results
     logic [63:0]          frame_beats [$];
+    logic [63:0]          other_beats [$];
     int                   frame_rows  [$];
     string                problems    [$];
 
@@ -177,6 +207,7 @@ package lcor_model_pkg;
     int                   frames_made;
     int                   rows_lost;
     int                   syncs_done;
+    int                   free_rows;
     int                   code_writes;
     int                   code_words_dropped;
 
@@ -192,6 +223,8 @@ package lcor_model_pkg;
       frames_made        = 0;
       rows_lost          = 0;
       syncs_done         = 0;
+      free_rows          = 0;
+      round              = 0;
       code_writes        = 0;
       code_words_dropped = 0;
       reset_block();
@@ -210,10 +243,32 @@ package lcor_model_pkg;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         lane_queue[lane].delete();
+        lane_round[lane].delete();
+        lane_alone[lane].delete();
+        last_push[lane] = -1000;
         packet_next[lane] = 0;
+      end
+      other_on     = 1'b0;
+      other_expose = 1'b0;
+      for (int zone = 0; zone < ZONES; zone++) begin
+        other_gate[zone] = '0;
       end
       clear_counters();
       clear_order();
+      clear_next_config();
+    endfunction
+
+    function void clear_next_config();
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int zone = 0; zone < ZONES; zone++) begin
+          gate_round[zone][lane] = -1;
+        end
+        enable_round[lane] = -1;
+      end
+      for (int zone = 0; zone < ZONES; zone++) begin
+        gate_last[zone] = 0;
+      end
+      enable_last = 0;
     endfunction
 
     function void clear_counters();
@@ -221,6 +276,7 @@ package lcor_model_pkg;
         for (int pixel = 0; pixel < PIXELS; pixel++) begin
           for (int lag = 0; lag < LAGS; lag++) begin
             count[zone][pixel][lag]   = 0;
+            other_count[zone][pixel][lag] = 0;
             raised[zone][pixel][lag]  = 1'b0;
             lowered[zone][pixel][lag] = 1'b0;
             clipped[zone][pixel][lag] = 1'b0;
@@ -249,6 +305,15 @@ package lcor_model_pkg;
 
     function void push(int lane, logic [31:0] word);
       lane_queue[lane].push_back(word);
+      lane_round[lane].push_back(round);
+      lane_alone[lane].push_back(round - last_push[lane] > FIFO_DEPTH);
+      last_push[lane] = round;
+    endfunction
+
+    function logic [31:0] pop_head(int lane);
+      word_alone = lane_alone[lane].pop_front() && lane_round[lane][0] == round;
+      word_round = lane_round[lane].pop_front();
+      return lane_queue[lane].pop_front();
     endfunction
 
     function void advance();
@@ -257,7 +322,7 @@ package lcor_model_pkg;
         progress = 1'b0;
         for (int lane = 0; lane < LANES; lane++) begin
           if (lane_queue[lane].size() > 0 && !head_held(lane)) begin
-            take(lane, lane_queue[lane].pop_front());
+            take(lane, pop_head(lane));
             progress = 1'b1;
           end
         end
@@ -265,6 +330,7 @@ package lcor_model_pkg;
           progress = 1'b1;
         end
       end while (progress);
+      round++;
     endfunction
 
     function bit head_held(int lane);
@@ -284,17 +350,29 @@ package lcor_model_pkg;
       case (word[31:30])
         WORD_EVENT: take_event(lane, word);
         WORD_GATE: begin
-          gate[word[29:26]] = word[9:0];
+          gate[word[29:26]]       = word[9:0];
+          other_gate[word[29:26]] = word[9:0];
           if (state == STATE_ROW) begin
             gate_lanes[word[29:26]][lane] = 1'b1;
+          end else begin
+            gate_round[word[29:26]][lane]   = word_round;
+            gate_alone[word[29:26]][lane]   = word_alone;
+            gate_by_lane[word[29:26]][lane] = word[9:0];
+            gate_last[word[29:26]]          = lane;
           end
         end
         WORD_CODE: take_code(lane, word);
         default: begin
           if (word[29:28] == EXPOSE_ENABLE) begin
-            expose = word[0];
+            expose       = word[0];
+            other_expose = word[0];
             if (state == STATE_ROW) begin
               enable_lanes[lane] = 1'b1;
+            end else begin
+              enable_round[lane]   = word_round;
+              enable_alone[lane]   = word_alone;
+              enable_by_lane[lane] = word[0];
+              enable_last          = lane;
             end
           end
         end
@@ -315,6 +393,12 @@ package lcor_model_pkg;
         return;
       end
       any_event_lanes[lane] = 1'b1;
+      if (other_on && other_expose) begin
+        window_bits = window_at(zone, chip, other_gate[zone]);
+        for (int lag = 0; lag < LAGS; lag++) begin
+          other_count[zone][pixel][lag] = clip(other_count[zone][pixel][lag] + (window_bits[lag] ? 1 : -1));
+        end
+      end
       if (!expose) begin
         events_discarded++;
         return;
@@ -395,14 +479,77 @@ package lcor_model_pkg;
     endfunction
 
     // W[L] = code[(c - g - L) mod 1024], chip i in bit i[5:0] of word i[9:6]
-    function logic [LAGS-1:0] window(int zone, int chip);
+    function logic [LAGS-1:0] window_at(int zone, int chip, int gate_value);
       logic [LAGS-1:0] bits;
       for (int lag = 0; lag < LAGS; lag++) begin
         int index;
-        index     = (chip - int'(gate[zone]) - lag + 2 * CODE_CHIPS) % CODE_CHIPS;
+        index     = (chip - gate_value - lag + 2 * CODE_CHIPS) % CODE_CHIPS;
         bits[lag] = code[zone][index / 64][index % 64];
       end
       return bits;
+    endfunction
+
+    function logic [LAGS-1:0] window(int zone, int chip);
+      return window_at(zone, chip, int'(gate[zone]));
+    endfunction
+
+    function int clip(int value);
+      if (value > int'(COUNT_MAX)) begin
+        return int'(COUNT_MAX);
+      end
+      if (value < int'(COUNT_MIN)) begin
+        return int'(COUNT_MIN);
+      end
+      return value;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // Free writes between rows
+    // -------------------------------------------------------------------------
+    // A lane's last value loses for certain only to a higher lane's word of the
+    // same round when both arrived alone. Any other lane's last value can be
+    // taken after the model's winner in the block, so it is the other outcome.
+    // It stays until the target is written again, and only one target with
+    // two outcomes is modelled at a time.
+
+    function void settle_next_config();
+      int winner;
+      int targets;
+      for (int zone = 0; zone < ZONES; zone++) begin
+        winner = gate_last[zone];
+        if (gate_round[zone][winner] >= 0) begin
+          other_gate[zone] = gate[zone];
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (gate_round[zone][lane] >= 0 && lane != winner && gate_by_lane[zone][lane] != gate[zone]
+              && !(gate_round[zone][lane] == gate_round[zone][winner] && gate_alone[zone][lane]
+                   && gate_alone[zone][winner])) begin
+            if (other_gate[zone] != gate[zone] && other_gate[zone] != gate_by_lane[zone][lane]) begin
+              problems.push_back($sformatf("zone %0d gate written on three lanes between rows", zone));
+            end
+            other_gate[zone] = gate_by_lane[zone][lane];
+          end
+        end
+      end
+      winner = enable_last;
+      if (enable_round[winner] >= 0) begin
+        other_expose = expose;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (enable_round[lane] >= 0 && lane != winner && enable_by_lane[lane] != expose
+            && !(enable_round[lane] == enable_round[winner] && enable_alone[lane] && enable_alone[winner])) begin
+          other_expose = enable_by_lane[lane];
+        end
+      end
+      targets = other_expose != expose;
+      for (int zone = 0; zone < ZONES; zone++) begin
+        targets += other_gate[zone] != gate[zone];
+      end
+      if (targets > 1) begin
+        problems.push_back($sformatf("%0d targets with two outcomes at one row start", targets));
+      end
+      other_on = targets != 0;
+      clear_next_config();
     endfunction
 
     // -------------------------------------------------------------------------
@@ -443,9 +590,10 @@ package lcor_model_pkg;
         end
         if (all_start) begin
           for (int lane = 0; lane < LANES; lane++) begin
-            void'(lane_queue[lane].pop_front());
+            void'(pop_head(lane));
           end
           clear_order();
+          settle_next_config();
           state = STATE_ROW;
           return 1'b1;
         end
@@ -470,7 +618,7 @@ package lcor_model_pkg;
         end
         clear_counters();
         for (int lane = 0; lane < LANES; lane++) begin
-          void'(lane_queue[lane].pop_front());
+          void'(pop_head(lane));
         end
         state = STATE_IDLE;
         return 1'b1;
@@ -498,7 +646,7 @@ package lcor_model_pkg;
       end
       for (int lane = 0; lane < LANES; lane++) begin
         if (behind[lane] || !any_behind) begin
-          void'(lane_queue[lane].pop_front());
+          void'(pop_head(lane));
         end
       end
     endfunction
@@ -511,46 +659,63 @@ package lcor_model_pkg;
       check_order(row);
       for (int zone = 0; zone < ZONES; zone++) begin
         for (int pixel = 0; pixel < PIXELS; pixel++) begin
-          logic [ROW_BITS-1:0] row_bits;
           for (int lag = 0; lag < LAGS; lag++) begin
-            row_bits[COUNT_BITS*lag +: COUNT_BITS] = count[zone][pixel][lag][COUNT_BITS-1:0];
             if (clipped[zone][pixel][lag] && raised[zone][pixel][lag] && lowered[zone][pixel][lag]) begin
               problems.push_back($sformatf("row %0d zone %0d pixel %0d lag %0d saturates with mixed signs",
                                            row, zone, pixel, lag));
             end
           end
-          for (int beat = 0; beat < ROW_BEATS; beat++) begin
-            frame_beats.push_back(row_bits[BEAT_BITS*beat +: BEAT_BITS]);
-          end
         end
-        for (int beat = 0; beat < PEAK_BEATS; beat++) begin
-          logic [63:0] peak_beat;
-          peak_beat = '0;
-          for (int half = 0; half < 2; half++) begin
-            if (2 * beat + half < PIXELS) begin
-              peak_beat[32*half +: 32] = peak_field(zone, 2 * beat + half);
-            end
-          end
-          frame_beats.push_back(peak_beat);
+        for (int beat = 0; beat < TILE_BEATS; beat++) begin
+          frame_beats.push_back(zone_beat(zone, beat, 1'b0));
+          other_beats.push_back(zone_beat(zone, beat, other_on));
         end
+      end
+      if (other_on) begin
+        free_rows++;
       end
       frame_rows.push_back(row);
       frames_made++;
     endfunction
 
+    function int value(int zone, int pixel, int lag, bit other);
+      return other ? other_count[zone][pixel][lag] : count[zone][pixel][lag];
+    endfunction
+
+    function logic [63:0] zone_beat(int zone, int beat, bit other);
+      logic [ROW_BITS-1:0] row_bits;
+      logic [63:0]         peak_beat;
+      int                  pixel;
+      if (beat < ROW_BEATS * PIXELS) begin
+        pixel = beat / ROW_BEATS;
+        for (int lag = 0; lag < LAGS; lag++) begin
+          row_bits[COUNT_BITS*lag +: COUNT_BITS] = COUNT_BITS'(value(zone, pixel, lag, other));
+        end
+        return row_bits[BEAT_BITS*(beat % ROW_BEATS) +: BEAT_BITS];
+      end
+      peak_beat = '0;
+      for (int half = 0; half < 2; half++) begin
+        pixel = 2 * (beat - ROW_BEATS * PIXELS) + half;
+        if (pixel < PIXELS) begin
+          peak_beat[32*half +: 32] = peak_field(zone, pixel, other);
+        end
+      end
+      return peak_beat;
+    endfunction
+
     // Largest count, lowest lag on a tie
-    function logic [31:0] peak_field(int zone, int pixel);
+    function logic [31:0] peak_field(int zone, int pixel, bit other);
       logic [31:0] field;
       int          best_lag;
       best_lag = 0;
       for (int lag = 1; lag < LAGS; lag++) begin
-        if (count[zone][pixel][lag] > count[zone][pixel][best_lag]) begin
+        if (value(zone, pixel, lag, other) > value(zone, pixel, best_lag, other)) begin
           best_lag = lag;
         end
       end
       field        = '0;
       field[4:0]   = best_lag[4:0];
-      field[27:16] = count[zone][pixel][best_lag][COUNT_BITS-1:0];
+      field[27:16] = COUNT_BITS'(value(zone, pixel, best_lag, other));
       return field;
     endfunction
 

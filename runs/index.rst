@@ -14,32 +14,36 @@ flow SDC does, and "func" holds it at 0. Hold is given before any hold
 repair. The overflow of top-place-1 is from a global route made on the
 side. A figure that was not measured is written as "--".
 
-===================  =======  ============  ==========  ===  ======  ========  =====  ==========
-Run                  Commit   Stage         WNS (ps)    TNS  Hold    Overflow  DRC    Area (um2)
-===================  =======  ============  ==========  ===  ======  ========  =====  ==========
-tile-synth-1         df231d6  synthesis     --          --   --      --        --     2,907
-tile-place-1         df231d6  global place  +10.2 flow  0    --      --        --     2,917
+===================  =======  ============  ==========  ====  ======  ========  =====  ==========
+Run                  Commit   Stage         WNS (ps)    TNS   Hold    Overflow  DRC    Area (um2)
+===================  =======  ============  ==========  ====  ======  ========  =====  ==========
+tile-synth-1         df231d6  synthesis     --          --    --      --        --     2,907
+tile-place-1         df231d6  global place  +10.2 flow  0     --      --        --     2,917
                                             +59.9 func
-tile-place-1         df231d6  repair        +8.9 flow   0    --      --        --     2,917
+tile-place-1         df231d6  repair        +8.9 flow   0     --      --        --     2,917
                                             +57.8 func
-top-place-1          a955f11  global place  +42.3       0    -16.9   --        --     3,423
-top-place-1          a955f11  detail place  +40.0       0    -18.1   6 (grt)   --     3,423
-top-place-2          c8da663  detail place  +36.7       0    -14.1   0 (grt)   --     3,557
-top-place-2          c8da663  clock tree    +17.9       0    +7.1    --        --     4,210
-tile-route-1         e90c2d4  sign-off      +19.8       0    +10.3   --        0      3,213
-tile-route-1         0a900d1  sign-off      +7.5        0    +12.5   0 (grt)   0      3,257
-top-route-1          b885026  clock tree    +15.9       0    +9.8    --        --     --
-top-route-1          b885026  global route  +10.8       0    +4.3    0 (grt)   --     4,396
-tile-route-1         71699bd  sign-off      +7.5        0    +12.5   --        0      3,257
-top-route-2          71699bd  clock tree    +21.4       0    +9.8    --        --     4,243
-top-route-2          71699bd  global route  +10.1       0    +3.3    0 (grt)   --     4,396
-top-route-2          71699bd  sign-off      -32.4       -103 -18.2   --        0      4,396
-top-route-2          trial    ECO sign-off  -56.3       -193 -4.5    --        4,843   --
-tile-route-1         5327b45  sign-off      +1.6        0    +10.8   --        0      3,242
-top-route-3          e93ed50  clock tree    +8.1        0    +10.0   --        --     4,299
-top-route-3          e93ed50  global route  +21.4       0    +9.4    0 (grt)   --     4,621
-top-route-3          e93ed50  sign-off      -10.8       -17  +8.7    --        0      4,621
-===================  =======  ============  ==========  ===  ======  ========  =====  ==========
+top-place-1          a955f11  global place  +42.3       0     -16.9   --        --     3,423
+top-place-1          a955f11  detail place  +40.0       0     -18.1   6 (grt)   --     3,423
+top-place-2          c8da663  detail place  +36.7       0     -14.1   0 (grt)   --     3,557
+top-place-2          c8da663  clock tree    +17.9       0     +7.1    --        --     4,210
+tile-route-1         e90c2d4  sign-off      +19.8       0     +10.3   --        0      3,213
+tile-route-1         0a900d1  sign-off      +7.5        0     +12.5   0 (grt)   0      3,257
+top-route-1          b885026  clock tree    +15.9       0     +9.8    --        --     --
+top-route-1          b885026  global route  +10.8       0     +4.3    0 (grt)   --     4,396
+tile-route-1         71699bd  sign-off      +7.5        0     +12.5   --        0      3,257
+top-route-2          71699bd  clock tree    +21.4       0     +9.8    --        --     4,243
+top-route-2          71699bd  global route  +10.1       0     +3.3    0 (grt)   --     4,396
+top-route-2          71699bd  sign-off      -32.4       -103  -18.2   --        0      4,396
+top-route-2          trial    ECO sign-off  -56.3       -193  -4.5    --        4,843   --
+tile-route-1         5327b45  sign-off      +1.6        0     +10.8   --        0      3,242
+top-route-3          e93ed50  clock tree    +8.1        0     +10.0   --        --     4,299
+top-route-3          e93ed50  global route  +21.4       0     +9.4    0 (grt)   --     4,621
+top-route-3          e93ed50  sign-off      -10.8       -17   +8.7    --        0      4,621
+bench-2              d8f3de1  RTL benches   --          --    --      --        --     --
+clock-window-1       e93ed50  clock check   --          --    --      --        --     --
+handoff-1            e93ed50  hand-off      --          --    --      --        --     --
+top-eco-1            e93ed50  ECO trial     --          --    --      --        5      --
+===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
 
@@ -49,6 +53,8 @@ The records of the runs are:
 * ``top-place-2.rst``: strip fences, the top's scan chains and first clock tree.
 * ``tile-route-1.rst``: the tile's clock tree, routing and first sign-off run.
 * ``bench-1.rst``: the tile and top benches and their mutants.
+* ``bench-2.rst``: resets of 8 edges or more, tests of the row protocol
+  review and the guard time, and the mutant survivors of both levels.
 * ``fourstate-1.rst``: the four-state reset run and the unknown grant.
 * ``scan-1.rst``: scan shift through every chain of the tile and the top.
 * ``flat-1.rst``: first flat timing of the top with its tiles (estimated).
@@ -58,3 +64,9 @@ The records of the runs are:
 * ``top-route-3.rst``: both levels rebuilt with the tile's assertion start,
   the top's new grid, clock leaves and layer assignment, and a routing ECO
   trial.
+* ``clock-window-1.rst``: the tile boundary windows of the clock tree,
+  derived again from the flat timing of top-route-3.
+* ``handoff-1.rst``: the hand-off views of top-route-3, their checks, and
+  the timing models against flat timing.
+* ``top-eco-1.rst``: the ECO stage on top-route-3's routed top, the cause
+  of the routing trial's 1,101 markers, and the stage's trials.

@@ -2,9 +2,9 @@
 .. top-route-1.rst : top clock tree rework and first global route
 .. ============================================================================
 
-=====================================================
+======================================================
 Run top-route-1: top clock tree and first global route
-=====================================================
+======================================================
 
 The top was rebuilt from synthesis on the routed tile's views at commits
 599a961 and b885026, and taken through its clock tree and global route.

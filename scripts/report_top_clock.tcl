@@ -1,5 +1,5 @@
 # ==============================================================================
-# report_top_clock.tcl : top clock latencies against the tree's targets
+# report_top_clock.tcl : top clock latencies against the tree's windows
 # ==============================================================================
 
 source flow/lcor_top/setup.tcl
@@ -7,11 +7,49 @@ source flow/lcor_top/clock_setup.tcl
 
 set source_odb $::env(TOP_CLOCK_ODB)
 
-# Tile clock pins at the slow corner: latest latency and spread, in ps.
-# The strip's flops must lie in the same 20 ps window, moved by the tile's
-# own register latency.
-set tile_insertion_limit 380
-set tile_spread_limit    20
+# ------------------------------------------------------------------------------
+# Limits of the specification, in ps
+# ------------------------------------------------------------------------------
+
+# Each entry is {corner figure ps}. The strip window counts from the
+# centre of the tile clock pins' range plus the midpoint of the tile's own
+# register latency, which the tile's timing view gives. A strip flop that
+# launches into a tile or captures from one counts from that tile's own pin
+# plus the same midpoint instead. The first row of tiles, beside the strip,
+# has the shortest buses and so the narrowest hold window.
+set limits {
+    {slow tile_insertion         380}
+    {slow tile_spread            30}
+    {fast tile_spread            30}
+    {slow strip_early            55}
+    {slow strip_late             40}
+    {fast strip_early            55}
+    {fast strip_late             40}
+    {fast launch_early_first_row 34}
+    {slow capture_late           52}
+    {fast capture_late           16}
+}
+
+# A stricter limit may be given for one run, as {corner figure ps} entries.
+if {[info exists ::env(TOP_CLOCK_LIMITS)]} {
+    foreach limit $::env(TOP_CLOCK_LIMITS) {
+        lassign $limit corner figure bound
+        set index [lsearch -exact [lmap entry $limits {lrange $entry 0 1}] [list $corner $figure]]
+        if {$index < 0 || $bound > [lindex $limits $index 2]} {
+            error "TOP_CLOCK_LIMITS entry {$limit} names no limit or loosens one"
+        }
+        lset limits $index 2 $bound
+    }
+}
+
+proc limit {corner figure} {
+    foreach entry $::limits {
+        if {[lrange $entry 0 1] eq [list $corner $figure]} {
+            return [lindex $entry 2]
+        }
+    }
+    return ""
+}
 
 # ------------------------------------------------------------------------------
 # Design at both corners
@@ -37,7 +75,7 @@ set_wire_rc -clock -layer $top::clock_layer
 if {[routed_nets] > 0} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file rootname $source_odb]_clock.spef
+    set spef $::env(RESULTS_DIR)/[file rootname [file tail $source_odb]]_clock.spef
     write_spef $spef
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
@@ -51,6 +89,81 @@ if {[routed_nets] > 0} {
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Tile's own register latency
+# ------------------------------------------------------------------------------
+
+# Midpoint of the rising min_clock_tree_path and max_clock_tree_path arcs
+# of the tile's clock pin, from the tile's Liberty view among libraries.
+proc tile_register_midpoint {libraries} {
+    foreach library $libraries {
+        if {[file extension $library] eq ".gz"} continue
+        set channel [open $library]
+        set text [read $channel]
+        close $channel
+        if {![regexp {cell\s*\(\s*"?lcor_tile"?\s*\)} $text]} continue
+        set values {}
+        foreach role {min max} {
+            set pattern [string map [list ROLE $role] \
+                             {timing_type : ROLE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}]
+            if {![regexp $pattern $text -> value]} {
+                error "[file tail $library] gives no ${role}_clock_tree_path for the tile's clock"
+            }
+            lappend values $value
+        }
+        return [list [file tail $library] {*}$values [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]]
+    }
+    error "no library of lcor_tile among $libraries"
+}
+
+set tile_midpoint [dict create]
+foreach {corner variable} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
+    lassign [tile_register_midpoint $::env($variable)] library early late midpoint
+    dict set tile_midpoint $corner $midpoint
+    puts [format "%-5s tile register latency %.1f to %.1f ps from %s, midpoint %.1f ps" \
+              $corner $early $late $library $midpoint]
+}
+
+# ------------------------------------------------------------------------------
+# Strip flops at the tile boundary
+# ------------------------------------------------------------------------------
+
+# Strip flops that launch into each tile's inputs and that capture from its
+# outputs, and the tiles of the first row beside the strip.
+set tile_insts [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[[$inst getMaster] getName] eq "lcor_tile" ? $inst : [continue]}
+}]
+set first_row_y [tcl::mathfunc::min {*}[lmap inst $tile_insts {lindex [$inst getLocation] 1}]]
+set first_row  {}
+set upper_rows {}
+set launching [dict create]
+set capturing [dict create]
+foreach inst $tile_insts {
+    set cell [sta::find_instance [$inst getName]]
+    set tile [get_full_name $cell]
+    if {[lindex [$inst getLocation] 1] == $first_row_y} {
+        lappend first_row $tile
+    } else {
+        lappend upper_rows $tile
+    }
+
+    set inputs  {}
+    set outputs {}
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_full_name $pin] eq "$tile/clk"} continue
+        switch -- [get_property $pin direction] {
+            input  { lappend inputs $pin }
+            output { lappend outputs $pin }
+        }
+    }
+    dict set launching $tile [lmap flop [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        get_full_name $flop
+    }]
+    dict set capturing $tile [lmap flop [get_fanout -from $outputs -endpoints_only -only_cells -flat] {
+        get_full_name $flop
+    }]
+}
+
+# ------------------------------------------------------------------------------
 # Figures
 # ------------------------------------------------------------------------------
 
@@ -59,7 +172,6 @@ set srams [top::block_clock_latencies fakeram7_128x64]
 set strip [top::register_clock_latencies]
 
 puts "Clock tree of [file tail $source_odb], $parasitics parasitics, latencies from the clock pin"
-set failures {}
 foreach corner {slow fast} {
     foreach {name latencies} [list "tile clock pins" [dict get $tiles $corner] \
                                    "SRAM clock pins" [dict get $srams $corner] \
@@ -75,26 +187,78 @@ foreach corner {slow fast} {
     }
 }
 
-lassign [top::latency_range [dict get $tiles slow]] low mean high
-if {$high > $tile_insertion_limit} {
-    lappend failures [format "tile pin insertion %.1f ps at slow, limit %d ps" $high $tile_insertion_limit]
-}
-if {$high - $low > $tile_spread_limit} {
-    lappend failures [format "tile pin spread %.1f ps at slow, limit %d ps" [expr {$high - $low}] $tile_spread_limit]
-}
-
-set window_low  [expr {$mean - $tile_spread_limit / 2.0 + $top::tile_clock_latency}]
-set window_high [expr {$mean + $tile_spread_limit / 2.0 + $top::tile_clock_latency}]
-set outside 0
-dict for {pin latency} [dict get $strip slow] {
-    if {$latency < $window_low || $latency > $window_high} {
-        incr outside
+set failures {}
+proc judge {corner figure value {where ""}} {
+    set bound [limit $corner $figure]
+    set verdict [expr {$value <= $bound ? "PASS" : "FAIL"}]
+    puts [format "%s %-5s %-23s %6.1f ps, limit %s ps%s" $verdict $corner $figure $value $bound $where]
+    if {$verdict eq "FAIL"} {
+        lappend ::failures [format "%s %s %.1f ps, limit %s ps" $corner $figure $value $bound]
     }
 }
-puts [format "slow  strip window %6.1f to %6.1f ps: %d of %d strip flops outside" \
-          $window_low $window_high $outside [dict size [dict get $strip slow]]]
-if {$outside} {
-    lappend failures [format "%d strip flops outside the window %.1f to %.1f ps at slow" $outside $window_low $window_high]
+
+foreach corner {slow fast} {
+    set pins [dict get $tiles $corner]
+    lassign [top::latency_range $pins] low mean high
+    set reference [expr {($low + $high) / 2.0 + [dict get $tile_midpoint $corner]}]
+    puts [format "%-5s reference %.1f ps (tile pins' centre %.1f ps)" $corner $reference [expr {($low + $high) / 2.0}]]
+
+    if {[limit $corner tile_insertion] ne ""} {
+        judge $corner tile_insertion $high
+    }
+    judge $corner tile_spread [expr {$high - $low}]
+
+    # whole strip
+    set offsets [lmap latency [dict values [dict get $strip $corner]] {expr {$latency - $reference}}]
+    set earliest [tcl::mathfunc::min {*}$offsets]
+    set latest   [tcl::mathfunc::max {*}$offsets]
+    set outside [llength [lmap offset $offsets {
+        expr {$offset < -[limit $corner strip_early] || $offset > [limit $corner strip_late] ? 1 : [continue]}
+    }]]
+    puts [format "%-5s strip flops %d, %d outside %+.0f to %+.0f ps" $corner [llength $offsets] $outside \
+              -[limit $corner strip_early] [limit $corner strip_late]]
+    judge $corner strip_early [expr {-$earliest}]
+    judge $corner strip_late  $latest
+
+    # boundary flops against their own tiles
+    foreach {figure role sign rows} {
+        launch_early_first_row launching -1 first_row
+        capture_late           capturing  1 {first_row upper_rows}
+    } {
+        if {[limit $corner $figure] eq ""} continue
+        set worst ""
+        set flops [dict create]
+        set outside [dict create]
+        set tiles_judged [concat {*}[lmap row $rows {set $row}]]
+        dict for {tile cells} [set $role] {
+            if {$tile ni $tiles_judged} continue
+            set tile_reference [expr {[dict get $pins $tile/clk] + [dict get $tile_midpoint $corner]}]
+            foreach cell $cells {
+                if {![dict exists $strip $corner $cell/CLK]} continue
+                set value [expr {$sign * ([dict get $strip $corner $cell/CLK] - $tile_reference)}]
+                dict set flops $cell 1
+                if {$worst eq "" || $value > [lindex $worst 0]} {
+                    set worst [list $value $cell $tile]
+                }
+                if {$value > [limit $corner $figure] &&
+                    (![dict exists $outside $cell] || $value > [lindex [dict get $outside $cell] 0])} {
+                    dict set outside $cell [list $value $tile]
+                }
+            }
+        }
+        if {![dict size $flops]} {
+            error "no strip flop is $role at a tile's pins"
+        }
+        puts [format "%-5s %s flops %d at %d tiles, %d outside their window" $corner $role \
+                  [dict size $flops] [llength $tiles_judged] [dict size $outside]]
+        set ranked [lsort -real -decreasing -index 1 [lmap {cell entry} $outside {list $cell {*}$entry}]]
+        foreach entry [lrange $ranked 0 9] {
+            lassign $entry cell value tile
+            puts [format "      %6.1f ps  %s at %s" $value $cell $tile]
+        }
+        lassign $worst value cell tile
+        judge $corner $figure $value " ($cell at $tile)"
+    }
 }
 
 if {[llength $failures]} {

@@ -45,10 +45,12 @@ module lcor_top_tb;
   // pass the synchronizer and one more reaches the port registers, so this
   // leaves one edge for the reset tree.
   localparam int RESET_QUIET_EDGES = 4;
+  localparam int RESET_MIN_EDGES   = 8;
   localparam int RELEASE_EDGES     = 2;
   localparam int MAX_ERRORS        = 12;
   localparam int STALL_LIMIT       = 3000;
   localparam int SATURATE_VISITS   = 64 - int'(COUNT_MIN);
+  localparam int GUARD_CYCLES      = 640;
 
   real          period_ns   = 0.941;
   string        test_name   = "workload";
@@ -81,11 +83,26 @@ module lcor_top_tb;
   int           release_edges_min = 1000;
   bit           quiet_seen        = 1'b0;
   bit           release_seen      = 1'b1;
+  int           first_ready_fall  = 0;
+  int           first_accesses    = 0;
 
   // result stream
   int           beat_index        = 0;
   int           frames_checked    = 0;
   int           frames_cut        = 0;
+  int           frames_other      = 0;
+  bit           frame_main_ok     = 1'b1;
+  bit           frame_other_ok    = 1'b1;
+  bit           hold_ready        = 1'b0;
+  int           rows_received     [$];
+
+  // the SoC's receiver, which frames by res_tlast and drops its partial
+  // frame when it releases the block's reset
+  int           receiver_beats    = 0;
+  int           receiver_frames   = 0;
+  int           receiver_dropped  = 0;
+  int           receiver_cut      = 0;
+  int           withdrawn         = 0;
   bit           previous_stalled  = 1'b0;
   logic [63:0]  previous_data     = '0;
   logic         previous_last     = 1'b0;
@@ -99,6 +116,7 @@ module lcor_top_tb;
   longint       progress_cycle    = 0;
   int           next_row          = 0;
   longint       accept_cycle      [LANES];
+  int           accept_count      [LANES];
   logic [31:0]  accept_word       [LANES];
   int           accept_tag        [LANES];
   longint       row_end_cycle     [LANES];
@@ -126,6 +144,13 @@ module lcor_top_tb;
     forever begin
       #(period_ns - high_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // every reset, power-up included, lasts the specification's 8 edges or more
+  always @(posedge rst_n) begin
+    if (low_edges < RESET_MIN_EDGES) begin
+      fail($sformatf("rst_n released after %0d rising edges low, under %0d", low_edges, RESET_MIN_EDGES));
     end
   end
 
@@ -483,6 +508,7 @@ module lcor_top_tb;
           accept_cycle[lane] = cycle;
           accept_word[lane]  = word;
           accept_tag[lane]   = tag;
+          accept_count[lane]++;
           if (is_row_end(word)) begin
             row_end_cycle[lane] = cycle;
           end
@@ -490,6 +516,14 @@ module lcor_top_tb;
             window_on = 1'b1;
           end
         end
+      end
+    end
+
+    // a word taken in the first cycle in which lane_ready is high after a reset
+    if (fall_seen > first_ready_fall && rst_n && ready != '0) begin
+      first_ready_fall = fall_seen;
+      if (taken != 0) begin
+        first_accesses++;
       end
     end
 
@@ -525,6 +559,9 @@ module lcor_top_tb;
     bit near_reset;
 
     near_reset = !rst_n || previous_reset || frame_cut_pending;
+    if (armed && previous_stalled && near_reset && !valid) begin
+      withdrawn++;
+    end
     if (armed && previous_stalled && !near_reset) begin
       if (!valid) begin
         fail($sformatf("res_tvalid fell without a transfer at %s", beat_place(beat_index)));
@@ -548,13 +585,14 @@ module lcor_top_tb;
       last_beat_stalled++;
       ready_out = 1'b0;
     end
-    if (!armed) begin
+    if (!armed || hold_ready) begin
       ready_out = 1'b0;
     end
     res_tready = ready_out;
 
     if (valid && ready_out) begin
       check_beat(data, last);
+      receive_beat(last);
       last_beat_stalled = 0;
     end
     previous_stalled = armed && valid && !ready_out;
@@ -562,8 +600,11 @@ module lcor_top_tb;
     previous_last    = last;
   endtask
 
+  // A frame matches the model's count or, after a free write between rows,
+  // the other count, but never a mix of the two.
   task automatic check_beat(logic [63:0] data, logic last);
     logic [63:0] expected;
+    logic [63:0] other;
     logic        expected_last;
     beats_taken++;
     progress_cycle = cycle;
@@ -572,10 +613,20 @@ module lcor_top_tb;
       return;
     end
     expected      = model.frame_beats.pop_front();
+    other         = model.other_beats.pop_front();
     expected_last = beat_index == FRAME_BEATS - 1;
-    if (data !== expected || last !== expected_last) begin
-      fail($sformatf("frame of row %0d %s: got %h last %b, expected %h last %b", model.frame_rows[0],
-                     beat_place(beat_index), data, last, expected, expected_last));
+    if (beat_index == 0) begin
+      frame_main_ok  = 1'b1;
+      frame_other_ok = 1'b1;
+    end
+    frame_main_ok  = frame_main_ok && data === expected;
+    frame_other_ok = frame_other_ok && data === other;
+    if ((!frame_main_ok && !frame_other_ok) || last !== expected_last) begin
+      fail($sformatf("frame of row %0d %s: got %h last %b, expected %h last %b%s", model.frame_rows[0],
+                     beat_place(beat_index), data, last, expected, expected_last,
+                     other === expected ? "" : $sformatf(" (or %h)", other)));
+      frame_main_ok  = 1'b1;
+      frame_other_ok = 1'b1;
     end
     beat_index++;
     if (beat_index == FRAME_BEATS) begin
@@ -589,21 +640,42 @@ module lcor_top_tb;
       if (int'(cycle - row_end_last) > drain_cycles_max) begin
         drain_cycles_max = int'(cycle - row_end_last);
       end
+      if (!frame_main_ok) begin
+        frames_other++;
+      end
       beat_index = 0;
       frames_checked++;
-      void'(model.frame_rows.pop_front());
+      rows_received.push_back(model.frame_rows.pop_front());
+    end
+  endtask
+
+  task automatic receive_beat(logic last);
+    receiver_beats++;
+    if (last) begin
+      if (receiver_beats != FRAME_BEATS) begin
+        fail($sformatf("receiver: frame of %0d beats ended by res_tlast", receiver_beats));
+      end
+      receiver_frames++;
+      receiver_beats = 0;
     end
   endtask
 
   // A frame that a reset interrupts ends there, and frames not yet begun are lost.
+  // The receiver drops its partial frame here, when rst_n rises.
   function automatic void cut_frames();
     if (beat_index != 0 || model.frame_beats.size() != 0) begin
       frames_cut++;
     end
     model.frame_beats.delete();
+    model.other_beats.delete();
     model.frame_rows.delete();
     beat_index        = 0;
     frame_cut_pending = 1'b0;
+    if (receiver_beats != 0) begin
+      receiver_dropped++;
+      receiver_cut   = receiver_beats;
+      receiver_beats = 0;
+    end
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -613,6 +685,9 @@ module lcor_top_tb;
   // rise_phase of a period after the edge that ends low_cycles.
 
   task automatic pulse_reset(real fall_phase, int low_cycles, real rise_phase);
+    if (low_cycles < RESET_MIN_EDGES) begin
+      stop_run($sformatf("test asks for a reset of %0d edges", low_cycles));
+    end
     fork
       begin
         real fall_delay;
@@ -1104,6 +1179,34 @@ module lcor_top_tb;
     if (model.rows_lost != 2) begin
       fail($sformatf("%0d rows lost to row-number mismatches, the test makes 2", model.rows_lost));
     end
+    for (int pass = 0; pass < 3; pass++) begin
+      sync_flush(pass);
+    end
+    if (model.rows_lost != 5) begin
+      fail($sformatf("%0d rows lost to row-number mismatches, the test makes 5", model.rows_lost));
+    end
+  endtask
+
+  // Lanes 0 to 2 send row end N and at once N + 1. Lane 3 skips N and sends
+  // an event with row end N + 1 close behind it, so the event is allocated in
+  // the cycle before the mismatch (pass 0) or one or two cycles earlier, and
+  // the four N + 1 meet right after. If the clear at sync exit went ahead of
+  // the event, the event would show in the next frame.
+  task automatic sync_flush(int pass);
+    int skipped;
+    int row;
+    wait_idle();
+    skipped = take_row();
+    row     = take_row();
+    source.send_all(source.row_start_word());
+    for (int lane = 0; lane < 3; lane++) begin
+      source.send(lane, source.row_end_word(skipped));
+      source.send(lane, source.row_end_word(row));
+    end
+    source.send(3, source.event_word(9 + pass, pass, source.pick(0, CODE_CHIPS - 1)), 12);
+    source.send(3, source.row_end_word(row), pass);
+    random_row(4);
+    wait_frames();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1133,7 +1236,7 @@ module lcor_top_tb;
       end
       wait_sent();
       repeat (2) tick();
-      pulse_reset(fall_phase[pass], 6, rise_phase[pass]);
+      pulse_reset(fall_phase[pass], RESET_MIN_EDGES + pass, rise_phase[pass]);
       wait_fall();
 
       // the rest of the packet, as the neighbor sends it
@@ -1180,6 +1283,100 @@ module lcor_top_tb;
       end
       wait_frames();
     end
+    reset_config();
+    if (first_accesses != fall_seen) begin
+      fail($sformatf("a word was taken in the first ready cycle after %0d of %0d resets", first_accesses, fall_seen));
+    end
+  endtask
+
+  // Rows are counted, and then the block alone is reset in mid-row while a
+  // code-write packet waits behind lane 1's row end. The reset returns the
+  // gates and the enable to 0 and loses the packet. The next row gives an
+  // empty frame, the row after the enable alone counts with gate 0 and the
+  // old code word, and the row after the gates and the packet are sent again
+  // counts as before the reset.
+  task automatic reset_config();
+    int          gate [ZONES];
+    int          zero [ZONES];
+    int          row;
+    int          counted;
+    logic [63:0] kept;
+    logic [63:0] fresh;
+    wait_idle();
+    for (int zone = 0; zone < ZONES; zone++) begin
+      zero[zone] = 0;
+    end
+    kept  = source.random_code();
+    fresh = ~kept;
+    source.set_random_gates(gate);
+    source.send_code(3, 7, 4, kept);
+    source.send(2, source.enable_word(1'b1));
+    config_row(gate);
+    config_row(gate);
+    wait_frames();
+
+    // reset with the packet behind lane 1's row end
+    row = take_row();
+    source.send_all(source.row_start_word());
+    source.send(1, source.random_event(7));
+    source.send(1, source.row_end_word(row));
+    source.send_code(1, 7, 4, fresh);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane != 1) begin
+        for (int item = 0; item < 12; item++) begin
+          source.send(lane, source.random_event(source.pick(0, ZONES - 1)), 6);
+        end
+      end
+    end
+    while (source.word[1].size() != 0) begin
+      tick();
+    end
+    repeat (3) tick();
+    pulse_reset(0.55, 9, 0.35);
+    wait_fall();
+    source.clear();
+    counted = model.events_counted;
+    source.send_all(source.row_end_word(row));
+
+    // nothing sent again
+    config_row(zero);
+    wait_release();
+    wait_frames();
+    if (model.events_counted != counted || model.code[7][4] !== kept) begin
+      stop_run("reset_config: events counted before the enable was sent again, or the packet was kept");
+    end
+
+    // the enable alone
+    source.send(0, source.enable_word(1'b1));
+    config_row(zero);
+
+    // the gates and the lost packet
+    for (int zone = 0; zone < ZONES; zone++) begin
+      source.send((zone + 1) % LANES, source.gate_word(zone, gate[zone]));
+    end
+    source.send_code(1, 7, 4, fresh);
+    config_row(gate);
+    wait_frames();
+    if (model.code[7][4] !== fresh || model.events_counted == counted) begin
+      stop_run("reset_config: configuration sent again was not applied");
+    end
+  endtask
+
+  // a row in which a third of the events read code word 4 of zone 7
+  task automatic config_row(int gate [ZONES]);
+    int row;
+    row = take_row();
+    source.send_all(source.row_start_word());
+    for (int item = 0; item < 12; item++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (item % 3 == lane % 3) begin
+          source.send(lane, source.window_event(7, (item + lane) % PIXELS, 64 * 4 + source.pick(0, 32), gate[7]));
+        end else begin
+          source.send(lane, source.random_event(source.pick(0, ZONES - 1)));
+        end
+      end
+    end
+    source.send_all(source.row_end_word(row));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1202,7 +1399,7 @@ module lcor_top_tb;
       end
     end
     repeat (100) tick();
-    pulse_reset(0.15, 7, 0.8);
+    pulse_reset(0.15, 8, 0.8);
     wait_fall();
     source.clear();
     gate[4] = source.pick(0, CODE_CHIPS - 1);
@@ -1241,7 +1438,7 @@ module lcor_top_tb;
     while (beat_index < 100) begin
       tick();
     end
-    pulse_reset(0.45, 5, 0.3);
+    pulse_reset(0.45, 9, 0.3);
     wait_fall();
     source.clear();
     source.send_all(source.row_end_word(row));
@@ -1307,7 +1504,7 @@ module lcor_top_tb;
     while (!(accept_cycle[0] == cycle && is_row_end(accept_word[0]))) begin
       tick();
     end
-    pulse_reset(0.7, 6, 0.95);
+    pulse_reset(0.7, 8, 0.95);
     wait_fall();
     wait_release();
     wait_frames();
@@ -1327,7 +1524,7 @@ module lcor_top_tb;
       while (accept_tag[0] != 40 + step) begin
         tick();
       end
-      pulse_reset(0.25, 6, 0.6);
+      pulse_reset(0.25, RESET_MIN_EDGES + step % 3, 0.6);
       wait_fall();
       source.clear();
       source.send_all(source.row_end_word(row));
@@ -1343,6 +1540,152 @@ module lcor_top_tb;
     if (model.frames_made != frames_checked + frames_cut) begin
       fail($sformatf("%0d frames made by the model, %0d checked and %0d cut", model.frames_made,
                      frames_checked, frames_cut));
+    end
+
+    reset_rows_ahead();
+    reset_stream(0);
+    reset_stream(1);
+    reset_stream(2);
+    if (first_accesses != fall_seen) begin
+      fail($sformatf("a word was taken in the first ready cycle after %0d of %0d resets", first_accesses, fall_seen));
+    end
+  endtask
+
+  // Lanes 0 to 2 hold row end A at their heads and lane 3 still sends events
+  // of row A when the block alone is reset. The lanes go on as the front-end
+  // sends: row ends B, B, B and A reach the heads, lane 3's A is behind and
+  // dropped, and rows A and B are lost. The next frame is of row C.
+  task automatic reset_rows_ahead();
+    int row_a;
+    int row_b;
+    int row_c;
+    int made;
+    int received;
+    wait_idle();
+    row_a = take_row();
+    row_b = take_row();
+    row_c = take_row();
+    source.send_all(source.row_start_word());
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int item = 0; item < (lane < 3 ? 3 : 10); item++) begin
+        source.send(lane, source.random_event(source.pick(0, ZONES - 1)), lane < 3 ? 0 : 8);
+      end
+      source.send(lane, source.row_end_word(row_a));
+      source.send(lane, source.row_start_word());
+      for (int item = 0; item < 6; item++) begin
+        source.send(lane, source.random_event(source.pick(0, ZONES - 1)));
+      end
+      source.send(lane, source.row_end_word(row_b));
+      if (lane == 0) begin
+        source.send(lane, source.enable_word(1'b1));
+      end
+      source.send(lane, source.row_start_word());
+      for (int item = 0; item < 6; item++) begin
+        source.send(lane, source.random_event(source.pick(0, ZONES - 1)));
+      end
+      source.send(lane, source.row_end_word(row_c));
+    end
+    repeat (20) tick();
+    for (int lane = 0; lane < 3; lane++) begin
+      if (accept_count[lane] == 0 || source.word[lane].size() == 0) begin
+        stop_run("reset_rows_ahead: lanes 0 to 2 are not held at row end A");
+      end
+    end
+    made     = model.frames_made;
+    received = rows_received.size();
+    pulse_reset(0.4, 8, 0.7);
+    wait_fall();
+    wait_release();
+    wait_frames();
+    if (model.frames_made != made + 1 || rows_received.size() != received + 1 || rows_received[$] != row_c) begin
+      fail($sformatf("reset_rows_ahead: %0d frames after the reset, expected one of row %0d",
+                     rows_received.size() - received, row_c));
+    end
+  endtask
+
+  // The SoC's view of a frame cut by a reset of the block alone: case 0 with
+  // res_tready high in mid-drain, case 1 after the drain has ended with the
+  // last beats waiting behind a low res_tready, and case 2 with a beat
+  // offered under a low res_tready in mid-drain. The partial frame has no
+  // res_tlast and is dropped by the receiver at the release, and the next
+  // frame is whole.
+  task automatic reset_stream(int kind);
+    int row;
+    int next;
+    int cut_at;
+    int dropped;
+    int frames;
+    int withdrawn_before;
+    int start [LANES];
+    wait_idle();
+    cut_at           = kind == 0 ? 300 : (kind == 1 ? FRAME_BEATS - 3 : 200);
+    dropped          = receiver_dropped;
+    frames           = receiver_frames;
+    withdrawn_before = withdrawn;
+    random_row(20);
+    row = take_row();
+    source.send_all(source.row_start_word());
+    for (int item = 0; item < 30; item++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        source.send(lane, source.random_event(source.pick(0, ZONES - 1)));
+      end
+    end
+    while (beat_index < cut_at) begin
+      tick();
+    end
+    if (kind != 0) begin
+      hold_ready = 1'b1;
+    end
+
+    // the row ends are taken and the next row's words flow in behind the stall
+    if (kind == 1) begin
+      int limit;
+      limit = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        start[lane] = accept_count[lane];
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (accept_count[lane] - start[lane] < FIFO_DEPTH) begin
+          tick();
+          limit++;
+          if (limit > 400) begin
+            stop_run("reset_stream: the drain did not end behind the stalled stream");
+          end
+        end
+      end
+    end else if (kind == 2) begin
+      repeat (6) tick();
+    end
+    if (kind != 0 && !res_tvalid) begin
+      stop_run("reset_stream: no beat offered under the stall");
+    end
+
+    pulse_reset(kind == 2 ? 0.05 : 0.5, RESET_MIN_EDGES + kind, 0.6);
+    wait_fall();
+    source.clear();
+    source.send_all(source.row_end_word(row));
+    source.send(kind % LANES, source.enable_word(1'b1));
+    next = next_row;
+    random_row(8);
+    while (!rst_n) begin
+      tick();
+    end
+    hold_ready = 1'b0;
+    wait_release();
+    wait_frames();
+
+    $display("reset_stream %0d: frame cut after %0d beats, %0d whole frames after the reset", kind, receiver_cut,
+             receiver_frames - frames);
+    if (receiver_dropped != dropped + 1 || receiver_cut < cut_at || receiver_cut > cut_at + RESET_QUIET_EDGES) begin
+      fail($sformatf("reset_stream %0d: receiver dropped %0d frames, the last of %0d beats, after beat %0d", kind,
+                     receiver_dropped - dropped, receiver_cut, cut_at));
+    end
+    if (kind != 0 && (withdrawn != withdrawn_before + 1 || receiver_cut != cut_at)) begin
+      fail($sformatf("reset_stream %0d: the stalled beat was not withdrawn in reset", kind));
+    end
+    if (receiver_frames != frames + 1 || rows_received[$] != next) begin
+      fail($sformatf("reset_stream %0d: %0d whole frames after the reset, expected row %0d", kind,
+                     receiver_frames - frames, next));
     end
   endtask
 
@@ -1398,6 +1741,63 @@ module lcor_top_tb;
     words[3] = source.enable_word(1'b1);
     send_aligned(words, 4'b1010);
     enable_row(gate);
+    free_config(gate);
+  endtask
+
+  // Between rows, two lanes write zone 5's gate, or the enable, in different
+  // cycles. In passes 0 and 1 both lanes complete a code-write packet in one
+  // cycle, one waits a cycle for the write slot, and the write behind it is
+  // taken a cycle later. In pass 2 one lane's gate comes alone and the
+  // other's behind a packet. The order between lanes is free there, so each
+  // frame must match the count with one of the two values.
+  task automatic free_config(int gate [ZONES]);
+    logic [31:0] words [LANES];
+    logic [63:0] data  [LANES];
+    int          free_before;
+    int          other_before;
+    string       taken;
+    free_before = model.free_rows;
+    for (int pass = 0; pass < 3; pass++) begin
+      logic [LANES-1:0] lanes;
+      lanes = pass == 1 ? 4'b1001 : 4'b0110;
+      for (int lane = 0; lane < LANES; lane++) begin
+        data[lane]  = source.random_code();
+        words[lane] = source.code_word(0, 12 + lane, 3 * pass, data[lane]);
+      end
+      if (pass == 2) begin
+        words[1] = source.gate_word(5, 321);
+        send_aligned(words, 4'b0110);
+        source.send(2, source.code_word(1, 14, 3 * pass, data[2]));
+        source.send(2, source.code_word(2, 14, 3 * pass, data[2]));
+        source.send(2, source.gate_word(5, 654));
+      end else begin
+        send_aligned(words, lanes);
+        for (int order = 1; order < 3; order++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lanes[lane]) begin
+              source.send(lane, source.code_word(order, 12 + lane, 3 * pass, data[lane]));
+            end
+          end
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lanes[lane]) begin
+            source.send(lane, pass == 0 ? source.gate_word(5, 100 * lane + 11) : source.enable_word(lane == 0));
+          end
+        end
+      end
+      other_before = frames_other;
+      enable_row(gate);
+      taken = frames_other != other_before ? "the other" : "the model's";
+      $display("free write pass %0d: the frame took %s value", pass, taken);
+
+      // one writer again, so that the next pass starts from known values
+      source.send(2, source.enable_word(1'b1));
+      source.send(2, source.gate_word(5, gate[5]));
+    end
+    enable_row(gate);
+    if (model.free_rows != free_before + 3) begin
+      fail($sformatf("%0d rows with a free write, the test makes 3", model.free_rows - free_before));
+    end
   endtask
 
   // events on the collided zones, pixels past the last, reserved words and a stray row start
@@ -1548,6 +1948,75 @@ module lcor_top_tb;
       random_row(40);
     end
     wait_frames();
+    guard_row(GUARD_CYCLES);
+  endtask
+
+  // A row in the burst pattern, then the next row's gate writes and row
+  // start at once behind its row ends, and its events a guard time after the
+  // last row end. With res_tready high, lane_ready must stay high throughout.
+  task automatic guard_row(int guard);
+    int     row;
+    bit     low_seen;
+    longint last_row_end;
+    longint first_event [LANES];
+    stall_percent       = 0;
+    stall_burst_percent = 0;
+    last_beat_stall     = 0;
+    wait_idle();
+    for (int pass = 0; pass < 2; pass++) begin
+      row = take_row();
+      if (pass == 1) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          source.send(lane, source.gate_word(4 * lane + 1, source.pick(0, CODE_CHIPS - 1)));
+        end
+      end
+      source.send_all(source.row_start_word());
+      for (int index = 0; index < 200; index++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          source.send(lane, source.event_word((2 * index + lane / 2) % ZONES, source.pick(0, PIXELS - 1),
+                                              source.pick(0, CODE_CHIPS - 1)),
+                      index == 0 && pass == 1 ? guard - 3 : 0, index == 0 ? 400000 + pass : 0);
+        end
+      end
+      source.send_all(source.row_end_word(row));
+    end
+
+    // from the first row's first events to the second row's
+    while (accept_tag[0] != 400000) begin
+      tick();
+    end
+    low_seen = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_event[lane] = -1;
+    end
+    while (first_event[0] < 0 || first_event[1] < 0 || first_event[2] < 0 || first_event[3] < 0) begin
+      tick();
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (accept_tag[lane] == 400001 && first_event[lane] < 0) begin
+          first_event[lane] = accept_cycle[lane];
+        end
+      end
+      if (lane_ready != '1) begin
+        low_seen = 1'b1;
+      end
+      if (first_event[0] < 0) begin
+        last_row_end = row_end_cycle[0];
+        for (int lane = 1; lane < LANES; lane++) begin
+          if (row_end_cycle[lane] > last_row_end) begin
+            last_row_end = row_end_cycle[lane];
+          end
+        end
+      end
+    end
+    repeat (20) tick();
+    if (lane_ready != '1) begin
+      low_seen = 1'b1;
+    end
+    $display("guard row: first events %0d cycles after the last row end", first_event[0] - last_row_end);
+    if (low_seen) begin
+      fail($sformatf("lane_ready fell inside a guard time of %0d cycles", guard));
+    end
+    wait_frames();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1667,6 +2136,7 @@ module lcor_top_tb;
       accept_cycle[lane]  = -1;
       accept_word[lane]   = '0;
       accept_tag[lane]    = 0;
+      accept_count[lane]  = 0;
       row_end_cycle[lane] = 0;
     end
     void'($value$plusargs("test=%s", test_name));

@@ -1,163 +1,323 @@
 # ==============================================================================
-# eco.tcl : timing and slew ECO on the routed top, against extracted parasitics
+# eco.tcl : timing ECO on the routed top, changed nets rerouted
 # ==============================================================================
 
-# The routed top is extracted, and its slew, setup and hold misses are
-# repaired against the extracted parasitics, which global routing's estimate
-# understates on long data nets (up to 410 ps of slew against 180 ps
-# estimated). Only new, resized and moved cells are placed again, and only
-# the nets on their pins lose their wires and are routed again. The fillers
-# follow, as in the flow's fill step.
-#
-# This is a trial outside the flow (make lcor_top-eco), which writes
-# TOP_ECO_ODB. Its one run made the top worse: see the record of run
-# top-route-2 under runs/. That run also split the wide clock leaves, which
-# the clock tree stage now does itself.
-
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design 5_route.odb 5_route.sdc
 source flow/lcor_top/setup.tcl
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 if {[routed_nets] == 0} {
-    error "eco.tcl: 5_2_route.odb is not routed"
+    error "eco.tcl: 5_route.odb is not routed"
 }
+set eco_start [clock seconds]
+
+# The fillers come out, so that new and resized cells find free sites, and
+# go back in once the changed nets are routed.
+remove_fillers
 
 # ------------------------------------------------------------------------------
-# Parasitics
+# Parasitics and violations
 # ------------------------------------------------------------------------------
 
-# The flow's extraction rules have one corner, so both corners read the same
-# SPEF, as the flow's final report does.
+# Every net keeps its extracted parasitics until the repair changes it, and
+# a changed net is then estimated from its placement with the layer values
+# of global routing. The extraction rules have one corner, so both timing
+# corners read the same SPEF, as in the flow's final report.
+source flow/lcor_top/layer_rc.tcl
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 
-proc eco_extract {name} {
+proc eco_extract {stage} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef $::env(OBJECTS_DIR)/eco_$name.spef
+    set spef $::env(OBJECTS_DIR)/5_eco_$stage.spef
     write_spef $spef
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
 }
 
-proc eco_report {stage} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set slews [sta::max_slew_violation_count]
-    set caps  [sta::max_capacitance_violation_count]
-    puts [format "ECO %-7s setup WNS %7.1f ps, TNS %9.1f ps, hold WNS %7.1f ps, %d slew and %d capacitance misses" \
-              $stage $setup $tns $hold $slews $caps]
+proc eco_violations {stage} {
+    set setup  [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set setups [sta::endpoint_violation_count max]
+    set hold   [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set holds  [sta::endpoint_violation_count min]
+    set slews  [sta::max_slew_violation_count]
+    set caps   [sta::max_capacitance_violation_count]
+    puts [format "ECO %-6s setup %6.1f ps on %d endpoints, TNS %.1f ps, hold %6.1f ps on %d, %d slew and %d capacitance misses" \
+              $stage $setup $setups $tns $hold $holds $slews $caps]
+    set report $::env(REPORTS_DIR)/5_eco_$stage.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    report_checks -path_delay max -group_path_count 5 >> $report
+    report_checks -path_delay min -group_path_count 5 >> $report
 }
 
 eco_extract before
-eco_report before
+eco_violations before
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# Every cell's master and place before the repair, to find what it changed.
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# Masters, places and pins before the repair, to find what it changes
+proc inst_place {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-source $::env(FASTROUTE_TCL)
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [inst_place $inst]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins [$net getName] [net_pins $net]
+    }
+}
+
 global_route -start_incremental
 
-# Hold is repaired with 20 ps of margin: sign-off's FF hold on the scan_in
-# paths read 8.6 ps worse than this session's on the first routed top.
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 20
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin 5
 
-# Cells that the repair left alone are locked, so that legalising moves only
-# the new and resized ones.
+# Only new and resized cells are legalised. Every other cell is locked
+# while the legaliser runs, and released afterwards.
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+        [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
 }
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
 
-# The nets on every new, resized or moved cell lose their wires.
-set changed 0
-set nets [dict create]
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, or when a cell on it was
+# added, resized or moved. Its old wires are taken out.
+set changed_cells {}
+set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] &&
-        [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        continue
-    }
-    incr changed
+    if {[dict exists $places $name] && [dict get $places $name] eq [inst_place $inst]} continue
+    lappend changed_cells $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
         }
     }
 }
-puts "ECO: $changed cells new, resized or moved, [dict size $nets] nets on their pins"
-
-# This router does not keep the wires of a net that it is given a guide for,
-# and the incremental global route gives every net a guide: with the old
-# wires in place, its first pass on the top met 850,000 markers at 40%.
-# Every signal wire is therefore taken out, and the whole top is routed
-# again from the new guides.
-set wires 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr wires
     }
 }
-puts "ECO: wires of $wires nets taken out"
+puts "ECO changes: [llength $changed_cells] cells added, resized or moved, [dict size $changed] nets on them"
 
-# A failing step prints its whole Tcl trace before the run stops.
-proc eco_step {script} {
-    if {[catch {uplevel 1 $script} message options]} {
-        puts "ECO step failed: $script\n[dict get $options -errorinfo]"
-        return -options $options $message
+global_route -end_incremental
+
+set unguided 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+        incr unguided
+    }
+}
+if {$unguided} {
+    error "eco.tcl: $unguided nets without wires have no guides"
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Signal pins of the changed cells, bloated by one M2 pitch, in 2 um bins.
+# A kept net with wiring on M1 to M3 over such a pin would block its access
+# for good, so it is routed again instead.
+set bin 2000
+set pin_bins [dict create]
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        set x1 [expr {[$box xMin] - 36}]
+        set y1 [expr {[$box yMin] - 36}]
+        set x2 [expr {[$box xMax] + 36}]
+        set y2 [expr {[$box yMax] + 36}]
+        for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+            for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+                dict lappend pin_bins $bx,$by [list $x1 $y1 $x2 $y2]
+            }
+        }
     }
 }
 
-eco_step {global_route -end_incremental}
+proc over_changed_pin {x1 y1 x2 y2} {
+    global bin pin_bins
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+        for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+            if {![dict exists $pin_bins $bx,$by]} continue
+            foreach box [dict get $pin_bins $bx,$by] {
+                lassign $box px1 py1 px2 py2
+                if {$x1 < $px2 && $px1 < $x2 && $y1 < $py2 && $py1 < $y2} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
 
-# ------------------------------------------------------------------------------
-# Routing and fill
-# ------------------------------------------------------------------------------
+# The kept wiring is lent to the router as special wiring, which it takes
+# as fixed shapes, and the guides of those nets are set aside (DRT-0218).
+# Read back as ordinary routed nets, the same wiring shows about 1,170 false
+# markers where the router's 7-gcell boxes meet (short M2 stubs between a
+# pin via and an M3 via drop out of its check), and its first pass would
+# chase them over the whole die.
+set itr   [odb::new_dbWirePathItr]
+set path  [odb::new_dbWirePath]
+set piece [odb::new_dbWirePathShape]
+set held {}
+set released 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set shapes {}
+    set blocking 0
+    odb::dbWirePathItr_begin $itr [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $itr $piece]} {
+            set shape [odb::dbWirePathShape_shape_get $piece]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set point [odb::dbWirePathShape_point_get $piece]
+                lappend shapes [list $via [$point x] [$point y]]
+                set low [[$via getBottomLayer] getName]
+            } else {
+                set layer [$shape getTechLayer]
+                lappend shapes [list $layer {*}$box]
+                set low [$layer getName]
+            }
+            if {!$blocking && $low in {M1 M2 M3}} {
+                set blocking [over_changed_pin {*}$box]
+            }
+        }
+    }
+    if {$blocking} {
+        odb::dbWire_destroy [$net getWire]
+        dict set changed [$net getName] $net
+        incr released
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach shape $shapes {
+        odb::dbSBox_create $swire {*}$shape STRIPE
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+                            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend held $net [[$net getWire] count] $guides
+}
+puts "ECO kept wiring: [expr {[llength $held] / 3}] nets held as fixed shapes, $released over changed pins routed again"
+set channel [open $::env(REPORTS_DIR)/5_eco_nets.txt w]
+puts $channel [join [lsort [dict keys $changed]] \n]
+close $channel
 
-eco_step {source flow/lcor_top/route_setup.tcl}
-eco_step {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log {*}$::env(DETAILED_ROUTE_ARGS)}
+source flow/lcor_top/route_setup.tcl
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    -verbose 1 -drc_report_iter_step 1 -droute_end_iter 16
+
+# The held nets get their own wiring and guides back.
+set altered 0
+foreach {net count guides} $held {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    foreach entry $guides {
+        lassign $entry layer via_layer box congested connected jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $guide setIsConnectedToTerm $connected
+        $guide setIsJumper $jumper
+    }
+    if {[$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
+        incr altered
+    }
+}
+if {$altered} {
+    error "eco.tcl: the router changed the wires of $altered kept nets"
+}
 
 set markers 0
-set channel [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set channel [open $drc_report]
 while {[gets $channel line] >= 0} {
     if {[string match "violation type:*" $line]} {
         incr markers
     }
 }
 close $channel
-puts "ECO: $markers router markers after routing"
+if {![design_is_routed]} {
+    error "eco.tcl: nets are left unrouted"
+}
+
+# ------------------------------------------------------------------------------
+# Fill and result
+# ------------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
 eco_extract after
-eco_report after
+eco_violations after
 
-orfs_write_db $::env(TOP_ECO_ODB)
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc [file rootname $::env(TOP_ECO_ODB)].sdc
+puts [format "ECO result: %d nets rerouted, %d router markers, %d min" \
+          [dict size $changed] $markers [expr {([clock seconds] - $eco_start) / 60}]]
+if {$markers} {
+    orfs_write_db $::env(RESULTS_DIR)/5_eco-failed.odb
+    error "eco.tcl: $markers router markers left, see [file tail $drc_report]"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_eco.sdc

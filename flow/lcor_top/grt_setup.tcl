@@ -16,12 +16,36 @@ set ::env(ENABLE_RESISTANCE_AWARE) 1
 source flow/lcor_top/layer_rc.tcl
 
 # Slews are held to 180 ps after the clock tree. The extracted capacitance
-# of a net runs up to 1.64 times the platform's estimate on 1% of the nets
-# of 10 fF or more (1.46 times the scaled one), mostly buses that run side
-# by side in the strip; a slew that global routing read as 206 ps was 380.5
-# ps when extracted (run top-route-3). Repair at global routing therefore
-# keeps 35% of the slew and capacitance limits in hand, and setup keeps
-# 20 ps.
-set ::env(SLEW_MARGIN)        35
-set ::env(CAP_MARGIN)         35
+# of a net runs up to 1.50 times the platform's estimate on 5% of the nets
+# of 10 fF or more and 1.64 times on 1% (1.34 and 1.46 times the scaled
+# one), mostly buses that run side by side in the strip. Repair at global
+# routing keeps 25% of the slew limit in hand on the scaled values, which
+# covers the 5% and leaves the rest to the ECO on the routed top. A margin
+# of 35% buffered nine times as many nets and had not passed 10,000 of the
+# 34,600 nets after 30 minutes, since every buffer is routed again.
+set ::env(SLEW_MARGIN)        25
+set ::env(CAP_MARGIN)         20
 set ::env(SETUP_SLACK_MARGIN) 20
+
+# Slow nets are buffered before global routing
+# The tiles' drain outputs drive their buses to the collector with 136 ps
+# of slew into 20 fF, and on the scaled values their global routes read up
+# to 364 ps at the sink, against 159 ps with the placement estimate. The
+# repair at global routing routes every buffer it adds again, and with 25%
+# in hand it had not passed these 1,024 nets after 50 minutes. Here, with
+# the placement estimate, where a buffer costs no routing, slews are held
+# to 120 ps and wires to 60 um. The limit goes back to the Liberty's 320 ps
+# afterwards.
+estimate_parasitics -placement
+set_max_transition 120 [current_design]
+repair_design -max_wire_length 60 -slew_margin 10 -cap_margin 10
+set_max_transition 320 [current_design]
+detailed_placement
+
+# M7 over the tiles
+# The tiles now block M1 to M6 over their whole outline, so a net that
+# crosses a tile has only M7, and no horizontal layer, until it reaches a
+# channel. With a quarter of M7 held back, two such nets were left on
+# horizontal edges of no capacity at the east edge of tile 0 (9 overflows
+# on M6 after 30 extra iterations). M7 keeps a tenth instead.
+set_global_routing_layer_adjustment M7 0.10
