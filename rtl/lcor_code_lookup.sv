@@ -204,9 +204,10 @@ module lcor_code_lookup
   logic window_clock;
   logic [ZONES-1:0][1:0] select_next;
 
-  always_comb begin
-    select_next = '0;
-    select_next[read_zone][read_port] = read_valid;
+  for (genvar zone = 0; zone < ZONES; zone++) begin : g_select
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      assign select_next[zone][port] = read_valid && read_zone == ZONE_BITS'(zone) && read_port == 1'(port);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -35,13 +35,16 @@ module lcor_crossbar
       logic [PIXEL_BITS-1:0]  pixel_q;
       logic [LAGS-1:0]        code_q;
 
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        assign match[lane] = window_select[lane][zone][port];
+      end
+
       always_comb begin
         bus_pixel = '0;
         bus_code  = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-          match[lane] = window_select[lane][zone][port];
-          bus_pixel   = bus_pixel | ({PIXEL_BITS{match[lane]}} & window_pixel[lane]);
-          bus_code    = bus_code | ({LAGS{match[lane]}} & window_code[lane]);
+          bus_pixel = bus_pixel | ({PIXEL_BITS{match[lane]}} & window_pixel[lane]);
+          bus_code  = bus_code | ({LAGS{match[lane]}} & window_code[lane]);
         end
       end
 

@@ -49,3 +49,15 @@ detailed_placement
 # horizontal edges of no capacity at the east edge of tile 0 (9 overflows
 # on M6 after 30 extra iterations). M7 keeps a tenth instead.
 set_global_routing_layer_adjustment M7 0.10
+
+# Repair after global routing
+# The flow's repair_design leaves the wire length to the resizer's default,
+# and each buffer it adds is routed again at once. With the scaled values
+# that repair spent over 30 minutes in one block of 1,000 nets. The long
+# wires are cut above, so this repair fixes slew and capacitance alone: on
+# a global route of this run's tree it buffered 6 nets in 11 seconds.
+proc ::repair_design_helper {} {
+  puts "Perform buffer insertion and gate resizing..."
+  log_cmd repair_design -verbose -max_wire_length 1000 \
+    -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
