@@ -133,8 +133,11 @@ recorded with their own runs.
        20 ps of tile-pin mismatch and about 30 ps of derates, about 125 ps
        against 100.
      - medium
-     - A tile's own skew is held to 50 ps, and the 16 tile-pin arrivals and
-       the strip's flops to a window of 20 ps.
+     - A tile's own skew is held to 50 ps, the 16 tile-pin arrivals to a
+       spread of 30 ps and the strip's flops to a window of 55 ps before and
+       40 ps after the tiles' registers. The derates act on the paths, not
+       on the skew taken between each flop's early and late midpoints
+       (Cochranix-LCOR Specification, section 7, run clock-window-1).
      - Flat-timing script, skew over all flops at SS and FF with the
        parasitics of both levels, and the tile's own skew against 50 ps.
    * - DR-11

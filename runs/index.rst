@@ -39,10 +39,13 @@ tile-route-1         5327b45  sign-off      +1.6        0     +10.8   --        
 top-route-3          e93ed50  clock tree    +8.1        0     +10.0   --        --     4,299
 top-route-3          e93ed50  global route  +21.4       0     +9.4    0 (grt)   --     4,621
 top-route-3          e93ed50  sign-off      -10.8       -17   +8.7    --        0      4,621
+tile-route-1         d8f3de1  sign-off      +1.6        0     +10.8   --        0      3,242
+top-route-4          d8f3de1  clock tree    +11.4       0     +13.7   --        --     4,512
+top-route-4          c3ca4a0  clock tree    +12.3       0     +9.9    --        --     4,502
 bench-2              d8f3de1  RTL benches   --          --    --      --        --     --
 clock-window-1       e93ed50  clock check   --          --    --      --        --     --
 handoff-1            e93ed50  hand-off      --          --    --      --        --     --
-top-eco-1            e93ed50  ECO trial     --          --    --      --        5      --
+top-eco-1            e93ed50  ECO trial     --          --    --      --        19     --
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -61,6 +64,10 @@ The records of the runs are:
 * ``top-route-1.rst``: the top's reworked clock tree and first global route.
 * ``top-route-2.rst``: the routed top, its sign-off runs, a trial ECO and
   the project's checks on the final netlists.
+* ``top-route-4.rst``: the tile abstract closed at its edges, the select
+  decode a stage early, global routing's parasitics from the extraction,
+  clock leaf buffers at their flops, and the stalls of the repair after
+  global routing.
 * ``top-route-3.rst``: both levels rebuilt with the tile's assertion start,
   the top's new grid, clock leaves and layer assignment, and a routing ECO
   trial.

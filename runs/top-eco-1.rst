@@ -112,7 +112,7 @@ Trial  Stage as run                                   Nets routed  Markers   Tim
 =====  =============================================  ===========  ========  =========  ==========
 1      kept nets special, their guides left in place  449          --        1.5 min    stopped
 2      kept nets special, their guides set aside      449          5         43 min     stopped
-3      as 2, and kept nets over changed pins routed   865          19        64 min     running
+3      as 2, and kept nets over changed pins routed   865          19        66 min     stopped
 =====  =============================================  ===========  ========  =========  ==========
 
 Trial 1 stopped at the router's start with DRT-0218 (``Guide is not
@@ -143,13 +143,12 @@ signal pin of a changed cell (416 nets), with their own guides.
 In trial 3 the router's pin access took 2 min 39 s and its first pass 23
 min 48 s, and it reported 1,659 markers for 865 nets (831 for 449 nets in
 trial 2), 2 of them on M1. The passes went 1,659, 347, 199, 33, 19 and 19,
-and the seventh (stubborn tiles) was running after 64 minutes when this
-record was written; the trial was left running. Among the 19 are shorts to
+and the seventh (stubborn tiles) still read 19 at 30% when the trial
+stopped after 66 minutes, without writing a database. Among the 19 are shorts to
 the power grid and to a tile's obstruction, shorts between rerouted nets,
 and the M2 short between ``net21768`` and
 ``u_collector.column_data_next[209]`` of trial 2, which no pin of a changed
-cell explains. The result of trial 3, and with it the figures after the
-route, are open.
+cell explains. The figures after the route are open.
 
 Figures
 =======

@@ -1,0 +1,171 @@
+.. ============================================================================
+.. top-route-4.rst : third routed top, abstract, select decode and parasitics
+.. ============================================================================
+
+=====================================================================
+Run top-route-4: third routed top with the closed tile edges
+=====================================================================
+
+The changes of commits d8f3de1, 2216907 and c3ca4a0 answer the misses of
+run top-route-3, each at its cause as given below. The tile was not
+rebuilt. Its stages' inputs changed only where the abstract procedures
+moved out of ``flow/lib/checks.tcl``, which no stage before the views
+calls, so its input stamps were written again by hand and only its views
+were made again (three sessions, one corner each). The tile's whole
+sign-off run on this build, with ``--record`` and the specification's new
+outline goal, gave SIGNOFF PASS with 27 passed (setup +1.6 ps, hold +10.8
+ps, IR 0.34%, as in run top-route-3).
+
+The top was built from synthesis twice: on d8f3de1 up to global routing,
+where the repair stalled (section 5), and on c3ca4a0, whose RTL differs
+only in the form of the select decode. Neither build reached detailed
+routing in this session, so no sign-off run of the top was made and the
+misses of run top-route-3 stay listed.
+
+1 Shorts at the tile edges
+==========================
+
+Run top-route-3 ended with 13 router shorts on M6 at x = 91.8 um. The tile
+column starts at 90.72 um, and ``write_abstract_lef -bloat_occupied_layers``
+blocks only the occupied box of each layer, 1.08 to 75.6 um in x and 0 to
+75.623 um in y. The west, east and north strips of every tile were
+therefore free on M1 to M6, 1.08 um wide, beside the tile's M6 supply
+straps, which start at 1.08 um. Nets from the buffers in the channel used
+them to reach M7 over the tile and dropped their M6 vias onto the straps.
+
+The abstract of each level now blocks every routing layer up to its top
+layer over the whole die (``obstruct_die`` in ``flow/lib/abstract.tcl``),
+so no edge of any tile offers a track below M7. The tile's signal pins
+all lie on the south edge on M5 and stay under the obstruction, as they
+did before, since the old obstruction also started at y = 0.
+``check_abstract`` now requires the die, not the core, to be covered; on
+a copy of the new abstract with the old M6 obstruction it reported "no
+obstruction over the die on M6" and failed.
+
+2 Setup at the crossbar's bus gates
+===================================
+
+The two setup misses of run top-route-3 (-10.8 ps at SS) ran from
+``g_lookup[3].u_lookup.window_valid`` through the match decode of zone and
+port to the enable of a crossbar bus gate. Each lookup's valid, zone and
+port fanned out to the decode of all 32 bus gates along the strip, and a
+gate's enable is checked against the early clock at the gate. The lookup
+now registers ``window_select``, the zone and port decoded from its read
+register, so each bus gate is enabled through a 4-input OR from one flop
+of each lane. It adds 104 flops (4,542 against 4,438). The top bench
+passed on the change (``make bench-top``, 14 of 14).
+
+3 Global-route parasitics
+=========================
+
+The global routes of run top-route-3 (its ``5_1_grt.odb``) were estimated
+again with the platform's layer values and written as a SPEF
+(``scripts/rc_correlation.tcl``), and ``scripts/rc_correlation.py``
+compared them net by net with sign-off's SS extraction of that run's
+routed top (``make lcor_top-rc`` repeats it). The ratios of extracted to
+estimated totals are given in the following table, with the quartiles of
+the ratios of single nets.
+
+=======================  =====  ============  ==================  ============  ==================
+Nets, estimated C        Nets   C ext / est   C quartiles         R ext / est   R quartiles
+=======================  =====  ============  ==================  ============  ==================
+3 fF or more             9,825  1.102         0.93 / 1.09 / 1.23  0.908         0.86 / 0.94 / 0.98
+10 fF or more            5,821  1.120         0.97 / 1.15 / 1.27  0.912         0.90 / 0.95 / 0.98
+30 fF or more            121    1.093         1.00 / 1.11 / 1.21  0.947         0.93 / 0.96 / 0.99
+Clock nets, 10 fF        47     1.009         0.87 / 0.99 / 1.09  0.922         0.90 / 0.92 / 0.95
+=======================  =====  ============  ==================  ============  ==================
+
+The capacitance of the nets of 10 fF or more has a long tail: the 95th
+percentile of the ratio is 1.50 and the 99th 1.64, with 1.83 at most.
+The net into ``_22664_/A``, a crossbar output, reads 27.6 fF estimated
+and 42.9 fF extracted, and its slew went from 206 ps at global routing to
+380.5 ps at sign-off. Global routing's layer values are now the
+platform's with the capacitance scaled by 1.12 and the resistance by 0.91
+(``flow/lcor_top/layer_rc.tcl``, sourced before global routing). With
+them the same global routes read a setup WNS of -8.4 ps at SS, against
+-10.8 ps at sign-off and +21.4 ps with the platform's values.
+
+4 Clock leaves
+==============
+
+The six strip sinks over 60 ps of clock slew at TT in run top-route-3
+were flops of lookup 3's window register. Their leaf buffer (a BUFx16f
+below the window's clock gate) stood at x = 179 um, 60 to 95 um east of
+its seven flops, because leaves were cut only by the span of their loads
+(35 um here, under the limit of 40 um). ``clock_repair.tcl`` now also
+moves each leaf buffer to the centre of its flops when it stands more
+than 10 um from it, and cuts leaves wider than 30 um. In the build of
+d8f3de1, 41 leaves were cut (51 copies) and 66 leaf buffers were moved,
+and in that of c3ca4a0, 44 leaves (52 copies) and 66 buffers.
+
+5 Global routing
+================
+
+Global routing was started four times, each from the clock tree database
+of this run. The tries are given in the following table.
+
+===  ===========================================  ========  ===========================================
+Try  Settings                                     Overflow  Outcome
+===  ===========================================  ========  ===========================================
+1    slew and capacitance margins 35%             0         repair stopped after 30 min at 10,000 of
+                                                            34,600 nets (90 nets buffered)
+2    margins 25% and 20%                          0         repair stopped after 52 min in the same
+                                                            block of 1,000 nets
+3    drain buses buffered first, M7 held at 25%   9 (M6)    GRT-0116 after 30 extra iterations
+4    as 3, M7 held at 10%                         0         repair stopped after 20 min in the same
+                                                            block of 1,000 nets
+5    as 4, repair without wire-length cuts, on    0         repair past 39,000 of 43,700 nets in 8
+     the RTL of c3ca4a0                                     min, then over 15 min in the next block
+===  ===========================================  ========  ===========================================
+
+Tries 1 and 2 stalled on the tiles' drain outputs. A side session on this
+run's clock tree database, with the scaled values, read 136 ps of slew at
+the pin of ``g_tile[6].u_tile/drn_data[17]`` into 20 fF and 159 ps at its
+sink with the placement estimate, and 226 ps and 364 ps with the global
+routes (32.9 fF of wire). The repair at global routing buffers such a net
+and routes it again at once, and a stack of the running repair showed the
+global router rebuilding its whole grid for every buffer. In top-route-3,
+with the platform's values, the same repair took 877 s for 1,450 buffers.
+
+Try 3 first buffered, with the placement estimate and no routing, every
+net whose slew exceeded 120 ps less 10% or whose wire exceeded 60 um
+(3,329 slew and 4,289 length misses, 9,014 buffers in 5,027 nets, 1,227
+cells resized, 34 s). Global routing then left 9 overflows on M6 at the
+east edge of tile 0: with the tile closed on M1 to M6, two nets that
+crossed the tile on M7 had no horizontal layer until the channel. Try 4
+holds back a tenth of M7 instead of a quarter. It routed with 0 overflow
+after the router took the double-width rule off one H-tree net
+(``clk_tile_1_0_1``, GRT-0273), with 873,735 um of wire against 835,900 um
+in try 1, but its repair again stalled in the same block of nets.
+
+A side session on the same tree, with the buffering of try 3 and a short
+global route, found only 6 nets over the repair's target of 240 ps, and
+``repair_design -max_wire_length 1000`` buffered them in 11 s. The flow's
+repair passes no wire length, so the resizer applies its own default, and
+the stacks of tries 1, 2 and 4 showed it adding buffers along wires
+(``repairNetWire``) and routing again for each. Its warning RSZ-0065 names
+172 um as the length below which a cut adds delay with the scaled values;
+the default itself was not read. Try 5 replaces the flow's repair
+procedure with one that passes 1,000 um (``grt_setup.tcl``), and was run
+on the RTL of c3ca4a0 from synthesis. Its clock tree read setup +12.3 ps
+and hold +9.9 ps, global routing again reached 0 overflow after taking the
+rule off the same H-tree net (896 s), and the repair went through 39,000
+of the 43,700 nets in 8 minutes with 259 buffers. It then spent more than
+15 minutes on the next 1,000 nets, where a stack showed the global router
+collecting the nets near congestion (``getCongestionNets``) for every
+buffer it added. The channels lost the tiles' edge strips, and the
+congestion that the router had to clear at their crossings (143 gcells
+over capacity after 15 extra iterations in try 4, near x = 78 and 267 um)
+leaves many nets near every buffer there.
+
+6 State at the end of the run
+=============================
+
+No build of the top reached detailed routing, so the sign-off figures of
+run top-route-3 stand, and none of the fixes has been seen after routing.
+The next build must first get through the repair after global routing.
+Either the congestion at the channel crossings is relieved (a smaller
+adjustment on M2 to M6 in the channels, or the strip's buses kept off the
+crossings), or the slew repair moves to the ECO stage on the routed
+database, where it needs no global routes.
+
