@@ -164,8 +164,13 @@ leaves many nets near every buffer there.
 No build of the top reached detailed routing, so the sign-off figures of
 run top-route-3 stand, and none of the fixes has been seen after routing.
 The next build must first get through the repair after global routing.
-Either the congestion at the channel crossings is relieved (a smaller
-adjustment on M2 to M6 in the channels, or the strip's buses kept off the
-crossings), or the slew repair moves to the ECO stage on the routed
-database, where it needs no global routes.
+The slow drain outputs have a cause in the tile: each of its 64
+``drn_data`` outputs is driven by the flow's port buffer, a BUFx2
+(``output100`` and the like in the tile's final netlist), and the top has
+1,024 such nets running to the collector. A stronger port buffer on the
+tile's outputs would take most of them out of the repair, at the cost of
+a tile build. Beyond that, either the congestion at the channel crossings
+is relieved (a smaller adjustment on M2 to M6 in the channels, or the
+strip's buses kept off the crossings), or the slew repair moves to the ECO
+stage on the routed database, where it needs no global routes.
 

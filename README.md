@@ -83,9 +83,10 @@ top-route-3 from the build of e93ed50.
   decodes the crossbar's bus select a stage early; global routing's layer
   values come from the extraction of the routed top; clock leaf buffers
   stand at their flops. Run top-route-4 got as far as global routing, where
-  the repair of slew with the global routes stalled on the tiles' drain
-  outputs, whose drive gives 136 ps of slew into 20 fF at the tile pin,
-  because every buffer it adds is routed again. Its detailed route and
+  the repair of slew with the global routes stalled, because every buffer
+  it adds is routed again: first on the tiles' 1,024 drain outputs, each
+  driven by a BUFx2 port buffer (136 ps of slew into 20 fF at the pin),
+  and then near the congested channel crossings. Its detailed route and
   sign-off run have not been made.
 - Global routing of run top-route-4 reached 0 overflow only after the
   router took the double-width rule off one H-tree net
