@@ -42,6 +42,7 @@ top-route-3          e93ed50  sign-off      -10.8       -17   +8.7    --        
 tile-route-1         d8f3de1  sign-off      +1.6        0     +10.8   --        0      3,242
 top-route-4          d8f3de1  clock tree    +11.4       0     +13.7   --        --     4,512
 top-route-4          c3ca4a0  clock tree    +12.3       0     +9.9    --        --     4,502
+top-route-4          c3ca4a0  global route  +20.5       0     +13.5   0 (grt)   --     5,456
 bench-2              d8f3de1  RTL benches   --          --    --      --        --     --
 clock-window-1       e93ed50  clock check   --          --    --      --        --     --
 handoff-1            e93ed50  hand-off      --          --    --      --        --     --

@@ -114,8 +114,8 @@ Try  Settings                                     Overflow  Outcome
 3    drain buses buffered first, M7 held at 25%   9 (M6)    GRT-0116 after 30 extra iterations
 4    as 3, M7 held at 10%                         0         repair stopped after 20 min in the same
                                                             block of 1,000 nets
-5    as 4, repair without wire-length cuts, on    0         repair past 39,000 of 43,700 nets in 8
-     the RTL of c3ca4a0                                     min, then over 15 min in the next block
+5    as 4, repair without wire-length cuts, on    0         finished after 1 h 28 min: setup +20.5
+     the RTL of c3ca4a0                                     ps, hold +13.5 ps, no slew miss
 ===  ===========================================  ========  ===========================================
 
 Tries 1 and 2 stalled on the tiles' drain outputs. A side session on this
@@ -156,14 +156,41 @@ collecting the nets near congestion (``getCongestionNets``) for every
 buffer it added. The channels lost the tiles' edge strips, and the
 congestion that the router had to clear at their crossings (143 gcells
 over capacity after 15 extra iterations in try 4, near x = 78 and 267 um)
-leaves many nets near every buffer there.
+leaves many nets near every buffer there. The repair ended after 3,841 s
+with 1,037 buffers in 606 nets and 33 cells resized. Timing repair then
+fixed 219 setup endpoints (119 cells resized, 71 of them by threshold
+voltage) and 305 hold endpoints. The stage's figures are given in the
+following table against those of run top-route-3.
+
+==============================  ==================  ==================
+Figure                          top-route-3         top-route-4, try 5
+==============================  ==================  ==================
+Setup WNS after the tree        +8.1 ps             +12.3 ps
+Hold WNS after the tree         +10.0 ps            +9.9 ps
+Global route overflow           0                   0
+Setup WNS, global route         +21.4 ps            +20.5 ps
+Hold WNS, global route          +9.4 ps             +13.5 ps
+Slew and capacitance misses     --                  0 and 0 (SS)
+Cells, global route             33,120              43,218
+Cell area, global route         4,621 um2           5,456 um2
+Global route stage              27 min              88 min
+==============================  ==================  ==================
+
+The slew and capacitance counts were read in a session of their own on
+the stage's database with the scaled values at SS. The worst setup path is
+now ``strip_rst_n`` to the enable of a collector entry gate; no crossbar
+bus gate is among the ten worst. The cell area is 835 um2 and 10,098
+cells above that of run top-route-3, most of it in the 9,101 buffers added
+before global routing.
 
 6 State at the end of the run
 =============================
 
-No build of the top reached detailed routing, so the sign-off figures of
-run top-route-3 stand, and none of the fixes has been seen after routing.
-The next build must first get through the repair after global routing.
+Detailed routing of try 5 was started and stopped before its end, because
+the session had no time left for it (about 2 hours) and the sign-off run.
+The sign-off figures of run top-route-3 therefore stand, and none of the
+fixes has been seen after routing. The next build must get through the
+repair after global routing in less time.
 The slow drain outputs have a cause in the tile: each of its 64
 ``drn_data`` outputs is driven by the flow's port buffer, a BUFx2
 (``output100`` and the like in the tile's final netlist), and the top has

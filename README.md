@@ -24,13 +24,13 @@ top-route-3, build of e93ed50) failed on setup (-10.8 ps), slew, clock slew
 (61.4 ps against 60) and 13 router shorts at one tile edge. Each of those
 misses has a fix at its cause in commits d8f3de1 to c3ca4a0, but the new
 build of the top (run top-route-4) got no further than global routing,
-whose repair did not finish, so none of the fixes has been seen after
-detailed routing and the top has had no sign-off run since. Every open item
-is listed in `signoff/pending` and under Known weaknesses. The RTL was
-frozen at 5327b45 and changed since at d8f3de1, where a setup miss in the
-report gave the reason, and at c3ca4a0, where Icarus could not elaborate
-that change. The figures below name their run; a run's commit is in
-`runs/index.rst`.
+which met setup, hold and slew but took 88 minutes, so none of the fixes
+has been seen after detailed routing and the top has had no sign-off run
+since. Every open item is listed in `signoff/pending` and under Known
+weaknesses. The RTL was frozen at 5327b45 and changed since at d8f3de1,
+where a setup miss in the report gave the reason, and at c3ca4a0, where
+Icarus could not elaborate that change. The figures below name their run; a
+run's commit is in `runs/index.rst`.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ the following table. A run name refers to its record under `runs/`, and
 | Tile utilization, square outline        | 56%, at most 5,880 um2 die     | 56.1% at floorplan, 58.8% routed, 5,879.8 um2 | top-route-4    |
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
 | Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-4    |
-| Top global route                        | 0 overflow, slack met          | 0 overflow; the repair after it did not finish, open | top-route-4 |
+| Top global route                        | 0 overflow, slack met          | 0 overflow, setup +20.5 ps, hold +13.5 ps, no slew miss; 88 min | top-route-4 |
 | Top setup at SS, routed and signed off  | no negative slack              | -10.8 ps, 2 endpoints, open                   | top-route-3    |
 | Top hold, routed and signed off         | no negative slack              | +8.7 ps, worst of SS, TT and FF               | top-route-3    |
 | Top slew and capacitance                | Liberty and SDC limits         | 53 pins over 320 ps at SS (worst 380.5 ps), open | top-route-3 |
@@ -77,17 +77,18 @@ top-route-3 from the build of e93ed50.
 
 ## Known weaknesses
 
-- The top is not signed off. The misses of its last whole sign-off run
-  (run top-route-3) have fixes at their causes: the tile abstract blocks
-  its whole outline, so no tile edge offers a track below M7; the lookup
+- The top is not signed off. The misses of its last whole sign-off run (run
+  top-route-3) have fixes at their causes: the tile abstract blocks its
+  whole outline, so no tile edge offers a track below M7; the lookup
   decodes the crossbar's bus select a stage early; global routing's layer
   values come from the extraction of the routed top; clock leaf buffers
-  stand at their flops. Run top-route-4 got as far as global routing, where
-  the repair of slew with the global routes stalled, because every buffer
-  it adds is routed again: first on the tiles' 1,024 drain outputs, each
-  driven by a BUFx2 port buffer (136 ps of slew into 20 fF at the pin),
-  and then near the congested channel crossings. Its detailed route and
-  sign-off run have not been made.
+  stand at their flops. Run top-route-4 got as far as global routing,
+  which met setup (+20.5 ps), hold (+13.5 ps) and slew, but whose repair
+  took over an hour, because every buffer it adds is routed again: first
+  on the tiles' 1,024 drain outputs, each driven by a BUFx2 port buffer
+  (136 ps of slew into 20 fF at the pin), and then near the congested
+  channel crossings. Its detailed route and sign-off run have not been
+  made.
 - Global routing of run top-route-4 reached 0 overflow only after the
   router took the double-width rule off one H-tree net
   (`clk_tile_1_0_1`).
