@@ -186,11 +186,20 @@ before global routing.
 6 State at the end of the run
 =============================
 
-Detailed routing of try 5 was started and stopped before its end, because
-the session had no time left for it (about 2 hours) and the sign-off run.
+Detailed routing of try 5 was started and stopped in its second pass,
+because there was no time left for the rest of it (about 2 hours) and the
+sign-off run. Its first pass took 17 min 5 s on 12 threads (peak 19.7 GB)
+and left 16,438 markers, against 20,156 in run top-route-3, with 791,820
+um of wire::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    Short                0   1307     43    337      5    362     40    185     59    591     16    203
+    eolKeepOut           0   3969      0    571      0    692      0    132      0    106      0     15
+
 The sign-off figures of run top-route-3 therefore stand, and none of the
 fixes has been seen after routing. The next build must get through the
 repair after global routing in less time.
+
 The slow drain outputs have a cause in the tile: each of its 64
 ``drn_data`` outputs is driven by the flow's port buffer, a BUFx2
 (``output100`` and the like in the tile's final netlist), and the top has
