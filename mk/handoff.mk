@@ -57,12 +57,13 @@ handoff_top_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                      NUM_CORES=$(HANDOFF_THREADS) \
                      DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: handoff-views handoff-check handoff-readback handoff-gds-check handoff-sdc-check \
-        handoff-model-check
+.PHONY: handoff-views handoff-early-views handoff-check handoff-readback handoff-gds-check \
+        handoff-sdc-check handoff-model-check handoff-tile-model-check
 
 # Every check runs even when an earlier one fails, so that a run lists
 # every miss.
-HANDOFF_CHECK_STEPS = handoff-readback handoff-gds-check handoff-sdc-check handoff-model-check
+HANDOFF_CHECK_STEPS = handoff-readback handoff-gds-check handoff-sdc-check handoff-model-check \
+                      handoff-tile-model-check
 
 handoff-check:
 	@status=0; \
@@ -116,8 +117,36 @@ handoff-views:
 	    RUN_LOG_NAME_STEM=sdc_$$mode > $(HANDOFF_WORK)/logs/lcor_top_sdc_$$mode.log 2>&1 || \
 	    { tail -20 $(HANDOFF_WORK)/logs/lcor_top_sdc_$$mode.log; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory handoff-early-views
 	python3 scripts/handoff_notes.py --folder $(HANDOFF_DIR) --commit $$(git describe --always --dirty) \
 	  --tile-stage $$(cat $(HANDOFF_TILE_VIEWS)/stage.txt)
+
+# ------------------------------------------------------------------------------
+# Early timing models
+# ------------------------------------------------------------------------------
+
+# write_timing_model gives each output the arc of its latest path, so each
+# level also gets an early model at SS and FF, with every clock-to-output
+# arc taken from the earliest path. The SoC reads it as the min library and
+# the late model as the max library.
+HANDOFF_EARLY_CORNERS = slow fast
+
+handoff-early-views:
+	mkdir -p $(HANDOFF_WORK)/logs
+	for corner in $(HANDOFF_EARLY_CORNERS); do \
+	  HANDOFF_LEVEL=lcor_tile HANDOFF_CORNER=$$corner HANDOFF_ODB=$(abspath $(HANDOFF_TILE_RUN))/6_final.odb \
+	    HANDOFF_DIR=$(HANDOFF_TILE_DIR) HANDOFF_SESSION_DIR=$(HANDOFF_WORK)/lcor_tile/early_$$corner \
+	    $(HANDOFF_TILE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/handoff_early.tcl RUN_LOG_NAME_STEM=early_$$corner \
+	    > $(HANDOFF_WORK)/logs/lcor_tile_early_$$corner.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/logs/lcor_tile_early_$$corner.log; exit 1; }; \
+	  HANDOFF_LEVEL=lcor_top HANDOFF_CORNER=$$corner HANDOFF_ODB=$(abspath $(HANDOFF_TOP_RUN))/6_final.odb \
+	    HANDOFF_DIR=$(HANDOFF_TOP_DIR) HANDOFF_SESSION_DIR=$(HANDOFF_WORK)/lcor_top/early_$$corner \
+	    HANDOFF_TILE_EARLY=$(HANDOFF_TILE_DIR)/lcor_tile_$${corner}_early.lib \
+	    $(call handoff_top_orfs,$(HANDOFF_WORK)/lcor_top) run RUN_SCRIPT=$(ROOT)/scripts/handoff_early.tcl \
+	    RUN_LOG_NAME_STEM=early_$$corner > $(HANDOFF_WORK)/logs/lcor_top_early_$$corner.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/logs/lcor_top_early_$$corner.log; exit 1; }; \
+	done
+	grep -h '^Early model of' $(HANDOFF_WORK)/logs/lcor_*_early_*.log
 
 # ------------------------------------------------------------------------------
 # Constraints check
@@ -150,8 +179,9 @@ handoff-sdc-check:
 # Timing model check
 # ------------------------------------------------------------------------------
 
-# The top's slow and fast models against flat timing of the signed-off
-# netlists, port by port, and a table of the differences by interface.
+# Each level's late and early models at SS and FF against flat timing of
+# the signed-off netlists, port by port, and a table of the differences by
+# interface. The tile is timed alone, on its own netlist and SPEF.
 #
 # $(call handoff_flat_session,CORNER)
 define handoff_flat_session
@@ -163,24 +193,49 @@ HANDOFF_SIDE=flat HANDOFF_DESIGN=lcor_top HANDOFF_LIBRARIES='$(call flat_librari
   > $(HANDOFF_CHECKS)/model_flat_$(1).log 2>&1 || { tail -5 $(HANDOFF_CHECKS)/model_flat_$(1).log; exit 1; }
 endef
 
-# $(call handoff_model_session,CORNER,MODEL,OUT)
+# $(call handoff_model_session,CORNER,LATE MODEL,EARLY MODEL,OUT[,LEVEL])
 define handoff_model_session
-HANDOFF_SIDE=model HANDOFF_DESIGN=lcor_top HANDOFF_LIBRARIES='$(call flat_libraries,$(1)) $(2)' \
-  HANDOFF_NETLIST=$(HANDOFF_TOP_DIR)/lcor_top.v HANDOFF_OUT=$(3) \
+HANDOFF_SIDE=model HANDOFF_DESIGN=$(or $(5),lcor_top) HANDOFF_LIBRARIES='$(call flat_libraries,$(1))' \
+  HANDOFF_MODEL_LATE=$(2) HANDOFF_MODEL_EARLY=$(3) \
+  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(or $(5),lcor_top)/$(or $(5),lcor_top).v HANDOFF_OUT=$(4) \
   sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_model_check.tcl \
-  > $(basename $(3)).log 2>&1 || { tail -5 $(basename $(3)).log; exit 1; }
+  > $(basename $(4)).log 2>&1 || { tail -5 $(basename $(4)).log; exit 1; }
 endef
+
+HANDOFF_TOP_MODEL = $(HANDOFF_TOP_DIR)/lcor_top
 
 handoff-model-check:
 	@mkdir -p $(HANDOFF_CHECKS)
 	$(call handoff_flat_session,SS)
 	$(call handoff_flat_session,FF)
-	$(call handoff_model_session,SS,$(HANDOFF_TOP_DIR)/lcor_top_slow.lib,$(HANDOFF_CHECKS)/model_lib_SS.tsv)
-	$(call handoff_model_session,FF,$(HANDOFF_TOP_DIR)/lcor_top_fast.lib,$(HANDOFF_CHECKS)/model_lib_FF.tsv)
+	$(call handoff_model_session,SS,$(HANDOFF_TOP_MODEL)_slow.lib,$(HANDOFF_TOP_MODEL)_slow_early.lib,$(HANDOFF_CHECKS)/model_lib_SS.tsv)
+	$(call handoff_model_session,FF,$(HANDOFF_TOP_MODEL)_fast.lib,$(HANDOFF_TOP_MODEL)_fast_early.lib,$(HANDOFF_CHECKS)/model_lib_FF.tsv)
 	python3 scripts/handoff_model_table.py --tolerance $(HANDOFF_MODEL_TOLERANCE) \
 	  --out $(HANDOFF_CHECKS)/model_table.rst \
 	  SS $(HANDOFF_CHECKS)/model_flat_SS.tsv $(HANDOFF_CHECKS)/model_lib_SS.tsv \
 	  FF $(HANDOFF_CHECKS)/model_flat_FF.tsv $(HANDOFF_CHECKS)/model_lib_FF.tsv
+
+# $(call handoff_tile_flat_session,CORNER)
+define handoff_tile_flat_session
+HANDOFF_SIDE=flat HANDOFF_DESIGN=lcor_tile HANDOFF_LIBRARIES='$(call flat_libraries,$(1))' \
+  HANDOFF_NETLIST=$(HANDOFF_FLAT_TILE_NETLIST) HANDOFF_SPEF=$(HANDOFF_FLAT_TILE_SPEF_$(1)) \
+  HANDOFF_OUT=$(HANDOFF_CHECKS)/tile_flat_$(1).tsv \
+  sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_model_check.tcl \
+  > $(HANDOFF_CHECKS)/tile_flat_$(1).log 2>&1 || { tail -5 $(HANDOFF_CHECKS)/tile_flat_$(1).log; exit 1; }
+endef
+
+HANDOFF_TILE_MODEL = $(HANDOFF_TILE_DIR)/lcor_tile
+
+handoff-tile-model-check:
+	@mkdir -p $(HANDOFF_CHECKS)
+	$(call handoff_tile_flat_session,SS)
+	$(call handoff_tile_flat_session,FF)
+	$(call handoff_model_session,SS,$(HANDOFF_TILE_MODEL)_slow.lib,$(HANDOFF_TILE_MODEL)_slow_early.lib,$(HANDOFF_CHECKS)/tile_lib_SS.tsv,lcor_tile)
+	$(call handoff_model_session,FF,$(HANDOFF_TILE_MODEL)_fast.lib,$(HANDOFF_TILE_MODEL)_fast_early.lib,$(HANDOFF_CHECKS)/tile_lib_FF.tsv,lcor_tile)
+	python3 scripts/handoff_model_table.py --level lcor_tile --tolerance $(HANDOFF_MODEL_TOLERANCE) \
+	  --out $(HANDOFF_CHECKS)/tile_model_table.rst \
+	  SS $(HANDOFF_CHECKS)/tile_flat_SS.tsv $(HANDOFF_CHECKS)/tile_lib_SS.tsv \
+	  FF $(HANDOFF_CHECKS)/tile_flat_FF.tsv $(HANDOFF_CHECKS)/tile_lib_FF.tsv
 
 # ------------------------------------------------------------------------------
 # Tile views read back into the top
@@ -228,10 +283,11 @@ handoff-gds-check:
 # Each check is run once on a faulty copy of its view and must fail: an SDC
 # that names a port the top does not have, the committed mode SDC that
 # still sources the installed script, a tile abstract with a signal pin
-# moved by 0.5 um, a tile GDS with one shape taken out, and a slow model
-# with one setup arc 20 ps longer, against the flat timing of the last run
-# of handoff-model-check. The slow model must show a miss that the
-# unchanged model does not.
+# moved by 0.5 um, a tile GDS with one shape taken out, a slow model with
+# one setup arc 20 ps longer, and an early slow model that is the late one
+# under another library name. The two models are held to the flat timing of
+# the last run of handoff-model-check. The slower arc must show a miss that
+# the unchanged model does not.
 HANDOFF_FAULTS = $(HANDOFF_DIR)/faults
 
 # $(call handoff_expect_failure,NAME,COMMAND)
@@ -271,7 +327,7 @@ handoff-faults:
 	@$(call handoff_expect_failure,removed-shape,$(MAKE) --no-print-directory handoff-gds-check \
 	  HANDOFF=$(HANDOFF_FAULTS)/removed-shape)
 	$(call handoff_faulty_copy,slower-arc,lcor_top,lcor_top_slow.lib)
-	@$(call handoff_model_session,SS,$(HANDOFF_FAULTS)/slower-arc/lcor_top/lcor_top_slow.lib,$(HANDOFF_FAULTS)/slower-arc/model_lib_SS.tsv)
+	@$(call handoff_model_session,SS,$(HANDOFF_FAULTS)/slower-arc/lcor_top/lcor_top_slow.lib,$(HANDOFF_TOP_MODEL)_slow_early.lib,$(HANDOFF_FAULTS)/slower-arc/model_lib_SS.tsv)
 	@for model in unchanged slower-arc; do \
 	  lib=$(HANDOFF_FAULTS)/slower-arc/model_lib_SS.tsv; \
 	  [ $$model = unchanged ] && lib=$(HANDOFF_CHECKS)/model_lib_SS.tsv; \
@@ -283,3 +339,10 @@ handoff-faults:
 	          grep 'differs by'); \
 	if [ -z "$$missed" ]; then echo "slower-arc: no new miss, so the check missed it"; exit 1; fi; \
 	echo "slower-arc: $$missed"
+	mkdir -p $(HANDOFF_FAULTS)/late-as-early
+	sed '1s/^library (lcor_top_slow)/library (lcor_top_slow_early)/' $(HANDOFF_TOP_MODEL)_slow.lib \
+	  > $(HANDOFF_FAULTS)/late-as-early/lcor_top_slow_early.lib
+	@$(call handoff_model_session,SS,$(HANDOFF_TOP_MODEL)_slow.lib,$(HANDOFF_FAULTS)/late-as-early/lcor_top_slow_early.lib,$(HANDOFF_FAULTS)/late-as-early/model_lib_SS.tsv)
+	@$(call handoff_expect_failure,late-as-early,python3 scripts/handoff_model_table.py \
+	  --tolerance $(HANDOFF_MODEL_TOLERANCE) --out $(HANDOFF_FAULTS)/late-as-early/table.rst \
+	  SS $(HANDOFF_CHECKS)/model_flat_SS.tsv $(HANDOFF_FAULTS)/late-as-early/model_lib_SS.tsv)

@@ -47,6 +47,7 @@ bench-2              d8f3de1  RTL benches   --          --    --      --        
 clock-window-1       e93ed50  clock check   --          --    --      --        --     --
 handoff-1            e93ed50  hand-off      --          --    --      --        --     --
 top-eco-1            e93ed50  ECO trial     --          --    --      --        19     --
+handoff-2            e93ed50  hand-off      --          --    --      --        --     --
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -78,3 +79,5 @@ The records of the runs are:
   the timing models against flat timing.
 * ``top-eco-1.rst``: the ECO stage on top-route-3's routed top, the cause
   of the routing trial's 1,101 markers, and the stage's trials.
+* ``handoff-2.rst``: early timing models of both levels, read with the late
+  models as min and max libraries, against flat timing.

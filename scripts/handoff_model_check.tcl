@@ -13,6 +13,14 @@ foreach library $libraries {
     read_liberty $library
 }
 
+# The model is a pair, read as the SoC's timer reads it: the late model
+# for the latest paths and setup, the early model for the earliest paths
+# and hold.
+if {$side eq "model"} {
+    read_liberty -max $::env(HANDOFF_MODEL_LATE)
+    read_liberty -min $::env(HANDOFF_MODEL_EARLY)
+}
+
 # ------------------------------------------------------------------------------
 # Design
 # ------------------------------------------------------------------------------

@@ -7,16 +7,27 @@ import argparse
 import re
 import sys
 
-# Interfaces of the top, by port name
-INTERFACES = [
-    ("event lanes", "input", r"lane_(valid|data)\["),
-    ("lane ready", "output", r"lane_ready\["),
-    ("result stream", "output", r"res_(tvalid|tdata|tlast)"),
-    ("result ready", "input", r"res_tready$"),
-    ("scan in", "input", r"scan_(in\[|en$)"),
-    ("scan out", "output", r"scan_out\["),
-    ("reset", "input", r"rst_n$"),
-]
+# Interfaces of each level, by port name
+INTERFACES = {
+    "lcor_top": [
+        ("event lanes", "input", r"lane_(valid|data)\["),
+        ("lane ready", "output", r"lane_ready\["),
+        ("result stream", "output", r"res_(tvalid|tdata|tlast)"),
+        ("result ready", "input", r"res_tready$"),
+        ("scan in", "input", r"scan_(in\[|en$)"),
+        ("scan out", "output", r"scan_out\["),
+        ("reset", "input", r"rst_n$"),
+    ],
+    "lcor_tile": [
+        ("update", "input", r"upd_(valid|pixel|code)\["),
+        ("clear", "input", r"ctl_clear$"),
+        ("drain request", "input", r"drn_(req$|beat\[)"),
+        ("drain data", "output", r"drn_(valid$|data\[)"),
+        ("scan in", "input", r"scan_(in\[|en$)"),
+        ("scan out", "output", r"scan_out\["),
+        ("reset", "input", r"rst_n$"),
+    ],
+}
 
 # What each figure is, and which way of a difference is optimistic
 FIGURES = {
@@ -50,27 +61,27 @@ def read_figures(path):
     return rows
 
 
-def interface_of(port, direction):
-    for name, kind, pattern in INTERFACES:
+def interface_of(port, direction, interfaces):
+    for name, kind, pattern in interfaces:
         if kind == direction and re.match(pattern, port):
             return name
     return None
 
 
-def compare(corner, flat, model, tolerance, problems):
+def compare(corner, flat, model, tolerance, interfaces, problems):
     lines = []
     if set(flat) != set(model):
         problems.append(f"{corner}: ports differ, flat only {sorted(set(flat) - set(model))[:5]}, "
                         f"model only {sorted(set(model) - set(flat))[:5]}")
     groups = {}
     for port, values in flat.items():
-        name = interface_of(port, values["direction"])
+        name = interface_of(port, values["direction"], interfaces)
         if name is None:
             problems.append(f"{corner}: port {port} belongs to no interface")
             continue
         groups.setdefault(name, []).append(port)
 
-    for name, kind, _ in INTERFACES:
+    for name, kind, _ in interfaces:
         ports = [port for port in groups.get(name, []) if port in model]
         if not ports:
             problems.append(f"{corner}: no port of {name}")
@@ -122,6 +133,7 @@ def render(corner, lines):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=sorted(INTERFACES), default="lcor_top")
     parser.add_argument("--tolerance", type=float, required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("runs", nargs="+", help="CORNER FLAT.tsv MODEL.tsv, repeated")
@@ -133,7 +145,8 @@ def main():
     tables = []
     for index in range(0, len(arguments.runs), 3):
         corner, flat_path, model_path = arguments.runs[index:index + 3]
-        lines = compare(corner, read_figures(flat_path), read_figures(model_path), arguments.tolerance, problems)
+        lines = compare(corner, read_figures(flat_path), read_figures(model_path), arguments.tolerance,
+                        INTERFACES[arguments.level], problems)
         tables.append(render(corner, lines))
 
     with open(arguments.out, "w") as out:
@@ -142,9 +155,9 @@ def main():
     for problem in problems:
         print(f"  {problem}")
     if problems:
-        print(f"FAIL timing models against flat timing: {len(problems)} problems")
+        print(f"FAIL {arguments.level} timing models against flat timing: {len(problems)} problems")
         return 1
-    print(f"PASS timing models within {arguments.tolerance:g} ps of flat timing at every port")
+    print(f"PASS {arguments.level} timing models within {arguments.tolerance:g} ps of flat timing at every port")
     return 0
 
 

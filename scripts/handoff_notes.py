@@ -27,14 +27,17 @@ timing model and a SPEF at the slow (SS, 0.63 V, 100 C), typical (TT,
 given beside it.
 
 The timing models carry no input drive and no OCV derate, and their setup
-and hold arcs are not derated when the SoC derates the model. Each output
-has one clock-to-output arc, taken from its latest path, which a timer
-also uses for the earliest arrival, so hold at the registers that capture
-an output reads optimistic by the spread between its earliest and latest
-paths. The typical models hold the level's leakage at TT
-(cell_leakage_power) and no dynamic power. The kit has one set of
-extraction rules, so the three SPEF files of a level are the same
-extraction.
+and hold arcs are not derated when the SoC derates the model. At SS and FF
+each level has a late model (LEVEL_slow.lib, LEVEL_fast.lib) and an early
+model (LEVEL_slow_early.lib, LEVEL_fast_early.lib). They differ only in the
+clock-to-output arcs, which the late model takes from each output's latest
+path and the early model from its earliest path. A timer must read the
+early model as the min library and the late model as the max library of
+the same corner (OpenSTA: read_liberty -min and read_liberty -max), or it
+gives each output change too late for hold. The typical models hold the
+level's leakage at TT (cell_leakage_power) and no dynamic power. The kit
+has one set of extraction rules, so the three SPEF files of a level are
+the same extraction.
 
 The SDC files count the port budgets from a named register's clock pin
 (-reference_pin), so they read against the netlists given here.
@@ -75,8 +78,8 @@ def main():
 
     top = os.path.join(arguments.folder, "lcor_top")
     models = sorted(name for name in os.listdir(top) if name.endswith(".lib"))
-    if len(models) != 3:
-        raise SystemExit(f"FAIL {top}: {len(models)} timing models, expected 3")
+    if len(models) != 5:
+        raise SystemExit(f"FAIL {top}: {len(models)} timing models, expected 5")
     for name in models:
         mark_sram(os.path.join(top, name))
 

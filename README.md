@@ -66,7 +66,7 @@ the following table. A run name refers to its record under `runs/`, and
 | Block clock skew, flat                  | at most 100 ps                 | 62.7 ps at SS, 64.8 ps at FF; insertion 548.3 ps against 595 | top-route-3 |
 | Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34% (9.4 mV)       | top-route-3    |
 | Top routing and sign-off                | SIGNOFF PASS                   | 13 router shorts at one tile edge, 1 of them in lvs, open; drc passes | top-route-3 |
-| Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass; the timing model check fails on earliest outputs | handoff-1 |
+| Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
 | Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,160 flops hold all 49,286; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-3 |
 
 The tile figures of run top-route-4 come from the sign-off run on the
@@ -98,13 +98,12 @@ top-route-3 from the build of e93ed50.
   6 passes (run top-eco-1). The 1,101 markers of the earlier trial were the
   router's own check at the edges of its boxes on wires that sign-off's
   drc passes.
-- The timing models that `write_timing_model` writes give each output its
-  latest clock-to-output arc, so the earliest output of the top is up to
-  26.8 ps earlier at SS and 18.5 ps at FF than its model says (run
-  handoff-1). The SoC must allow for it at its capturing registers, or
-  time hold with the netlist and SPEF. The tile's models show the same,
-  up to 13.2 ps, which the top's own sign-off reads through them; the flat
-  timing of both netlists passes hold (+4.5 ps at FF, run top-route-3).
+- The hand-off gives each level a late and an early timing model at SS
+  and FF, which the SoC must read as max and min libraries. With both,
+  every port of the top is within 7.7 ps of flat timing (run handoff-2).
+  The top's own flow and sign-off still read the tile's late model alone,
+  so hold at top registers fed by tile outputs reads up to about 10.6 ps
+  optimistic at FF there; flat timing of both netlists covers it.
 - At FF, 15 of the 304 strip flops that launch into the first tile row lie
   up to 45.4 ps before their tile, against the window of 34 ps that the
   specification derives; each of those paths meets hold in the flat timing
