@@ -43,7 +43,7 @@ include $(wildcard mk/*.mk)
 # scripts run after the command, and every one of them runs even when an
 # earlier one fails, so that a run lists every miss.
 SIGNOFF_SCRIPTS = lcor_tile-check lcor_tile-clock lcor_top-check lcor_top-clock \
-                  fourstate scan flat-timing
+                  fourstate scan flat-timing cells
 
 signoff:
 	$(MAKE) --no-print-directory lcor_tile

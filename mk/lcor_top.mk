@@ -71,6 +71,7 @@ lcor_top-place:     $(TOP_OUT)/3_place.odb
 lcor_top-cts:       $(TOP_OUT)/4_cts.odb
 lcor_top-grt:       $(TOP_OUT)/5_1_grt.odb
 lcor_top-route:     $(TOP_OUT)/5_route.odb
+lcor_top-eco:       $(TOP_OUT)/5_eco.odb
 lcor_top-final:     $(TOP_OUT)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -121,8 +122,11 @@ $(eval $(call top_stamp,grt,$(TOP_LATER) $(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/l
 $(eval $(call top_stamp,route,$(TOP_LATER) $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/route_check.tcl, \
          $(TOP_OUT)/5_1_grt.odb,$(TOP_DONT_USE)))
 
+$(eval $(call top_stamp,eco,$(TOP_LATER) $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_round.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
+         $(TOP_FLOW)/route_setup.tcl,$(TOP_OUT)/5_route.odb,$(TOP_DONT_USE)))
+
 $(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
-         $(TOP_OUT)/5_route.odb,$(TOP_DONT_USE)))
+         $(TOP_OUT)/5_eco.odb,$(TOP_DONT_USE)))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -161,19 +165,35 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO stage on the routed top (eco.tcl) is not part of the flow yet: it
-# writes 5_eco.odb beside the flow's databases, and the final stage still
-# reads 5_route.odb. Its trials left router markers (runs/top-eco-1.rst).
-lcor_top-eco: $(TOP_OUT)/5_route.odb
-	rm -f $(TOP_OUT)/5_eco.odb $(TOP_OUT)/5_eco.sdc
+# The ECO stage repairs the setup, hold, slew and capacitance misses left on
+# the routed top and routes again only the nets that it changes, with every
+# other net's wiring held (runs/top-eco-1.rst, runs/top-route-4.rst). Each
+# routing round is a session of its own (eco.tcl, then eco_round.tcl), and
+# a round that leaves router markers frees the nets at them for the next.
+# The stage stops with an error on markers left after three rounds or on an
+# unrouted net.
+$(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco.sum
+	rm -f $@ $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/5_eco_*.odb $(TOP_OUT)/5_eco_held_*.txt
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_eco > $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }
+	  RUN_LOG_NAME_STEM=5_eco_1 > $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }
+	for round in 2 3 4; do \
+	  test -f $@ && break; \
+	  ECO_ROUND=$$round $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run \
+	    RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_$$round \
+	    >> $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }; \
+	done
 	grep '^ECO' $(TOP_OUT)/logs/5_eco.out
+	test -f $@
 
-# The GDS is streamed by the flow's KLayout script from the final DEF, with
-# the tiles' GDS merged in.
+# The final stage starts from the ECO's database. Density fill is off on this
+# platform, so the flow's fill step would only copy 5_route.odb: the copy is
+# made here from 5_eco.odb instead. The GDS is streamed by the flow's
+# KLayout script from the final DEF, with the tiles' GDS merged in.
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds &: $(TOP_STAMPS)/final.sum
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	cp $(TOP_OUT)/5_eco.odb $(TOP_OUT)/6_1_fill.odb
+	cp $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/6_1_fill.sdc
+	cp $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/6_final.sdc
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-6_report
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-gds
 
 # ------------------------------------------------------------------------------

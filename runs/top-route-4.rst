@@ -183,29 +183,88 @@ bus gate is among the ten worst. The cell area is 835 um2 and 10,098
 cells above that of run top-route-3, most of it in the 9,101 buffers added
 before global routing.
 
-6 State at the end of the run
-=============================
+6 Detailed routing
+==================
 
-Detailed routing of try 5 was started and stopped in its second pass,
-because there was no time left for the rest of it (about 2 hours) and the
-sign-off run. Its first pass took 17 min 5 s on 12 threads (peak 19.7 GB)
-and left 16,438 markers, against 20,156 in run top-route-3, with 791,820
-um of wire::
+Detailed routing of try 5 ran from the global route database of commit
+c3ca4a0 on 12 threads and ended with no router marker after 36 passes in
+56 min 29 s (peak 23.3 GB), with 791,133 um of wire and 493,188 vias. Its
+first pass left 16,438 markers, against 20,156 in run top-route-3, and the
+passes went 16,438, 3,064, 2,240, 154, 56 and 2. The last marker, a short
+on M3, stood through 29 passes and was cleared in the last. No marker lay
+on M6 at any tile edge in any pass, where run top-route-3 kept its 13
+shorts to the end. The first pass is given by layer as follows::
 
     Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
     Short                0   1307     43    337      5    362     40    185     59    591     16    203
     eolKeepOut           0   3969      0    571      0    692      0    132      0    106      0     15
+    Detailed routing: 0 router markers, 44946 routed nets
 
-The sign-off figures of run top-route-3 therefore stand, and none of the
-fixes has been seen after routing. The next build must get through the
-repair after global routing in less time.
+7 ECO stage
+===========
+
+The ECO stage now runs in the flow between routing and the final report
+(``make lcor_top-eco``, which ``make signoff`` reaches through the final
+stage). With its own extraction it read the routed top as follows::
+
+    ECO before setup   15.4 ps on 0 endpoints, TNS 0.0 ps, hold  -17.8 ps on 75, 10 slew and 0 capacitance misses
+
+The hold misses run from the crossbar's ``valid_q`` flops, and from the
+tiles' reset flops, into the tiles' update pins at FF, where the tile's
+clock pin is reached 12.5 ps after the launching flop. Global routing had
+read hold +13.5 ps, so routing moved the clock arrivals of the tile pins
+against those of the strip. The repair inserted 23 buffers on 65 nets for
+slew and 196 hold buffers, and touched 219 cells and 434 nets.
+
+The stage was run three times before it finished, each time stopping after
+the router's round without writing a database:
+
+===  ===============================================  ====================================
+Try  Stage as run                                     Outcome
+===  ===============================================  ====================================
+1    one session, held nets given back after the      signal 11 after the router's last
+     router                                           pass, session hung
+2    router and give-back in separate sessions        the same, before the database was
+                                                      written
+3    pin access of every instance cleared before      round 1: 0 markers in 6 passes;
+     the router                                       the next session found the held
+                                                      nets without wires (43,952 of them)
+===  ===============================================  ====================================
+
+A session on a copy of the routed database, with every net held except
+one and the router limited to two passes, repeated the crash in 25 s. Its
+stack ended in ``dbITerm::setAccessPoint`` under
+``io::Writer::updateDbAccessPoints``: the router writes back the access
+points of every pin, and those of the first route were still in the
+database. ``pin_access_reset`` (``flow/lcor_top/eco_lib.tcl``) now clears
+every instance's pin access before the router runs, so that it works all
+of it out again, and the same session then ended cleanly. The router also
+writes back the wires of every net, and it dropped the wires of the held
+nets (special nets keep only their special wiring). A held net's wire is
+now detached from it while the router runs and attached again, by its id,
+in the next session, which stops if a wire is lost, if the router gave a
+held net wires of its own, or if the wire count changed. Try 3's database
+was the bad input that showed the last check fail (43,952 nets).
+
+Each routing round is a session of its own: ``eco.tcl`` repairs, legalises
+and routes round 1, and ``eco_round.tcl`` gives the held nets back and
+either finishes (fill, extraction and the figures after the repair) or, on
+markers left, frees the nets at them and routes again, for at most two
+more rounds.
+
+8 Open items
+============
 
 The slow drain outputs have a cause in the tile: each of its 64
 ``drn_data`` outputs is driven by the flow's port buffer, a BUFx2
 (``output100`` and the like in the tile's final netlist), and the top has
-1,024 such nets running to the collector. A stronger port buffer on the
-tile's outputs would take most of them out of the repair, at the cost of
-a tile build. Beyond that, either the congestion at the channel crossings
+1,024 such nets running to the collector. The tile's constraints load
+every output with 5 fF (``set_load 5 [all_outputs]``), while each drain
+output drives 20 to 33 fF of wire at the top, so the tile's repair has no
+reason to size the port buffer up. A load taken from the top's wire on the
+drain outputs would give them a stronger buffer and take most of these
+nets out of the top's repair, at the cost of a tile build and a top build
+from synthesis. Beyond that, either the congestion at the channel crossings
 is relieved (a smaller adjustment on M2 to M6 in the channels, or the
 strip's buses kept off the crossings), or the slew repair moves to the ECO
 stage on the routed database, where it needs no global routes.
