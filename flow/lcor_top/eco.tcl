@@ -25,12 +25,14 @@ remove_fillers
 
 # Every net keeps its extracted parasitics until the repair changes it, and
 # a changed net is then estimated from its placement with the layer values
-# of global routing.
+# of global routing. The extraction ran in a session of its own
+# (eco_extract.tcl), because extract_parasitics drops the router's patches
+# from the wires that it reads.
 source flow/lcor_top/layer_rc.tcl
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-
-eco_extract before
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco_before.spef
+}
 eco_violations before
 
 # ------------------------------------------------------------------------------
@@ -67,6 +69,38 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 repair_design -slew_margin 15 -cap_margin 15
+
+# repair_design judges a net by its own estimate, and passes over an
+# unchanged net whose extracted slew still misses. The driver of each such
+# net, where it is a buffer, is made two sizes stronger.
+set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set report $::env(REPORTS_DIR)/5_eco_slew.rpt
+report_check_types -max_slew -violators > $report
+set channel [open $report]
+set upsized 0
+while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {![regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_\S+)$} $master -> size suffix]} {
+            puts "ECO slew at $pin_name: driver $master is no buffer, left as it is"
+            continue
+        }
+        set index [lsearch $buffer_sizes $size]
+        if {$index < 0} {
+            puts "ECO slew at $pin_name: driver $master is not in the size list, left as it is"
+            continue
+        }
+        set stronger [lindex $buffer_sizes [expr {min($index + 2, [llength $buffer_sizes] - 1)}]]$suffix
+        replace_cell [get_full_name $inst] $stronger
+        puts "ECO slew at $pin_name: [get_full_name $inst] $master to $stronger"
+        incr upsized
+    }
+}
+close $channel
+puts "ECO slew: $upsized drivers made stronger"
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5
 

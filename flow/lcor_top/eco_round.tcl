@@ -55,10 +55,12 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-define_process_corner -ext_model_index 0 X
-eco_extract after
-eco_violations after
-
+# The database is written ahead of the extraction, which drops the
+# router's patches from the wires that it reads.
 puts "ECO result: no router marker after round $previous"
 orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/5_eco.sdc
+
+define_process_corner -ext_model_index 0 X
+eco_extract after
+eco_violations after
