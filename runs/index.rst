@@ -48,6 +48,9 @@ clock-window-1       e93ed50  clock check   --          --    --      --        
 handoff-1            e93ed50  hand-off      --          --    --      --        --     --
 top-eco-1            e93ed50  ECO trial     --          --    --      --        19     --
 handoff-2            e93ed50  hand-off      --          --    --      --        --     --
+top-route-4          c3ca4a0  detail route  --          --    --      --        0      5,456
+top-route-4          8f5d159  ECO           +13.0       0     +4.5    --        0      5,476
+top-route-4          8f5d159  sign-off      +14.6       0     +3.7    --        84+15  5,476
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -68,8 +71,9 @@ The records of the runs are:
   the project's checks on the final netlists.
 * ``top-route-4.rst``: the tile abstract closed at its edges, the select
   decode a stage early, global routing's parasitics from the extraction,
-  clock leaf buffers at their flops, and the stalls of the repair after
-  global routing.
+  clock leaf buffers at their flops, the stalls of the repair after
+  global routing, the detailed route, the ECO stage in the flow and two
+  sign-off runs.
 * ``top-route-3.rst``: both levels rebuilt with the tile's assertion start,
   the top's new grid, clock leaves and layer assignment, and a routing ECO
   trial.

@@ -18,9 +18,14 @@ ps, IR 0.34%, as in run top-route-3).
 
 The top was built from synthesis twice: on d8f3de1 up to global routing,
 where the repair stalled (section 5), and on c3ca4a0, whose RTL differs
-only in the form of the select decode. Neither build reached detailed
-routing in this session, so no sign-off run of the top was made and the
-misses of run top-route-3 stay listed.
+only in the form of the select decode. The build of c3ca4a0 was routed in
+detail (section 6), and its ECO and final stages were run four times as
+the ECO stage was brought into the flow (sections 7, 8 and 10), the last
+on commit 8f5d159. Its sign-off run, recorded in ``runs/signoff.csv``,
+gave SIGNOFF FAIL with 26 checks passed: setup, hold, slew, clock slew
+and lvs pass, and 84 router-rule markers and 15 drc errors from the ECO's
+rerouting remain, with the project's clock window check failing as given
+in section 9.
 
 1 Shorts at the tile edges
 ==========================
@@ -252,7 +257,131 @@ either finishes (fill, extraction and the figures after the repair) or, on
 markers left, frees the nets at them and routes again, for at most two
 more rounds.
 
-8 Open items
+8 First sign-off run
+====================
+
+The sign-off run on the database of try 3 of the ECO stage (``signoff run
+signoff/lcor_top.toml -j 11``, 27 min, not recorded) closed every miss of
+run top-route-3 but one, and found a new class::
+
+    PASS  slack        setup +13.3 ps at SS, hold met at SS, TT and FF
+    PASS  clocks       clock slew met (the pending row had nothing left to match)
+    FAIL  electrical   slew/func/SS: 3 pins over; worst wire26323/A 0.3227 ns (at most 0.32)
+    FAIL  routing      rules/Corner_Spacing/M3: 3160 ...
+    FAIL  drc          rule/V1.M2.EN.2: 30581 of 'enclosure of V1 by M2 on one side : 5nm' ...
+    FAIL  lvs          gds/wires: 7 wires, vias or pins of the database are missing from the GDS
+    note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+The M6 shorts at the tile edges are gone from the router's markers, the
+routing check and lvs, and setup, hold and clock slew pass, so the rows of
+``signoff/pending`` for them were removed. The new markers spread over
+the whole strip. Their cause is in the ECO stage: it extracted the routed
+database in its own session before the repair, and ``extract_parasitics``
+drops the router's patches from every wire it reads, so the ECO wrote the
+held wiring without them. Detailed routing's own database still has them.
+The stage now extracts in a session of its own that writes no database
+(``eco_extract.tcl``), and its last session writes 5_eco.odb ahead of its
+own extraction.
+
+The three slew misses lie on long strip nets that the ECO left unchanged
+(a BUFx3 driving 38.2 fF, 127.8 ps at its output and 322.7 ps at the far
+end). ``repair_design`` judges a net by its own estimate and passed over
+them. The stage now makes the driver of each net that still misses, where
+it is a buffer, two sizes stronger before the nets are routed again.
+
+9 Clock windows after routing
+=============================
+
+``make lcor_top-clock`` on the final database fails six of its limits,
+where it passed every one on the clock tree database (estimated wires).
+The tiles' clock pins spread over 37.5 ps at SS (limit 30), against 0.9 ps
+after the tree, and the latest tile pin is reached at 389.5 ps (limit 380).
+The tree's wires are laid out as planned, every trunk and branch on M6 and
+M7 without detour (88 um a branch), but their extracted capacitance is
+not. Branches of the same length read 10.2 fF (``clk_tile_1_1``) and
+21.4 fF (``clk_tile_1_0``), and the four tiles below ``clk_tile_1_0`` come
+35 ps after those below ``clk_tile_0_1``. The south branches run over the
+channels to the strip, which global routing filled more densely once M7
+was held back by 10% instead of 25% (section 5), so the difference is
+coupling to signal wires beside and below the trunk. The trunk's root net
+(``clk_trunk_4``, 294 um, one BUFx16f) also reaches the two halves' buffers
+at 157 and 178 ps of slew. The strip flops lie up to 72.4 ps before their
+window at SS (limit 55), and at FF 283 of the 304 flops that launch into
+the first tile row lie up to 78.7 ps before their tile (limit 34). Sign-off's
+own clock checks pass. A fix belongs in the tree: tracks kept free beside
+the trunk and branches on M6 and M7 (or a wider spacing rule), and a
+buffer halfway along the root net. It needs the top built again from the
+clock tree, which did not fit in this run.
+
+10 Second sign-off run
+=====================
+
+With both changes the ECO stage (its fourth try, build of this commit)
+sized the three drivers (two BUFx2 to BUFx4f, one BUFx3 to BUFx6f),
+touched 222 cells and 440 nets, freed 793 held nets over their pins, and
+routed them in one round of 9 minutes to no marker::
+
+    ECO before setup   15.4 ps on 0 endpoints, TNS 0.0 ps, hold  -17.8 ps on 75, 10 slew and 0 capacitance misses
+    ECO after  setup   13.0 ps on 0 endpoints, TNS 0.0 ps, hold    4.5 ps on 0, 0 slew and 0 capacitance misses
+
+The sign-off run on that database, with ``--record``, is given by check in
+the following table against the first run and run top-route-3.
+
+===========  ===============================  ==========================  ==========================
+Check        top-route-3                      top-route-4, first run      top-route-4, second run
+===========  ===============================  ==========================  ==========================
+slack        setup -10.8 ps, 2 endpoints      pass (setup +13.3 ps)       pass
+electrical   53 slew misses, worst 380.5 ps   3 slew misses, 322.7 ps     pass
+clocks       clock slew 61.4 ps at TT         pass                        pass
+lvs          1 short at a tile edge           7 wires missing from GDS    pass
+routing      13 M6 shorts at a tile edge      about 5,600 markers         84 markers
+drc          pass                             about 33,600 errors         15 errors
+===========  ===============================  ==========================  ==========================
+
+The 84 markers of the routing check are corner spacing (31), end-of-line
+keep-out (42) and end-of-line spacing (10) on M2 to M5, and one metal
+spacing, all in the strip. Only 5 of them touch a net that the repair
+changed. The rest lie between nets that the stage freed and routed again
+and the held wiring beside them. The router takes the held wiring as
+fixed special shapes, and it does not hold routed nets to the corner and
+end-of-line rules against those shapes, so its round ended with no marker
+of its own. The fix belongs in the stage: after each round the router's
+checker is run on the nets that were routed, with the held nets given
+back as ordinary nets, and the nets at its markers go into the next round.
+That was not done in this run.
+
+11 Flat timing and the project's checks
+=======================================
+
+The project's checks were run on the final database of the second
+sign-off run. Their results are given in the following table.
+
+=======================  ======  ==============================================================
+Check                    Result  Figures
+=======================  ======  ==============================================================
+``make cells``           PASS    429,693 cells in the block, 2.0% SLVT (limit 25%)
+``make fourstate``       PASS    RTL, four-state reset run
+``make scan``            PASS    49,390 flops on 8 chains, load, capture and unload
+``make lcor_top-clock``  FAIL    six limits, section 9
+``make flat-timing``     FAIL    func SS: setup -7.2 ps (1 endpoint), block skew 103.3 ps;
+                                 func FF: hold -2.1 ps (18 endpoints, TNS -11.8 ps)
+=======================  ======  ==============================================================
+
+Flat timing reads the tiles' netlists and sign-off SPEF in place of their
+timing models. Its setup miss and all 18 hold misses lie on paths between
+the top and a tile, where sign-off at the top reads the tile's models and
+passed (setup +14.6 ps, hold +3.7 ps). Two causes add up there. The tiles
+below ``clk_tile_1_0`` are clocked up to 35 ps late (section 9), which
+also takes the block skew at SS to 103.3 ps against 100. The top's flow
+and sign-off read the tile's late model at FF alone, whose outputs change
+up to about 10 ps later than the tile's earliest paths (run handoff-2),
+so the flow's hold repair at the top stops short of what flat timing
+needs. The shift-mode sessions of flat timing were still running when
+this record was written. ``make lcor_tile-check``, ``make lcor_tile-clock``
+and ``make handoff`` were not run on this build, as the tile is unchanged
+since run top-route-3.
+
+12 Open items
 ============
 
 The slow drain outputs have a cause in the tile: each of its 64

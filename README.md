@@ -10,7 +10,7 @@ block drains them, with their peaks, on a 64-bit AXI4-Stream.
 
 ![Floorplan of the routed top](doc/images/lcor_top_floorplan.png)
 
-The picture shows the floorplan of the routed top (run top-route-3): the
+The picture shows the floorplan of the routed top (run top-route-4): the
 4 x 4 tiles over the control strip, with the strip's units coloured, the
 eight code SRAMs along the south edge and the strip repeated below at
 twice the scale. It is drawn by `scripts/floorplan_picture.py` from a
@@ -18,19 +18,21 @@ routed database. The routed layout with its supply mesh is in
 `doc/images/lcor_top_route.png` (`make lcor_top-image`).
 
 The block is not signed off, and no release has been made. The tile is
-routed and its whole sign-off run gives SIGNOFF PASS (recorded on this
-build, run top-route-4). The top's last whole sign-off run (run
-top-route-3, build of e93ed50) failed on setup (-10.8 ps), slew, clock slew
-(61.4 ps against 60) and 13 router shorts at one tile edge. Each of those
-misses has a fix at its cause in commits d8f3de1 to c3ca4a0, but the new
-build of the top (run top-route-4) got no further than global routing,
-which met setup, hold and slew but took 88 minutes, so none of the fixes
-has been seen after detailed routing and the top has had no sign-off run
-since. Every open item is listed in `signoff/pending` and under Known
-weaknesses. The RTL was frozen at 5327b45 and changed since at d8f3de1,
-where a setup miss in the report gave the reason, and at c3ca4a0, where
-Icarus could not elaborate that change. The figures below name their run; a
-run's commit is in `runs/index.rst`.
+routed and its whole sign-off run gives SIGNOFF PASS (recorded, run
+top-route-4). The top was routed again in run top-route-4 (build of
+c3ca4a0 up to routing, ECO stage of this commit): detailed routing ended
+with no router marker, the M6 shorts at the tile edges, the setup miss and
+the clock slew miss of run top-route-3 are gone, and the ECO stage, now
+part of the flow, repaired the hold and slew misses that routing left.
+The figures of its sign-off run and what stays open are given below and
+under Known weaknesses; `signoff/pending` lists the open sign-off items.
+The project's clock window check (`make lcor_top-clock`) fails on the
+routed top, because the tiles' clock pins spread over 37.5 ps once the
+trunk is extracted (section 9 of the run's record). The RTL was frozen at
+5327b45 and changed since at d8f3de1, where a setup miss in the report
+gave the reason, and at c3ca4a0, where Icarus could not elaborate that
+change. The figures below name their run; a run's commit is in
+`runs/index.rst`.
 
 ## Targets and results
 
@@ -54,60 +56,60 @@ the following table. A run name refers to its record under `runs/`, and
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
 | Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-4    |
 | Top global route                        | 0 overflow, slack met          | 0 overflow, setup +20.5 ps, hold +13.5 ps, no slew miss; 88 min | top-route-4 |
-| Top setup at SS, routed and signed off  | no negative slack              | -10.8 ps, 2 endpoints, open                   | top-route-3    |
-| Top hold, routed and signed off         | no negative slack              | +8.7 ps, worst of SS, TT and FF               | top-route-3    |
-| Top slew and capacitance                | Liberty and SDC limits         | 53 pins over 320 ps at SS (worst 380.5 ps), open | top-route-3 |
-| Top clock slew at TT                    | at most 60 ps                  | 61.4 ps, 6 of 4,438 strip sinks, open         | top-route-3    |
-| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 21.2 ps and 16.4 ps                           | clock-window-1 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | all inside at SS and FF                       | clock-window-1 |
-| Flops launching into the first tile row | at most 34 ps before at FF     | 15 of 304 flops up to 45.4 ps before, open    | clock-window-1 |
+| Top setup at SS, routed and signed off  | no negative slack              | +14.6 ps                                      | top-route-4    |
+| Top hold, routed and signed off         | no negative slack              | +3.7 ps, worst of SS, TT and FF               | top-route-4    |
+| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-4    |
+| Top clock slew at TT                    | at most 60 ps                  | 29.7 ps                                       | top-route-4    |
+| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 37.5 ps and 30.7 ps, latest 389.5 ps against 380, open | top-route-4 |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 72.4 ps before at SS, open              | top-route-4    |
+| Flops launching into the first tile row | at most 34 ps before at FF     | 283 of 304 flops up to 78.7 ps before, open   | top-route-4    |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
-| SLVT share                              | at most 25% of cells           | 1.9% of 419,376 cells (`make cells`, final)   | top-route-3    |
-| Block clock skew, flat                  | at most 100 ps                 | 62.7 ps at SS, 64.8 ps at FF; insertion 548.3 ps against 595 | top-route-3 |
-| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34% (9.4 mV)       | top-route-3    |
-| Top routing and sign-off                | SIGNOFF PASS                   | 13 router shorts at one tile edge, 1 of them in lvs, open; drc passes | top-route-3 |
+| SLVT share                              | at most 25% of cells           | 2.0% of 429,693 cells (`make cells`, final)   | top-route-4    |
+| Block clock skew, flat                  | at most 100 ps                 | 103.3 ps at SS, open; 94.3 ps at FF; insertion 578.6 ps against 595 | top-route-4 |
+| Flat timing of both netlists            | no negative slack              | setup -7.2 ps at SS (1 endpoint), hold -2.1 ps at FF (18), open, tile crossings | top-route-4 |
+| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34% (9.4 mV)       | top-route-4    |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF FAIL, 26 passed: 84 router-rule markers and 15 drc errors in the strip from the ECO's rerouting, open; lvs passes | top-route-4 |
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,160 flops hold all 49,286; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-3 |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-4 |
 
 The tile figures of run top-route-4 come from the sign-off run on the
 build of d8f3de1, whose tile database is the one of run top-route-3
 (commit e93ed50), so the tile's clock figures stand. The top figures of
-run top-route-4 come from the build of c3ca4a0, and those of run
-top-route-3 from the build of e93ed50.
+run top-route-4 come from the build of c3ca4a0 up to detailed routing and
+from the ECO and final stages of commit 8f5d159 (recorded in
+`runs/signoff.csv`), and those of run top-route-3 from the build of
+e93ed50. No clean build of every stage from one commit has been made.
 
 ## Known weaknesses
 
-- The top is not signed off. The misses of its last whole sign-off run (run
-  top-route-3) have fixes at their causes: the tile abstract blocks its
-  whole outline, so no tile edge offers a track below M7; the lookup
-  decodes the crossbar's bus select a stage early; global routing's layer
-  values come from the extraction of the routed top; clock leaf buffers
-  stand at their flops. Run top-route-4 got as far as global routing,
-  which met setup (+20.5 ps), hold (+13.5 ps) and slew, but whose repair
-  took over an hour, because every buffer it adds is routed again: first
-  on the tiles' 1,024 drain outputs, each driven by a BUFx2 port buffer
-  (136 ps of slew into 20 fF at the pin), and then near the congested
-  channel crossings. Its detailed route and sign-off run have not been
-  made.
-- Global routing of run top-route-4 reached 0 overflow only after the
-  router took the double-width rule off one H-tree net
-  (`clk_tile_1_0_1`).
-- The ECO stage on the routed top (`make lcor_top-eco`) is not part of the
-  flow. On run top-route-3's database it repaired the misses and routed 865
-  nets again with every other wire held, but left 19 router markers after
-  6 passes (run top-eco-1). The 1,101 markers of the earlier trial were the
-  router's own check at the edges of its boxes on wires that sign-off's
-  drc passes.
+- Global routing of run top-route-4 took 88 minutes, most of it in the
+  repair after routing, which routes every buffer it adds again: first on
+  the tiles' 1,024 drain outputs, each driven by a BUFx2 port buffer
+  because the tile's constraints load its outputs with 5 fF, and then near
+  the congested channel crossings. It reached 0 overflow only after the
+  router took the double-width rule off one H-tree net (`clk_tile_1_0_1`)
+  and with M7 held back by 10% instead of 25%.
+- The tiles' clock pins spread over 37.5 ps at SS after routing (limit 30
+  ps in the specification's windows), the latest at 389.5 ps (limit 380),
+  and 283 of the 304 flops launching into the first tile row lie up to
+  78.7 ps before their tile at FF (limit 34). Branches of the tile trunk
+  of equal length read 10.2 and 21.4 fF extracted, the south ones coupled
+  to the dense channels to the strip. Sign-off's own clock checks pass.
+  The fix (tracks kept free beside the trunk, a buffer halfway along its
+  root net) needs a build from the clock tree.
+- The ECO stage routes the nets it changes with every other net held as
+  fixed wiring, one session a routing round. It clears every instance's
+  pin access before the router runs and detaches the held wires, because
+  the router crashed writing back pin access and dropped held wires, and
+  it extracts only in sessions that write no database, because
+  extraction drops the router's patches (run top-route-4, sections 7 and
+  8).
 - The hand-off gives each level a late and an early timing model at SS
   and FF, which the SoC must read as max and min libraries. With both,
   every port of the top is within 7.7 ps of flat timing (run handoff-2).
   The top's own flow and sign-off still read the tile's late model alone,
   so hold at top registers fed by tile outputs reads up to about 10.6 ps
   optimistic at FF there; flat timing of both netlists covers it.
-- At FF, 15 of the 304 strip flops that launch into the first tile row lie
-  up to 45.4 ps before their tile, against the window of 34 ps that the
-  specification derives; each of those paths meets hold in the flat timing
-  (run clock-window-1).
 - The drain takes 640 cycles at PIXELS = 6, so the SoC must leave a guard
   time of at least 640 cycles between rows, against the requirements'
   figure of about 400 cycles, which belongs to 4 macro-pixels (review row
@@ -117,8 +119,10 @@ top-route-3 from the build of e93ed50.
   design.
 - Mutants that survive (top 12, 106, 109; tile 2, 5, 17, 97, 102, 104 in
   run bench-2) are named in its record with the run that catches them or
-  the reason that no port behaviour differs. Coverage, gate-level and
-  four-state runs were not repeated on the changed bench.
+  the reason that no port behaviour differs. The top's sign-off run of
+  top-route-4 passed its coverage, gate-level and mutant checks on the
+  changed bench, and `make fourstate` passed on it.
+
 ## Layout of the repository
 
 | Folder        | Contents                                                         |
@@ -161,8 +165,8 @@ Every level to GDS, the sign-off runs and the project's own scripts
 The project's own checks alone: `make scan`, `make flat-timing`,
 `make cells`, `make fourstate`, `make lcor_tile-clock`, `make lcor_top-clock`.
 `make lcor_top-rc` compares global routing's parasitics of the top with
-sign-off's extraction, and `make lcor_top-eco` runs the ECO stage outside
-the flow.
+sign-off's extraction, and `make lcor_top-eco` runs the flow up to the ECO
+stage on the routed top.
 
 The flow of one level through placement, with its checks:
 
