@@ -122,7 +122,7 @@ $(eval $(call top_stamp,grt,$(TOP_LATER) $(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/l
 $(eval $(call top_stamp,route,$(TOP_LATER) $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/route_check.tcl, \
          $(TOP_OUT)/5_1_grt.odb,$(TOP_DONT_USE)))
 
-$(eval $(call top_stamp,eco,$(TOP_LATER) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_round.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
+$(eval $(call top_stamp,eco,$(TOP_LATER) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/eco_round.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
          $(TOP_FLOW)/route_setup.tcl,$(TOP_OUT)/5_route.odb,$(TOP_DONT_USE)))
 
 $(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
@@ -170,16 +170,22 @@ $(TOP_OUT)/5_route.odb: $(TOP_STAMPS)/route.sum
 # other net's wiring held (runs/top-eco-1.rst, runs/top-route-4.rst). Each
 # routing round is a session of its own (eco.tcl, then eco_round.tcl), and
 # a round that leaves router markers frees the nets at them for the next.
-# The stage stops with an error on markers left after three rounds or on an
-# unrouted net.
+# The router's check of every net follows each round in a session of its
+# own (eco_check.tcl). The round with the fewest markers is the result once
+# a round mends no more of them, or after five rounds, and sign-off judges
+# the markers left (reports/5_eco_markers.rpt). The stage stops with an error
+# on an unrouted net.
 $(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco.sum
-	rm -f $@ $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/5_eco_*.odb $(TOP_OUT)/5_eco_held_*.txt $(TOP_OUT)/objects/5_eco_before.spef
+	rm -f $@ $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/5_eco_*.odb $(TOP_OUT)/5_eco_held_*.txt $(TOP_OUT)/reports/5_eco_check_*.txt $(TOP_OUT)/reports/5_eco_markers.rpt $(TOP_OUT)/objects/5_eco_before.spef
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_0 > $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_1 >> $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }
-	for round in 2 3 4; do \
+	for round in 2 3 4 5 6; do \
 	  test -f $@ && break; \
+	  ECO_ROUND=$$round $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run \
+	    RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_check.tcl RUN_LOG_NAME_STEM=5_eco_check_$$round \
+	    >> $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }; \
 	  ECO_ROUND=$$round $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run \
 	    RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_round.tcl RUN_LOG_NAME_STEM=5_eco_$$round \
 	    >> $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }; \

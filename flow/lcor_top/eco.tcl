@@ -66,8 +66,6 @@ foreach net [$block getNets] {
     }
 }
 
-global_route -start_incremental
-
 repair_design -slew_margin 15 -cap_margin 15
 
 # repair_design judges a net by its own estimate, and passes over an
@@ -101,6 +99,12 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 puts "ECO slew: $upsized drivers made stronger"
+# scan_en is free in the flow's constraints so that shift paths get their
+# hold repaired, but both sign-off modes hold it constant (0 in func, 1 in
+# shift), so no setup path starts at it there, and its setup is not
+# repaired here. A trial that made the tiles' clock earlier read -11.6 ps
+# on its paths to the tiles, which only the flow's constraints time.
+set_false_path -setup -from [get_ports scan_en]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin 5
 
@@ -157,7 +161,34 @@ dict for {name net} $changed {
 }
 puts "ECO changes: [llength $changed_cells] cells added, resized or moved, [dict size $changed] nets on them"
 
-global_route -end_incremental
+# The changed nets get new guides from a global route of those nets alone,
+# with the layers of the flow's global routing. The incremental mode of the
+# global router is not used: started ahead of the repair, it stopped the
+# resizer's setup repair on the first net that it changed (GRT-0703, no
+# segment at a pin position), and started after it, it routed only nets
+# whose pins had moved to another gcell (33 new nets left without guides).
+# Every other net keeps the guides that it had, which are put back if the
+# router takes them away.
+set kept_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    dict set kept_guides [$net getName] [net_guides $net]
+}
+source flow/lcor_top/fastroute.tcl
+dict for {name net} $changed {
+    grt::add_net_to_route $net
+}
+global_route
+set restored 0
+dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] != [llength $guides]} {
+        $net clearGuides
+        set_net_guides $net $guides
+        incr restored
+    }
+}
+puts "ECO global route: [dict size $changed] changed nets routed, guides of $restored other nets put back"
 
 set unguided 0
 foreach net [$block getNets] {

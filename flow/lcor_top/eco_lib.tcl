@@ -96,6 +96,70 @@ proc read_markers {report} {
     return [list $boxes [lsort -unique $nets]]
 }
 
+# Markers of a report as a list of {type box nets}, the box in database
+# units bloated by 100 nm as in read_markers.
+proc read_marker_list {report} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set markers {}
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^violation type: (.*)$} [string trim $line] -> type]} {
+            lappend markers [list $type {} {}]
+        } elseif {[regexp {srcs:(.*)} $line -> sources]} {
+            set names {}
+            foreach source [split [string trim $sources]] {
+                if {[string match net:* $source]} {
+                    lappend names [string map {\\ {}} [string range $source 4 end]]
+                }
+            }
+            lset markers end 2 $names
+        } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} \
+                       $line -> x1 y1 x2 y2]} {
+            lset markers end 1 [list [expr {round($x1 * $dbu) - 100}] [expr {round($y1 * $dbu) - 100}] \
+                                     [expr {round($x2 * $dbu) + 100}] [expr {round($y2 * $dbu) + 100}]]
+        } elseif {[string trim $line] ne ""} {
+            error "eco_lib.tcl: unread line in [file tail $report]: $line"
+        }
+    }
+    close $channel
+    foreach marker $markers {
+        if {[llength [lindex $marker 1]] != 4} {
+            error "eco_lib.tcl: a marker of [file tail $report] has no box"
+        }
+    }
+    return $markers
+}
+
+# ------------------------------------------------------------------------------
+# Guides
+# ------------------------------------------------------------------------------
+
+# A net's guides as a list, and the list made into guides again.
+proc net_guides {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via_layer [$guide getViaLayer]
+        lappend guides [list [[$guide getLayer] getName] \
+                            [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    return $guides
+}
+
+proc set_net_guides {net guides} {
+    set tech [ord::get_db_tech]
+    foreach entry $guides {
+        lassign $entry layer via_layer x1 y1 x2 y2 congested connected jumper
+        set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
+        set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+                       [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $guide setIsConnectedToTerm $connected
+        $guide setIsJumper $jumper
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Held wiring
 # ------------------------------------------------------------------------------
@@ -159,15 +223,7 @@ proc eco_hold {pin_bins marker_bins free_names held_file} {
         foreach shape $shapes {
             odb::dbSBox_create $swire {*}$shape STRIPE
         }
-        set guides {}
-        foreach guide [$net getGuides] {
-            set box [$guide getBox]
-            set via_layer [$guide getViaLayer]
-            lappend guides [list [[$guide getLayer] getName] \
-                                [expr {$via_layer eq "NULL" ? "" : [$via_layer getName]}] \
-                                [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-                                [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-        }
+        set guides [net_guides $net]
         set wire [$net getWire]
         puts $channel [list [$net getName] [$wire count] [$wire getId] $guides]
         $wire detach
@@ -206,14 +262,7 @@ proc eco_release {held_file} {
             error "eco_lib.tcl: the wire of held net $name is lost"
         }
         $wire attach $net
-        foreach entry $guides {
-            lassign $entry layer via_layer x1 y1 x2 y2 congested connected jumper
-            set via_layer [expr {$via_layer eq "" ? "NULL" : [$tech findLayer $via_layer]}]
-            set guide [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
-                           [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
-            $guide setIsConnectedToTerm $connected
-            $guide setIsJumper $jumper
-        }
+        set_net_guides $net $guides
         if {[$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
             incr altered
         }
@@ -227,6 +276,85 @@ proc eco_release {held_file} {
         error "eco_lib.tcl: the router changed the wires of $altered held nets"
     }
     puts "ECO released $released held nets"
+}
+
+# ------------------------------------------------------------------------------
+# Check of the released wiring
+# ------------------------------------------------------------------------------
+
+# The router checks the nets that it routes against held wiring as fixed
+# shapes, for which it leaves out the corner and end-of-line spacing rules,
+# so a round can leave such misses between a routed net and a held one. Once
+# the held nets are given back, the router's own check finds them. It checks
+# in boxes of 7 gcells, and a shape cut by a box edge reads as a miss of its
+# own (over 1,100 false markers on the whole die with the routing gcells of
+# 0.57 um). The check therefore runs twice, on gcells of check_um with the
+# grid shifted by half a gcell the second time, and only a marker that both
+# runs find counts: no box edge lies within half a gcell of it in both. On
+# the ECO of run top-route-4 this kept exactly the 84 markers that sign-off
+# found, of 288 and 116 in the two runs. The routing gcell grid is put back
+# afterwards.
+set check_um 3.0
+
+proc gcell_pattern {lines} {
+    set count [llength $lines]
+    if {$count < 2} {
+        error "eco_lib.tcl: the gcell grid has [llength $lines] lines"
+    }
+    set step [expr {[lindex $lines 1] - [lindex $lines 0]}]
+    for {set index 1} {$index < $count} {incr index} {
+        if {[lindex $lines $index] - [lindex $lines [expr {$index - 1}]] != $step} {
+            error "eco_lib.tcl: the gcell grid is not uniform at line $index"
+        }
+    }
+    return [list [lindex $lines 0] $count $step]
+}
+
+proc eco_check {round} {
+    global check_um
+    set block [ord::get_db_block]
+    set die   [$block getDieArea]
+    set grid  [$block getGCellGrid]
+    set xs    [gcell_pattern [$grid getGridX]]
+    set ys    [gcell_pattern [$grid getGridY]]
+    set step  [expr {round($check_um * [$block getDbUnitsPerMicron])}]
+    set found {}
+    foreach shift [list 0 [expr {$step / 2}]] {
+        $grid resetGrid
+        $grid addGridPatternX [expr {[$die xMin] - $shift}] [expr {[$die dx] / $step + 2}] $step
+        $grid addGridPatternY [expr {[$die yMin] - $shift}] [expr {[$die dy] / $step + 2}] $step
+        set report $::env(REPORTS_DIR)/5_eco_check_${round}_$shift.rpt
+        file delete $report
+        drt::check_drc -output_file $report
+        if {![file exists $report]} {
+            error "eco_lib.tcl: the router's check wrote no report in round $round"
+        }
+        lappend found [read_marker_list $report]
+    }
+    $grid resetGrid
+    $grid addGridPatternX {*}$xs
+    $grid addGridPatternY {*}$ys
+    foreach category [$block getMarkerCategories] {
+        odb::dbMarkerCategory_destroy $category
+    }
+    lassign $found first second
+    set boxes {}
+    set nets {}
+    foreach marker $first {
+        lassign $marker type box names
+        lassign $box x1 y1 x2 y2
+        foreach other $second {
+            lassign $other other_type other_box
+            lassign $other_box ox1 oy1 ox2 oy2
+            if {$other_type eq $type && $x1 <= $ox2 && $ox1 <= $x2 && $y1 <= $oy2 && $oy1 <= $y2} {
+                lappend boxes $box
+                lappend nets {*}$names
+                break
+            }
+        }
+    }
+    puts "ECO check before round $round: [llength [lindex $found 0]] and [llength [lindex $found 1]] markers in the two grids, [llength $boxes] in both"
+    return [list $boxes [lsort -unique $nets]]
 }
 
 # ------------------------------------------------------------------------------
