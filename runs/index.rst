@@ -51,6 +51,8 @@ handoff-2            e93ed50  hand-off      --          --    --      --        
 top-route-4          c3ca4a0  detail route  --          --    --      --        0      5,456
 top-route-4          8f5d159  ECO           +13.0       0     +4.5    --        0      5,476
 top-route-4          8f5d159  sign-off      +14.6       0     +3.7    --        84+15  5,476
+top-eco-2            c74fa03  ECO           +0.9        0     +3.5    --        90     5,476
+top-eco-2            c74fa03  sign-off      +15.4       0     +3.5    --        90+17  5,476
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -85,3 +87,6 @@ The records of the runs are:
   of the routing trial's 1,101 markers, and the stage's trials.
 * ``handoff-2.rst``: early timing models of both levels, read with the late
   models as min and max libraries, against flat timing.
+* ``top-eco-2.rst``: the router's check in the ECO stage, routing the
+  marked nets again, a clock trunk trial, and the sign-off run of the
+  stage on top-route-4's routed top.

@@ -23,11 +23,11 @@ lcor_top,core_area_um2,134958
 lcor_top,die_area_um2,138159
 lcor_top,excepted_endpoints,4
 lcor_top,exceptions,4
-lcor_top,hold_slack_ns,0.003729
+lcor_top,hold_slack_ns,0.003535
 lcor_top,max_delays_ns,0.941
 lcor_top,period_ns,0.941
-lcor_top,power_mw,181.485
-lcor_top,setup_slack_ns,0.014604
+lcor_top,power_mw,181.483
+lcor_top,setup_slack_ns,0.015414
 lcor_top,synth_cells,23585
 lcor_top,timed_endpoints,22358
-lcor_top,wire_length_um,791426
+lcor_top,wire_length_um,789583

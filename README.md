@@ -20,18 +20,21 @@ routed database. The routed layout with its supply mesh is in
 The block is not signed off, and no release has been made. The tile is
 routed and its whole sign-off run gives SIGNOFF PASS (recorded, run
 top-route-4). The top was routed again in run top-route-4 (build of
-c3ca4a0 up to routing, ECO stage of this commit): detailed routing ended
-with no router marker, the M6 shorts at the tile edges, the setup miss and
-the clock slew miss of run top-route-3 are gone, and the ECO stage, now
-part of the flow, repaired the hold and slew misses that routing left.
-The figures of its sign-off run and what stays open are given below and
-under Known weaknesses; `signoff/pending` lists the open sign-off items.
-The project's clock window check (`make lcor_top-clock`) fails on the
-routed top, because the tiles' clock pins spread over 37.5 ps once the
-trunk is extracted (section 9 of the run's record). The RTL was frozen at
-5327b45 and changed since at d8f3de1, where a setup miss in the report
-gave the reason, and at c3ca4a0, where Icarus could not elaborate that
-change. The figures below name their run; a run's commit is in
+c3ca4a0 up to routing): detailed routing ended with no router marker, and
+the M6 shorts at the tile edges, the setup miss and the clock slew miss of
+run top-route-3 are gone. Its ECO stage, part of the flow, repairs the
+hold and slew misses that routing leaves and now runs the router's own
+check after each routing round (run top-eco-2, ECO and final stages of
+commit c74fa03). The top's sign-off run of top-eco-2 gives SIGNOFF OPEN, not
+signed off: 27 checks pass, and routing (90 router-rule markers) and drc
+(17 deck errors) fail at the nets that the ECO routes again beside held
+wiring, both listed in `signoff/pending`. The project's clock window
+check (`make lcor_top-clock`) fails on the routed top, because the tiles'
+clock pins spread over 37.5 ps once the trunk is extracted (section 9 of
+run top-route-4's record, section 5 of run top-eco-2's). The RTL was
+frozen at 5327b45 and changed since at d8f3de1, where a setup miss in the
+report gave the reason, and at c3ca4a0, where Icarus could not elaborate
+that change. The figures below name their run; a run's commit is in
 `runs/index.rst`.
 
 ## Targets and results
@@ -56,29 +59,30 @@ the following table. A run name refers to its record under `runs/`, and
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
 | Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-4    |
 | Top global route                        | 0 overflow, slack met          | 0 overflow, setup +20.5 ps, hold +13.5 ps, no slew miss; 88 min | top-route-4 |
-| Top setup at SS, routed and signed off  | no negative slack              | +14.6 ps                                      | top-route-4    |
-| Top hold, routed and signed off         | no negative slack              | +3.7 ps, worst of SS, TT and FF               | top-route-4    |
-| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-4    |
-| Top clock slew at TT                    | at most 60 ps                  | 29.7 ps                                       | top-route-4    |
-| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 37.5 ps and 30.7 ps, latest 389.5 ps against 380, open | top-route-4 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 72.4 ps before at SS, open              | top-route-4    |
-| Flops launching into the first tile row | at most 34 ps before at FF     | 283 of 304 flops up to 78.7 ps before, open   | top-route-4    |
+| Top setup at SS, routed and signed off  | no negative slack              | +15.4 ps (+14.6 ps in top-route-4)            | top-eco-2      |
+| Top hold, routed and signed off         | no negative slack              | +3.5 ps, worst of SS, TT and FF               | top-eco-2      |
+| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-eco-2      |
+| Top clock slew at TT                    | at most 60 ps                  | 29.7 ps                                       | top-eco-2      |
+| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 37.5 ps and 30.7 ps, latest 389.9 ps against 380, open | top-eco-2 |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 72.4 ps before at SS, open              | top-eco-2      |
+| Flops launching into the first tile row | at most 34 ps before at FF     | up to 78.6 ps before, open                    | top-eco-2      |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
-| SLVT share                              | at most 25% of cells           | 2.0% of 429,693 cells (`make cells`, final)   | top-route-4    |
-| Block clock skew, flat                  | at most 100 ps                 | 103.3 ps at SS, open; 94.3 ps at FF; insertion 578.6 ps against 595 | top-route-4 |
-| Flat timing of both netlists            | no negative slack              | setup -7.2 ps at SS (1 endpoint), hold -2.1 ps at FF (18), open, tile crossings | top-route-4 |
-| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34% (9.4 mV)       | top-route-4    |
-| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF FAIL, 26 passed: 84 router-rule markers and 15 drc errors in the strip from the ECO's rerouting, open; lvs passes | top-route-4 |
+| SLVT share                              | at most 25% of cells           | 2.0% of 429,693 cells (`make cells`, final)   | top-eco-2      |
+| Block clock skew, flat                  | at most 100 ps                 | 103.3 ps at SS, open; 94.3 ps at FF; insertion 578.9 ps against 595 | top-eco-2 |
+| Flat timing of both netlists            | no negative slack              | func: setup -6.4 ps at SS, hold -2.8 ps at FF, open, tile crossings; shift sessions not finished | top-eco-2 |
+| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV)                           | top-eco-2      |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF OPEN, 27 passed, not signed off: 90 router-rule markers and 17 drc errors in the strip where the ECO routes nets again, open; lvs passes | top-eco-2 |
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-4 |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-eco-2 |
 
 The tile figures of run top-route-4 come from the sign-off run on the
 build of d8f3de1, whose tile database is the one of run top-route-3
 (commit e93ed50), so the tile's clock figures stand. The top figures of
-run top-route-4 come from the build of c3ca4a0 up to detailed routing and
-from the ECO and final stages of commit 8f5d159 (recorded in
-`runs/signoff.csv`), and those of run top-route-3 from the build of
-e93ed50. No clean build of every stage from one commit has been made.
+run top-eco-2 come from the build of c3ca4a0 up to detailed routing (run
+top-route-4) and from the ECO and final stages of commit c74fa03
+(sign-off recorded in `runs/signoff.csv`), and those of run
+top-route-3 from the build of e93ed50. No clean build of every stage from
+one commit has been made.
 
 ## Known weaknesses
 
@@ -103,7 +107,17 @@ e93ed50. No clean build of every stage from one commit has been made.
   the router crashed writing back pin access and dropped held wires, and
   it extracts only in sessions that write no database, because
   extraction drops the router's patches (run top-route-4, sections 7 and
-  8).
+  8). The router does not judge held wiring by the rules of its own line
+  ends and corners, so the nets routed again can break those rules
+  beside it: 90 markers in run top-eco-2. The router's check after each
+  round finds them (84 of sign-off's 84 on run top-route-4), but routing
+  the marked nets again made more (123), so the stage keeps the round
+  with the fewest and leaves them to sign-off (run top-eco-2).
+- A trial repair of the clock trunk in the ECO (repeaters on the root net
+  of the H-tree, stronger trunk buffers) brought the tiles' clock pins to
+  a spread of 24.5 ps at SS, but the latest pin stayed at 391.4 ps and
+  the strip's early flops at 77.1 ps, so it is not part of the flow (run
+  top-eco-2, section 5).
 - The hand-off gives each level a late and an early timing model at SS
   and FF, which the SoC must read as max and min libraries. With both,
   every port of the top is within 7.7 ps of flat timing (run handoff-2).
