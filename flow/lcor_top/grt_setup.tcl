@@ -50,6 +50,35 @@ detailed_placement
 # on M6 after 30 extra iterations). M7 keeps a tenth instead.
 set_global_routing_layer_adjustment M7 0.10
 
+# Hold at the tiles' inputs
+# Routing moves the tiles' clock pins later against the strip's flops than
+# the tree's estimate gives: up to 35 ps at SS after the routing of run
+# top-route-4, where the south branches of the H-tree extracted at up to
+# twice the capacitance of the north ones. There, hold at the tiles' inputs
+# fell from +13.5 ps at global routing to -17.8 ps at FF on 75 endpoints,
+# all from strip flops into tile pins, and the ECO on the routed top added
+# 196 hold buffers, whose rerouting beside held wiring left the router-rule
+# markers of runs top-route-4 and top-eco-2. The timing repair at global
+# routing therefore asks for tile_hold_extra ps more hold at each tile's
+# clock pin, so that those buffers are placed and routed with the rest.
+# grt_check.tcl takes it off again before the stage writes its
+# constraints, so every later stage and sign-off time the tiles without it.
+set ::top_tile_hold_extra 25
+set ::top_tile_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "lcor_tile"} continue
+  set pin [sta::find_pin "[$inst getName]/clk"]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "grt_setup.tcl: the timer finds no pin [$inst getName]/clk"
+  }
+  lappend ::top_tile_clock_pins $pin
+}
+if {[llength $::top_tile_clock_pins] != 16} {
+  error "grt_setup.tcl: [llength $::top_tile_clock_pins] tile clock pins, 16 expected"
+}
+set_clock_uncertainty -hold $::top_tile_hold_extra $::top_tile_clock_pins
+puts "Hold asked at the tiles' clock pins: $::top_tile_hold_extra ps more on [llength $::top_tile_clock_pins] pins"
+
 # Repair after global routing
 # The flow's repair_design leaves the wire length to the resizer's default,
 # and each buffer it adds is routed again at once. With the scaled values
