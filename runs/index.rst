@@ -53,6 +53,12 @@ top-route-4          8f5d159  ECO           +13.0       0     +4.5    --        
 top-route-4          8f5d159  sign-off      +14.6       0     +3.7    --        84+15  5,476
 top-eco-2            c74fa03  ECO           +0.9        0     +3.5    --        90     5,476
 top-eco-2            c74fa03  sign-off      +15.4       0     +3.5    --        90+17  5,476
+tile-route-1         80fb1cc  sign-off      +1.6        0     +10.8   --        0      3,242
+top-route-5          80fb1cc  clock tree    +12.3       0     +9.9    --        --     4,502
+top-route-5          80fb1cc  global route  -8.0        -26   +12.3   0 (grt)   --     5,457
+top-route-5          80fb1cc  detail route  --          --    --      --        2      5,457
+top-route-5          80fb1cc  ECO           -3.2 (1)    -3    +3.2    --        72     5,471
+top-route-5          80fb1cc  sign-off      +6.4        0     +3.2    --        72+17  5,471
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -90,3 +96,6 @@ The records of the runs are:
 * ``top-eco-2.rst``: the router's check in the ECO stage, routing the
   marked nets again, a clock trunk trial, and the sign-off run of the
   stage on top-route-4's routed top.
+* ``top-route-5.rst``: both levels built from one commit, hold asked at
+  the tiles' clock pins during the repair at global routing, and the
+  sign-off run and project checks of that build.

@@ -17,25 +17,21 @@ twice the scale. It is drawn by `scripts/floorplan_picture.py` from a
 routed database. The routed layout with its supply mesh is in
 `doc/images/lcor_top_route.png` (`make lcor_top-image`).
 
-The block is not signed off, and no release has been made. The tile is
-routed and its whole sign-off run gives SIGNOFF PASS (recorded, run
-top-route-4). The top was routed again in run top-route-4 (build of
-c3ca4a0 up to routing): detailed routing ended with no router marker, and
-the M6 shorts at the tile edges, the setup miss and the clock slew miss of
-run top-route-3 are gone. Its ECO stage, part of the flow, repairs the
-hold and slew misses that routing leaves and now runs the router's own
-check after each routing round (run top-eco-2, ECO and final stages of
-commit c74fa03). The top's sign-off run of top-eco-2 gives SIGNOFF OPEN, not
-signed off: 27 checks pass, and routing (90 router-rule markers) and drc
-(17 deck errors) fail at the nets that the ECO routes again beside held
-wiring, both listed in `signoff/pending`. The project's clock window
-check (`make lcor_top-clock`) fails on the routed top, because the tiles'
-clock pins spread over 37.5 ps once the trunk is extracted (section 9 of
-run top-route-4's record, section 5 of run top-eco-2's). The RTL was
-frozen at 5327b45 and changed since at d8f3de1, where a setup miss in the
-report gave the reason, and at c3ca4a0, where Icarus could not elaborate
-that change. The figures below name their run; a run's commit is in
-`runs/index.rst`.
+The block is not signed off, and no release has been made. Run
+top-route-5 built both levels from an empty build folder from one commit
+(80fb1cc), the first such build. The tile's whole sign-off run gives
+SIGNOFF PASS (recorded). The top's detailed routing ended with 2 router
+markers (M6 shorts at two tile edges), its ECO stage, part of the flow,
+repaired the hold and slew misses that routing left, and left 72 markers
+of the router's check where it routes nets again beside held wiring. The
+top's sign-off run of that build gives SIGNOFF OPEN, not signed off: 27
+checks pass (setup +6.4 ps, hold +3.2 ps, lvs), and routing (72 markers)
+and drc (17 deck errors) fail, both listed in `signoff/pending`. The project's
+clock window check (`make lcor_top-clock`) fails three of its limits on
+that build, on the strip's early flops. The RTL was frozen at 5327b45 and
+changed since at d8f3de1, where a setup miss in the report gave the
+reason, and at c3ca4a0, where Icarus could not elaborate that change. The
+figures below name their run; a run's commit is in `runs/index.rst`.
 
 ## Targets and results
 
@@ -50,57 +46,70 @@ the following table. A run name refers to its record under `runs/`, and
 | Tile retire rate, two events a cycle    | 100%                           | 100%                                          | bench-1        |
 | Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                      | bench-1        |
 | Drain of one frame (PIXELS = 6)         | within the SoC's guard time    | 640 cycles; with a guard time of 640 cycles `lane_ready` stays high | bench-2 |
-| Tile setup at SS, routed                | no negative slack              | +1.6 ps                                       | top-route-4    |
-| Tile hold at FF, routed                 | no negative slack              | +10.8 ps                                      | top-route-4    |
-| Tile sign-off                           | SIGNOFF PASS                   | SIGNOFF PASS, 27 passed, recorded             | top-route-4    |
-| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 167.3 ps and 24.1 ps                          | top-route-3    |
+| Tile setup at SS, routed                | no negative slack              | +1.6 ps                                       | top-route-5    |
+| Tile hold at FF, routed                 | no negative slack              | +10.8 ps                                      | top-route-5    |
+| Tile sign-off                           | SIGNOFF PASS                   | SIGNOFF PASS, 27 passed, recorded             | top-route-5    |
+| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 167.3 ps and 24.1 ps                          | top-route-5    |
 | Tile IR drop                            | at most 0.5% (tile share)      | 0.34%                                         | top-route-4    |
 | Tile utilization, square outline        | 56%, at most 5,880 um2 die     | 56.1% at floorplan, 58.8% routed, 5,879.8 um2 | top-route-4    |
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
-| Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-4    |
-| Top global route                        | 0 overflow, slack met          | 0 overflow, setup +20.5 ps, hold +13.5 ps, no slew miss; 88 min | top-route-4 |
-| Top setup at SS, routed and signed off  | no negative slack              | +15.4 ps (+14.6 ps in top-route-4)            | top-eco-2      |
-| Top hold, routed and signed off         | no negative slack              | +3.5 ps, worst of SS, TT and FF               | top-eco-2      |
-| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-eco-2      |
-| Top clock slew at TT                    | at most 60 ps                  | 29.7 ps                                       | top-eco-2      |
-| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 37.5 ps and 30.7 ps, latest 389.9 ps against 380, open | top-eco-2 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 72.4 ps before at SS, open              | top-eco-2      |
-| Flops launching into the first tile row | at most 34 ps before at FF     | up to 78.6 ps before, open                    | top-eco-2      |
+| Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-5    |
+| Top global route                        | 0 overflow, slack met          | 0 overflow, setup -8.0 ps (6 tile inputs), hold +12.3 ps; 96 min (top-route-4: +20.5 ps, +13.5 ps) | top-route-5 |
+| Top setup at SS, routed and signed off  | no negative slack              | +6.4 ps (+15.4 ps in top-eco-2)               | top-route-5    |
+| Top hold, routed and signed off         | no negative slack              | +3.2 ps, worst of SS, TT and FF               | top-route-5    |
+| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-5    |
+| Top clock slew at TT                    | at most 60 ps                  | met (sign-off's clocks check); 29.7 ps in top-eco-2 | top-route-5 |
+| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 23.0 ps and 17.8 ps, latest 377.0 ps against 380 (top-eco-2: 37.5, 30.7 and 389.9 ps) | top-route-5 |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 67.9 ps before at SS, 67.3 ps at FF, open | top-route-5  |
+| Flops launching into the first tile row | at most 34 ps before at FF     | up to 73.8 ps before, open                    | top-route-5    |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
-| SLVT share                              | at most 25% of cells           | 2.0% of 429,693 cells (`make cells`, final)   | top-eco-2      |
-| Block clock skew, flat                  | at most 100 ps                 | 103.3 ps at SS, open; 94.3 ps at FF; insertion 578.9 ps against 595 | top-eco-2 |
-| Flat timing of both netlists            | no negative slack              | func: setup -6.4 ps at SS, hold -2.8 ps at FF, open, tile crossings; shift sessions not finished | top-eco-2 |
-| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV)                           | top-eco-2      |
-| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF OPEN, 27 passed, not signed off: 90 router-rule markers and 17 drc errors in the strip where the ECO routes nets again, open; lvs passes | top-eco-2 |
+| SLVT share                              | at most 25% of cells           | 2.0% of 429,639 cells (`make cells`, final)   | top-route-5    |
+| Block clock skew, flat                  | at most 100 ps                 | 103.3 ps at SS, open; 94.3 ps at FF; insertion 578.9 ps against 595; not run on top-route-5 | top-eco-2 |
+| Flat timing of both netlists            | no negative slack              | func: setup -6.4 ps at SS, hold -2.8 ps at FF, open, tile crossings; shift sessions not finished; not run on top-route-5 | top-eco-2 |
+| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV)                           | top-route-5    |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF OPEN, 27 passed, not signed off: 72 router markers (71 router-rule markers in the strip where the ECO routes nets again, one M6 short at tile 2's edge) and 17 drc errors, open; lvs passes | top-route-5 |
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-eco-2 |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5 |
 
-The tile figures of run top-route-4 come from the sign-off run on the
-build of d8f3de1, whose tile database is the one of run top-route-3
-(commit e93ed50), so the tile's clock figures stand. The top figures of
-run top-eco-2 come from the build of c3ca4a0 up to detailed routing (run
-top-route-4) and from the ECO and final stages of commit c74fa03
-(sign-off recorded in `runs/signoff.csv`), and those of run
-top-route-3 from the build of e93ed50. No clean build of every stage from
-one commit has been made.
+The figures of run top-route-5 come from one build of every stage of
+both levels from commit 80fb1cc, with build/ empty (tile and top sign-off
+recorded in `runs/signoff.csv`). The figures of run top-eco-2 come from
+the build of c3ca4a0 up to detailed routing (run top-route-4) and the ECO
+and final stages of commit c74fa03, and those of run top-route-3 from the
+build of e93ed50. Flat timing (`make flat-timing`) was not run on the
+build of top-route-5, as it did not fit in the run's time; its figures
+are those of run top-eco-2.
 
 ## Known weaknesses
 
-- Global routing of run top-route-4 took 88 minutes, most of it in the
-  repair after routing, which routes every buffer it adds again: first on
-  the tiles' 1,024 drain outputs, each driven by a BUFx2 port buffer
-  because the tile's constraints load its outputs with 5 fF, and then near
-  the congested channel crossings. It reached 0 overflow only after the
-  router took the double-width rule off one H-tree net (`clk_tile_1_0_1`)
-  and with M7 held back by 10% instead of 25%.
-- The tiles' clock pins spread over 37.5 ps at SS after routing (limit 30
-  ps in the specification's windows), the latest at 389.5 ps (limit 380),
-  and 283 of the 304 flops launching into the first tile row lie up to
-  78.7 ps before their tile at FF (limit 34). Branches of the tile trunk
-  of equal length read 10.2 and 21.4 fF extracted, the south ones coupled
-  to the dense channels to the strip. Sign-off's own clock checks pass.
-  The fix (tracks kept free beside the trunk, a buffer halfway along its
-  root net) needs a build from the clock tree.
+- Global routing took 88 minutes in run top-route-4 and 96 in run
+  top-route-5, most of it in the repair after routing, which routes every
+  buffer it adds again: first on the tiles' 1,024 drain outputs, each
+  driven by a BUFx2 port buffer because the tile's constraints load its
+  outputs with 5 fF, and then near the congested channel crossings. It
+  reached 0 overflow only after the router took the double-width rule off
+  one H-tree net (`clk_tile_1_0_1`) and with M7 held back by 10% instead
+  of 25%. Detailed routing took 78 minutes in run top-route-5 and ended
+  with 2 M6 shorts at the west edges of tiles 2 and 3.
+- The tiles' clock pins come later against the strip's flops after
+  routing than the tree's estimate gives. In run top-route-4 they spread
+  over 37.5 ps at SS (limit 30 ps in the specification's windows), the
+  latest at 389.5 ps (limit 380); branches of the tile trunk of equal
+  length read 10.2 and 21.4 fF extracted, the south ones coupled to the
+  dense channels to the strip. In run top-route-5, with the same tree and
+  other signal routes, the spread was 23.0 ps and the latest pin 377.0
+  ps, but the strip's early flops (67.9 ps at SS, limit 55) and the flops
+  launching into the first tile row (73.8 ps at FF, limit 34) still miss.
+  Sign-off's own clock checks pass. The fix (tracks kept free beside the
+  trunk, a buffer halfway along its root net) needs a build from the
+  clock tree and has not been made.
+- Global routing asks for 25 ps more hold at the tiles' clock pins during
+  its repair (run top-route-5), so that the hold buffers for the tiles'
+  later clocks after routing come before detailed routing. It took the
+  routed top's hold misses from 75 endpoints to 44 (-17.8 to -10.6 ps),
+  not to none, and cost setup at global routing (+20.5 to -8.0 ps) on
+  nets that reach several tiles, where buffers for a later tile load the
+  branch to an earlier one.
 - The ECO stage routes the nets it changes with every other net held as
   fixed wiring, one session a routing round. It clears every instance's
   pin access before the router runs and detaches the held wires, because
@@ -109,10 +118,11 @@ one commit has been made.
   extraction drops the router's patches (run top-route-4, sections 7 and
   8). The router does not judge held wiring by the rules of its own line
   ends and corners, so the nets routed again can break those rules
-  beside it: 90 markers in run top-eco-2. The router's check after each
-  round finds them (84 of sign-off's 84 on run top-route-4), but routing
-  the marked nets again made more (123), so the stage keeps the round
-  with the fewest and leaves them to sign-off (run top-eco-2).
+  beside it: 90 markers in run top-eco-2 and 72 in run top-route-5. The
+  router's check after each round finds them (84 of sign-off's 84 on run
+  top-route-4), but routing the marked nets again made more (123 and 90),
+  so the stage keeps the round with the fewest and leaves them to
+  sign-off (runs top-eco-2 and top-route-5).
 - A trial repair of the clock trunk in the ECO (repeaters on the root net
   of the H-tree, stronger trunk buffers) brought the tiles' clock pins to
   a spread of 24.5 ps at SS, but the latest pin stayed at 391.4 ps and
