@@ -219,8 +219,9 @@ foreach inst $changed_cells {
 }
 
 # Round 1 routes the changed nets, the kept nets over their pins, and the
-# nets at the markers that detailed routing left. Later rounds run in
-# eco_round.tcl.
+# nets at the markers that detailed routing left, with every other net held
+# or, as the flow sets it (TOP_ECO_ROUTE in route.mk), kept as its own.
+# Later rounds run in eco_round.tcl.
 lassign [read_markers $::env(REPORTS_DIR)/5_route_drc.rpt] markers names
 puts "ECO detailed routing left [llength $markers] markers on nets: $names"
 set channel [open $::env(REPORTS_DIR)/5_eco_nets.txt w]
@@ -231,9 +232,21 @@ if {[dict size $changed] == 0 && [llength $markers] == 0} {
     puts "ECO round 1: no net changed and no marker, nothing routed"
     file delete $held_file
     orfs_write_db $::env(RESULTS_DIR)/5_eco_1.odb
-} else {
+} elseif {$::env(TOP_ECO_ROUTE) eq "full"} {
+    # No net is held in round 1: the router starts from every kept net's
+    # wiring, checks it by all its rules, and may rip up and route again
+    # any net at a marker along its guides. Its first passes check every
+    # box of the die and route only the nets without wires, and its later
+    # passes mend the markers, up to 24 passes in all.
+    file delete $held_file
+    set freed [eco_free [boxes_to_bins $pin_boxes] [boxes_to_bins $markers] $names]
+    puts "ECO round 1: [dict size $changed] changed nets and [llength $freed] freed nets to route, no net held"
+    eco_route 1 24
+} elseif {$::env(TOP_ECO_ROUTE) eq "held"} {
     set freed [eco_hold [boxes_to_bins $pin_boxes] [boxes_to_bins $markers] $names $held_file]
     puts "ECO round 1: [dict size $changed] changed nets and [llength $freed] freed nets to route"
     eco_route 1
+} else {
+    error "eco.tcl: TOP_ECO_ROUTE is '$::env(TOP_ECO_ROUTE)', not full or held"
 }
 puts [format "ECO round 1 took %d min" [expr {([clock seconds] - $eco_start) / 60}]]

@@ -236,6 +236,60 @@ proc eco_hold {pin_bins marker_bins free_names held_file} {
     return $freed
 }
 
+# For a route of round 1 in which no net is held, the nets that eco_hold
+# would free lose their wires and keep their guides, and every other net
+# keeps its wiring and guides as its own, so that the router judges and may
+# rip up that wiring by all its rules.
+proc eco_free {pin_bins marker_bins free_names} {
+    set block [ord::get_db_block]
+    set itr   [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set piece [odb::new_dbWirePathShape]
+    set freed {}
+    set kept  0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set free [expr {[$net getName] in $free_names}]
+        odb::dbWirePathItr_begin $itr [$net getWire]
+        while {!$free && [odb::dbWirePathItr_getNextPath $itr $path]} {
+            while {!$free && [odb::dbWirePathItr_getNextShape $itr $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set low [[$via getBottomLayer] getName]
+                } else {
+                    set low [[$shape getTechLayer] getName]
+                }
+                if {$low in {M1 M2 M3}} {
+                    set free [over_box $pin_bins {*}$box]
+                }
+                if {!$free} {
+                    set free [over_box $marker_bins {*}$box]
+                }
+            }
+        }
+        if {$free} {
+            odb::dbWire_destroy [$net getWire]
+            lappend freed [$net getName]
+        } else {
+            incr kept
+        }
+    }
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            incr unguided
+        }
+    }
+    puts "ECO kept the wiring of $kept nets as their own, freed [llength $freed] more; $unguided nets of two pins or more have no guides"
+    return $freed
+}
+
 # The held nets get their own wiring and guides back. The router must have
 # left their wires as they were.
 proc eco_release {held_file} {
@@ -388,12 +442,12 @@ proc pin_access_reset {} {
     }
 }
 
-proc eco_route {round} {
+proc eco_route {round {iterations 16}} {
     pin_access_reset
     source flow/lcor_top/route_setup.tcl
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt \
         -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-        -verbose 1 -drc_report_iter_step 1 -droute_end_iter 16
+        -verbose 1 -drc_report_iter_step 1 -droute_end_iter $iterations
     if {![file exists $::env(REPORTS_DIR)/5_eco_drc_$round.rpt]} {
         error "eco_lib.tcl: the router wrote no marker report in round $round"
     }

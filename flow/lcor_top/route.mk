@@ -22,6 +22,17 @@ export DETAILED_ROUTE_ARGS   = -verbose 1 -drc_report_iter_step 5
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_check.tcl
 
 # ------------------------------------------------------------------------------
+# ECO on the routed top
+# ------------------------------------------------------------------------------
+
+# Round 1 of the ECO (eco.tcl) routes with no net held ("full"): the router
+# keeps every other net's wiring as that net's own, with its guides, and
+# may rip it up where its rules are broken. "held" lends that wiring to the
+# router as fixed shapes instead, which it does not judge by its line-end
+# and corner rules (runs top-eco-2 and top-route-5). Later rounds hold.
+export TOP_ECO_ROUTE = full
+
+# ------------------------------------------------------------------------------
 # Final database and GDS
 # ------------------------------------------------------------------------------
 
