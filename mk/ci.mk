@@ -39,9 +39,14 @@ ci-coverage:
 # The tile is placed first, its chains are shifted in simulation, and the
 # top is placed against the tile's views from that placed database. The
 # flow's stage targets run one at a time, so these makes take no jobs from
-# the one above.
+# the one above. This chain is the longest job of the landing (1,355 s of
+# 1,355 on a clean clone of 0ee68ae beside a flow run), and the flow's
+# metrics reports, which no check reads, took about 5 minutes of it: they
+# are skipped here (SKIP_REPORT_METRICS). The top's placement starts about
+# when the mutant runs end, and takes six cores.
+ci-layout: export SKIP_REPORT_METRICS = 1
 ci-layout:
 	$(MAKE) -j 1 --no-print-directory lcor_tile-ci TILE_CORES=4
 	$(MAKE) -j 1 --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=4
 	$(MAKE) -j 1 --no-print-directory scan-tile SCAN_THREADS=3
-	$(MAKE) -j 1 --no-print-directory lcor_top-ci TOP_CORES=3
+	$(MAKE) -j 1 --no-print-directory lcor_top-ci TOP_CORES=6
