@@ -59,6 +59,10 @@ top-route-5          80fb1cc  global route  -8.0        -26   +12.3   0 (grt)   
 top-route-5          80fb1cc  detail route  --          --    --      --        2      5,457
 top-route-5          80fb1cc  ECO           -3.2 (1)    -3    +3.2    --        72     5,471
 top-route-5          80fb1cc  sign-off      +6.4        0     +3.2    --        72+17  5,471
+tile-route-1         0ee68ae  sign-off      +1.6        0     +10.8   --        0      3,242
+top-route-6          0ee68ae  clock tree    +12.3       0     +9.9    --        --     4,502
+top-route-6          0ee68ae  global route  -8.0        -26   +12.5   0 (grt)   --     5,457
+top-route-6          0ee68ae  detail route  --          --    --      --        2      5,457
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -99,3 +103,6 @@ The records of the runs are:
 * ``top-route-5.rst``: both levels built from one commit, hold asked at
   the tiles' clock pins during the repair at global routing, and the
   sign-off run and project checks of that build.
+* ``top-route-6.rst``: both levels built again, the cause of the M6
+  shorts at the tile edges, hold at the tiles' inputs after routing, the
+  ECO's first round routed with no net held, and the landing checks' time.

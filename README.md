@@ -28,7 +28,17 @@ top's sign-off run of that build gives SIGNOFF OPEN, not signed off: 27
 checks pass (setup +6.4 ps, hold +3.2 ps, lvs), and routing (72 markers)
 and drc (17 deck errors) fail, both listed in `signoff/pending`. The project's
 clock window check (`make lcor_top-clock`) fails three of its limits on
-that build, on the strip's early flops. The RTL was frozen at 5327b45 and
+that build, on the strip's early flops.
+
+Run top-route-6 built both levels again from commit 0ee68ae, whose ECO
+stage routes its first round with no net held, so that the router judges
+the kept wiring by all its rules. The tile gave the same figures and
+SIGNOFF PASS, also with the release bars. The top was routed, with the
+same two M6 shorts, whose cause this run found (a drop from M7 to M6 just
+inside a tile's edge). Its ECO stage stopped in the router's third pass
+with DRT-1231 (a pin without access point) and wrote no database, so the
+top's figures below are still those of run top-route-5.
+The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
 figures below name their run; a run's commit is in `runs/index.rst`.
@@ -46,10 +56,10 @@ the following table. A run name refers to its record under `runs/`, and
 | Tile retire rate, two events a cycle    | 100%                           | 100%                                          | bench-1        |
 | Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                      | bench-1        |
 | Drain of one frame (PIXELS = 6)         | within the SoC's guard time    | 640 cycles; with a guard time of 640 cycles `lane_ready` stays high | bench-2 |
-| Tile setup at SS, routed                | no negative slack              | +1.6 ps                                       | top-route-5    |
-| Tile hold at FF, routed                 | no negative slack              | +10.8 ps                                      | top-route-5    |
-| Tile sign-off                           | SIGNOFF PASS                   | SIGNOFF PASS, 27 passed, recorded             | top-route-5    |
-| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 167.3 ps and 24.1 ps                          | top-route-5    |
+| Tile setup at SS, routed                | no negative slack              | +1.6 ps                                       | top-route-6    |
+| Tile hold at FF, routed                 | no negative slack              | +10.8 ps                                      | top-route-6    |
+| Tile sign-off                           | SIGNOFF PASS                   | SIGNOFF PASS, 27 passed, recorded; with the release bars 28 passed | top-route-6 |
+| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 167.3 ps and 24.1 ps                          | top-route-6    |
 | Tile IR drop                            | at most 0.5% (tile share)      | 0.34%                                         | top-route-4    |
 | Tile utilization, square outline        | 56%, at most 5,880 um2 die     | 56.1% at floorplan, 58.8% routed, 5,879.8 um2 | top-route-4    |
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
@@ -71,7 +81,8 @@ the following table. A run name refers to its record under `runs/`, and
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
 | Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5 |
 
-The figures of run top-route-5 come from one build of every stage of
+The tile's figures of run top-route-6 come from the build of commit
+0ee68ae, and equal those of top-route-5. The figures of run top-route-5 come from one build of every stage of
 both levels from commit 80fb1cc, with build/ empty (tile and top sign-off
 recorded in `runs/signoff.csv`). The figures of run top-eco-2 come from
 the build of c3ca4a0 up to detailed routing (run top-route-4) and the ECO
@@ -89,8 +100,13 @@ are those of run top-eco-2.
   outputs with 5 fF, and then near the congested channel crossings. It
   reached 0 overflow only after the router took the double-width rule off
   one H-tree net (`clk_tile_1_0_1`) and with M7 held back by 10% instead
-  of 25%. Detailed routing took 78 minutes in run top-route-5 and ended
-  with 2 M6 shorts at the west edges of tiles 2 and 3.
+  of 25%. Detailed routing took 78 minutes in run top-route-5 and 95 in
+  run top-route-6, and both times ended with 2 M6 shorts of the same nets
+  at the west edges of tiles 2 and 3. Each net leaves its guides for an
+  M7 track just inside the tile's edge and drops to M6 there, and the
+  via's M6 enclosure lies in the tile's M6 obstruction; the tile's
+  abstract leaves the V6 cut free (run top-route-6, section 3). A V6
+  obstruction in a band inside each tile's edge is the fix, not yet made.
 - The tiles' clock pins come later against the strip's flops after
   routing than the tree's estimate gives. In run top-route-4 they spread
   over 37.5 ps at SS (limit 30 ps in the specification's windows), the
@@ -122,7 +138,14 @@ are those of run top-eco-2.
   router's check after each round finds them (84 of sign-off's 84 on run
   top-route-4), but routing the marked nets again made more (123 and 90),
   so the stage keeps the round with the fewest and leaves them to
-  sign-off (runs top-eco-2 and top-route-5).
+  sign-off (runs top-eco-2 and top-route-5). Since commit 0ee68ae the
+  stage's first round holds no net: every kept net keeps its wiring and
+  guides as its own, and the router checks it and may rip it up. On the
+  routed tile, 40 nets freed so were routed back to 0 markers in 38
+  minutes on 3 threads. On the top its passes read 3,000 and 878
+  markers, and the third stopped with DRT-1231 on a pin of a net that
+  the repair had not changed (run top-route-6), so its effect there is
+  not known; freeing that pin's net and routing again is the next step.
 - A trial repair of the clock trunk in the ECO (repeaters on the root net
   of the H-tree, stronger trunk buffers) brought the tiles' clock pins to
   a spread of 24.5 ps at SS, but the latest pin stayed at 391.4 ps and
