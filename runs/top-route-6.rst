@@ -182,7 +182,9 @@ is to take the wires off that pin's net as well and route again in a new
 session; the stage does not yet do so, and the run was stopped here for
 lack of time. So run top-route-6 has no ECO result, no final database and
 no sign-off run of the top, and whether this round ends with fewer
-markers than the held one is not known.
+markers than the held one is not known. The flow's default went back to
+the held round 1 (``TOP_ECO_ROUTE = held``), which ends, so that ``make
+signoff`` builds the top to the end; ``full`` stays for the next trial.
 
 6 Time of the landing checks
 ============================
