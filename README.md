@@ -139,8 +139,8 @@ are those of run top-eco-2.
   top-route-4), but routing the marked nets again made more (123 and 90),
   so the stage keeps the round with the fewest and leaves them to
   sign-off (runs top-eco-2 and top-route-5). Commit 0ee68ae added a
-  first round that holds no net (`TOP_ECO_ROUTE = full`, flow default
-  again `held` since the run below): every kept net keeps its wiring and
+  first round that holds no net (`TOP_ECO_ROUTE = full`; the flow's
+  default is `held` again, after run top-route-6): every kept net keeps its wiring and
   guides as its own, and the router checks it and may rip it up. On the
   routed tile, 40 nets freed so were routed back to 0 markers in 38
   minutes on 3 threads. On the top its passes read 3,000 and 878
