@@ -122,8 +122,20 @@ $(eval $(call top_stamp,grt,$(TOP_LATER) $(TOP_FLOW)/grt_setup.tcl $(TOP_FLOW)/l
 $(eval $(call top_stamp,route,$(TOP_LATER) $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/route_check.tcl, \
          $(TOP_OUT)/5_1_grt.odb,$(TOP_DONT_USE)))
 
+# How round 1 of the ECO routes (eco.tcl). "reroute" takes out the wires of
+# every signal net, keeps their guides, and routes the whole top again with
+# obstructions on V6 along the tiles' edges (tile_edges.tcl), so that no
+# net is held and the router judges every wire by all its rules. "held"
+# lends the unchanged nets' wiring to the router as fixed shapes (runs
+# top-eco-2 and top-route-5: 72 markers left beside it), and "full" keeps it
+# as their own (run top-route-6: DRT-1231 in its third pass). The setting
+# is passed on the command line, so it wins over the older TOP_ECO_ROUTE
+# line of route.mk, which is summed into the stamps from the clock tree on
+# and changes only with the next rebuild of those stages.
+TOP_ECO_ROUTE ?= reroute
+
 $(eval $(call top_stamp,eco,$(TOP_LATER) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/eco_round.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
-         $(TOP_FLOW)/route_setup.tcl,$(TOP_OUT)/5_route.odb,$(TOP_DONT_USE)))
+         $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/tile_edges.tcl,$(TOP_OUT)/5_route.odb,$(TOP_DONT_USE) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
 
 $(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
          $(TOP_OUT)/5_eco.odb,$(TOP_DONT_USE)))
@@ -179,7 +191,7 @@ $(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco.sum
 	rm -f $@ $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/5_eco_*.odb $(TOP_OUT)/5_eco_held_*.txt $(TOP_OUT)/reports/5_eco_check_*.txt $(TOP_OUT)/reports/5_eco_markers.rpt $(TOP_OUT)/objects/5_eco_before.spef
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_0 > $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl \
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) run RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_eco_1 >> $(TOP_OUT)/logs/5_eco.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco.out; exit 1; }
 	for round in 2 3 4 5 6; do \
 	  test -f $@ && break; \

@@ -105,8 +105,12 @@ puts "ECO slew: $upsized drivers made stronger"
 # repaired here. A trial that made the tiles' clock earlier read -11.6 ps
 # on its paths to the tiles, which only the flow's constraints time.
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin 5
+# The margins cover the change of every wire when the whole top is routed
+# again ("reroute"); a round that routes only the changed nets keeps 5 ps.
+set eco_margin [expr {$::env(TOP_ECO_ROUTE) eq "reroute" ? 10 : 5}]
+repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $eco_margin
+puts "ECO repair margins: $eco_margin ps for setup and hold"
 
 # Only new and resized cells are legalised. Every other cell is locked
 # while the legaliser runs, and released afterwards.
@@ -218,9 +222,10 @@ foreach inst $changed_cells {
     }
 }
 
-# Round 1 routes the changed nets, the kept nets over their pins, and the
-# nets at the markers that detailed routing left, with every other net held
-# or, as the flow sets it (TOP_ECO_ROUTE in route.mk), kept as its own.
+# Round 1 routes either the whole top again (TOP_ECO_ROUTE = reroute, the
+# flow's setting in mk/lcor_top.mk), or the changed nets, the kept nets over
+# their pins and the nets at the markers that detailed routing left, with
+# every other net held or kept as its own.
 # Later rounds run in eco_round.tcl.
 lassign [read_markers $::env(REPORTS_DIR)/5_route_drc.rpt] markers names
 puts "ECO detailed routing left [llength $markers] markers on nets: $names"
@@ -232,6 +237,33 @@ if {[dict size $changed] == 0 && [llength $markers] == 0} {
     puts "ECO round 1: no net changed and no marker, nothing routed"
     file delete $held_file
     orfs_write_db $::env(RESULTS_DIR)/5_eco_1.odb
+} elseif {$::env(TOP_ECO_ROUTE) eq "reroute"} {
+    # Every signal net loses its wires and keeps its guides, the changed
+    # nets with the new ones above, and the router routes the whole top
+    # again with the route stage's settings and iterations. No wire is
+    # held or kept, so every marker is the router's own to mend, and the
+    # V6 bands along the tiles' edges bar the drops to M6 there.
+    file delete $held_file
+    source flow/lcor_top/tile_edges.tcl
+    tile_edge_cut_blockages
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[llength [$net getGuides]] == 0} {
+            incr unguided
+        }
+    }
+    if {$unguided} {
+        error "eco.tcl: $unguided nets of two pins or more have no guides"
+    }
+    puts "ECO round 1: [dict size $changed] changed nets, the wires of $destroyed nets taken out, every net routed again"
+    eco_route 1 64 5
 } elseif {$::env(TOP_ECO_ROUTE) eq "full"} {
     # No net is held in round 1: the router starts from every kept net's
     # wiring, checks it by all its rules, and may rip up and route again
@@ -247,6 +279,6 @@ if {[dict size $changed] == 0 && [llength $markers] == 0} {
     puts "ECO round 1: [dict size $changed] changed nets and [llength $freed] freed nets to route"
     eco_route 1
 } else {
-    error "eco.tcl: TOP_ECO_ROUTE is '$::env(TOP_ECO_ROUTE)', not full or held"
+    error "eco.tcl: TOP_ECO_ROUTE is '$::env(TOP_ECO_ROUTE)', not reroute, full or held"
 }
 puts [format "ECO round 1 took %d min" [expr {([clock seconds] - $eco_start) / 60}]]

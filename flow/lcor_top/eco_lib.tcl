@@ -442,12 +442,12 @@ proc pin_access_reset {} {
     }
 }
 
-proc eco_route {round {iterations 16}} {
+proc eco_route {round {iterations 16} {report_step 1}} {
     pin_access_reset
     source flow/lcor_top/route_setup.tcl
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc_$round.rpt \
         -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-        -verbose 1 -drc_report_iter_step 1 -droute_end_iter $iterations
+        -verbose 1 -drc_report_iter_step $report_step -droute_end_iter $iterations
     if {![file exists $::env(REPORTS_DIR)/5_eco_drc_$round.rpt]} {
         error "eco_lib.tcl: the router wrote no marker report in round $round"
     }

@@ -25,15 +25,12 @@ export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_check.tcl
 # ECO on the routed top
 # ------------------------------------------------------------------------------
 
-# Round 1 of the ECO (eco.tcl) can route with no net held ("full"): the
-# router keeps every other net's wiring as that net's own, with its guides,
-# and may rip it up where its rules are broken. On the routed top of run
-# top-route-6 it stopped in its third pass with DRT-1231 (a pin without
-# access point, on a net that the repair had not changed), so the flow
-# keeps "held", which lends that wiring to the router as fixed shapes and
-# ends, with the markers of runs top-eco-2 and top-route-5 left. Later
-# rounds hold in both.
-export TOP_ECO_ROUTE = held
+# Round 1 of the ECO (eco.tcl) routes with no net held ("full"): the router
+# keeps every other net's wiring as that net's own, with its guides, and
+# may rip it up where its rules are broken. "held" lends that wiring to the
+# router as fixed shapes instead, which it does not judge by its line-end
+# and corner rules (runs top-eco-2 and top-route-5). Later rounds hold.
+export TOP_ECO_ROUTE = full
 
 # ------------------------------------------------------------------------------
 # Final database and GDS
