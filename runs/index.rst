@@ -63,6 +63,8 @@ tile-route-1         0ee68ae  sign-off      +1.6        0     +10.8   --        
 top-route-6          0ee68ae  clock tree    +12.3       0     +9.9    --        --     4,502
 top-route-6          0ee68ae  global route  -8.0        -26   +12.5   0 (grt)   --     5,457
 top-route-6          0ee68ae  detail route  --          --    --      --        2      5,457
+top-route-7          5be68a7  ECO           -28.0 (1)   -28   +7.1    --        9      5,483
+top-route-7          5be68a7  sign-off      +6.1        0     +7.1    --        4+0    5,483
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -106,3 +108,7 @@ The records of the runs are:
 * ``top-route-6.rst``: both levels built again, the cause of the M6
   shorts at the tile edges, hold at the tiles' inputs after routing, the
   ECO's first round routed with no net held, and the landing checks' time.
+* ``top-route-7.rst``: the ECO routing the whole top again, the tiles'
+  clock pins at global routing and routed, the cause of the shorts left
+  at the tiles' edges in global routing, sign-off, flat timing and the
+  project's checks of that build.

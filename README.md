@@ -10,34 +10,30 @@ block drains them, with their peaks, on a 64-bit AXI4-Stream.
 
 ![Floorplan of the routed top](doc/images/lcor_top_floorplan.png)
 
-The picture shows the floorplan of the routed top (run top-route-4): the
+The picture shows the floorplan of the routed top (run top-route-7): the
 4 x 4 tiles over the control strip, with the strip's units coloured, the
 eight code SRAMs along the south edge and the strip repeated below at
-twice the scale. It is drawn by `scripts/floorplan_picture.py` from a
-routed database. The routed layout with its supply mesh is in
-`doc/images/lcor_top_route.png` (`make lcor_top-image`).
+twice the scale. It is drawn by `scripts/floorplan_picture.py` from the
+final database. The routed layout is in `doc/images/lcor_top_route.png`
+(`make lcor_top-image`, same run).
 
-The block is not signed off, and no release has been made. Run
-top-route-5 built both levels from an empty build folder from one commit
-(80fb1cc), the first such build. The tile's whole sign-off run gives
-SIGNOFF PASS (recorded). The top's detailed routing ended with 2 router
-markers (M6 shorts at two tile edges), its ECO stage, part of the flow,
-repaired the hold and slew misses that routing left, and left 72 markers
-of the router's check where it routes nets again beside held wiring. The
-top's sign-off run of that build gives SIGNOFF OPEN, not signed off: 27
-checks pass (setup +6.4 ps, hold +3.2 ps, lvs), and routing (72 markers)
-and drc (17 deck errors) fail, both listed in `signoff/pending`. The project's
-clock window check (`make lcor_top-clock`) fails three of its limits on
-that build, on the strip's early flops.
-
-Run top-route-6 built both levels again from commit 0ee68ae, whose ECO
-stage routes its first round with no net held, so that the router judges
-the kept wiring by all its rules. The tile gave the same figures and
-SIGNOFF PASS, also with the release bars. The top was routed, with the
-same two M6 shorts, whose cause this run found (a drop from M7 to M6 just
-inside a tile's edge). Its ECO stage stopped in the router's third pass
-with DRT-1231 (a pin without access point) and wrote no database, so the
-top's figures below are still those of run top-route-5.
+The block is not signed off, and no release has been made. The tile's
+whole sign-off run gives SIGNOFF PASS (recorded, runs top-route-5 and
+top-route-6, also with the release bars). The top's latest figures come
+from run top-route-7: the stages up to detailed routing of the build of
+commit 0ee68ae (run top-route-6) and the ECO and final stages of commit
+5be68a7, whose ECO stage routes the whole top again after its repair. The
+top's sign-off run gives SIGNOFF FAIL, not signed off: 27 checks pass
+(setup +6.1 ps, hold +7.1 ps, IR drop, lvs, mutants), the deck finds no
+drc error in the windows that it ran on, routing is open with 4 router
+markers (M6 and V6 shorts of two nets at tile 2's west edge), and drc
+fails only because its pending row of run top-route-5 had nothing left
+under it; that row is now removed. The flat timing of both netlists
+misses setup by 15.9 ps (10 paths into tile 15) and hold by 3.7 ps (22
+result-stream outputs), and the project's clock window check fails
+three of its limits. A change of global routing at the cause of the
+edge shorts is on trial and not yet routed (run top-route-7, sections 2
+and 6).
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
@@ -65,31 +61,32 @@ the following table. A run name refers to its record under `runs/`, and
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
 | Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-5    |
 | Top global route                        | 0 overflow, slack met          | 0 overflow, setup -8.0 ps (6 tile inputs), hold +12.3 ps; 96 min (top-route-4: +20.5 ps, +13.5 ps) | top-route-5 |
-| Top setup at SS, routed and signed off  | no negative slack              | +6.4 ps (+15.4 ps in top-eco-2)               | top-route-5    |
-| Top hold, routed and signed off         | no negative slack              | +3.2 ps, worst of SS, TT and FF               | top-route-5    |
-| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-5    |
-| Top clock slew at TT                    | at most 60 ps                  | met (sign-off's clocks check); 29.7 ps in top-eco-2 | top-route-5 |
-| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 23.0 ps and 17.8 ps, latest 377.0 ps against 380 (top-eco-2: 37.5, 30.7 and 389.9 ps) | top-route-5 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 67.9 ps before at SS, 67.3 ps at FF, open | top-route-5  |
-| Flops launching into the first tile row | at most 34 ps before at FF     | up to 73.8 ps before, open                    | top-route-5    |
+| Top setup at SS, routed and signed off  | no negative slack              | +6.1 ps (top-route-5: +6.4 ps)                | top-route-7    |
+| Top hold, routed and signed off         | no negative slack              | +7.1 ps at FF, worst of SS, TT and FF         | top-route-7    |
+| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-7    |
+| Top clock slew at TT                    | at most 60 ps                  | 27.1 ps (sign-off's clocks check)             | top-route-7    |
+| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 23.0 ps and 17.9 ps, latest 377.5 ps against 380 (top-eco-2: 37.5, 30.7 and 389.9 ps) | top-route-7 |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 69.2 ps before at SS, 67.4 ps at FF, open | top-route-7  |
+| Flops launching into the first tile row | at most 34 ps before at FF     | up to 75.2 ps before, open                    | top-route-7    |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
-| SLVT share                              | at most 25% of cells           | 2.0% of 429,639 cells (`make cells`, final)   | top-route-5    |
-| Block clock skew, flat                  | at most 100 ps                 | 103.3 ps at SS, open; 94.3 ps at FF; insertion 578.9 ps against 595; not run on top-route-5 | top-eco-2 |
-| Flat timing of both netlists            | no negative slack              | func: setup -6.4 ps at SS, hold -2.8 ps at FF, open, tile crossings; shift sessions not finished; not run on top-route-5 | top-eco-2 |
-| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV)                           | top-route-5    |
-| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF OPEN, 27 passed, not signed off: 72 router markers (71 router-rule markers in the strip where the ECO routes nets again, one M6 short at tile 2's edge) and 17 drc errors, open; lvs passes | top-route-5 |
+| SLVT share                              | at most 25% of cells           | 2.0% of 429,790 cells (`make cells`, final)   | top-route-7    |
+| Block clock skew, flat                  | at most 100 ps                 | 92.9 ps at SS, 89.9 ps at FF; insertion 566.0 ps against 595 | top-route-7 |
+| Flat timing of both netlists            | no negative slack              | setup -15.9 ps at SS (func, 10 paths into tile 15), hold -3.7 ps at FF (22 result-stream outputs, both modes), open | top-route-7 |
+| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34%                | top-route-7    |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF FAIL, 27 passed, not signed off: 4 router markers at tile 2's west edge, open; drc failed only on a stale pending row (no deck error in its windows, top-route-5: 17), row removed; lvs passes | top-route-7 |
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5 |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` passes on top-route-7 |
 
+The top's figures of run top-route-7 come from the build of commit
+0ee68ae up to detailed routing (run top-route-6) and the ECO and final
+stages of commit 5be68a7 (top sign-off recorded in `runs/signoff.csv`).
 The tile's figures of run top-route-6 come from the build of commit
-0ee68ae, and equal those of top-route-5. The figures of run top-route-5 come from one build of every stage of
-both levels from commit 80fb1cc, with build/ empty (tile and top sign-off
-recorded in `runs/signoff.csv`). The figures of run top-eco-2 come from
-the build of c3ca4a0 up to detailed routing (run top-route-4) and the ECO
-and final stages of commit c74fa03, and those of run top-route-3 from the
-build of e93ed50. Flat timing (`make flat-timing`) was not run on the
-build of top-route-5, as it did not fit in the run's time; its figures
-are those of run top-eco-2.
+0ee68ae, and equal those of top-route-5. The figures of run top-route-5
+come from one build of every stage of both levels from commit 80fb1cc,
+with build/ empty. The figures of run top-eco-2 come from the build of
+c3ca4a0 up to detailed routing (run top-route-4) and the ECO and final
+stages of commit c74fa03, and those of run top-route-3 from the build of
+e93ed50.
 
 ## Known weaknesses
 
@@ -102,11 +99,16 @@ are those of run top-eco-2.
   one H-tree net (`clk_tile_1_0_1`) and with M7 held back by 10% instead
   of 25%. Detailed routing took 78 minutes in run top-route-5 and 95 in
   run top-route-6, and both times ended with 2 M6 shorts of the same nets
-  at the west edges of tiles 2 and 3. Each net leaves its guides for an
-  M7 track just inside the tile's edge and drops to M6 there, and the
-  via's M6 enclosure lies in the tile's M6 obstruction; the tile's
-  abstract leaves the V6 cut free (run top-route-6, section 3). A V6
-  obstruction in a band inside each tile's edge is the fix, not yet made.
+  at the west edges of tiles 2 and 3; the ECO's full routing of run
+  top-route-7 left 4 markers of the same kind at tile 2. The nets run
+  north on an M7 track just inside the tile's edge, because every M7
+  track at the channel's edge is taken, and drop to M6 there, so the
+  via's M6 enclosure lies in the tile's M6 obstruction. V6 obstructions
+  inside the tiles' edges (added by the ECO stage) did not stop it: the
+  global router offers M6 in the gcells that straddle a tile's west or
+  east edge (410 such guides of 210 nets, run top-route-7, section 2).
+  An M6 obstruction over the channel side of those gcells is on trial at
+  global routing and has not been routed.
 - The tiles' clock pins come later against the strip's flops after
   routing than the tree's estimate gives. In run top-route-4 they spread
   over 37.5 ps at SS (limit 30 ps in the specification's windows), the
@@ -126,27 +128,27 @@ are those of run top-eco-2.
   not to none, and cost setup at global routing (+20.5 to -8.0 ps) on
   nets that reach several tiles, where buffers for a later tile load the
   branch to an earlier one.
-- The ECO stage routes the nets it changes with every other net held as
-  fixed wiring, one session a routing round. It clears every instance's
-  pin access before the router runs and detaches the held wires, because
-  the router crashed writing back pin access and dropped held wires, and
-  it extracts only in sessions that write no database, because
-  extraction drops the router's patches (run top-route-4, sections 7 and
-  8). The router does not judge held wiring by the rules of its own line
-  ends and corners, so the nets routed again can break those rules
-  beside it: 90 markers in run top-eco-2 and 72 in run top-route-5. The
-  router's check after each round finds them (84 of sign-off's 84 on run
-  top-route-4), but routing the marked nets again made more (123 and 90),
-  so the stage keeps the round with the fewest and leaves them to
-  sign-off (runs top-eco-2 and top-route-5). Commit 0ee68ae added a
-  first round that holds no net (`TOP_ECO_ROUTE = full`; the flow's
-  default is `held` again, after run top-route-6): every kept net keeps its wiring and
-  guides as its own, and the router checks it and may rip it up. On the
-  routed tile, 40 nets freed so were routed back to 0 markers in 38
-  minutes on 3 threads. On the top its passes read 3,000 and 878
-  markers, and the third stopped with DRT-1231 on a pin of a net that
-  the repair had not changed (run top-route-6), so its effect there is
-  not known; freeing that pin's net and routing again is the next step.
+- The ECO stage repairs the routed top with its own extraction and then,
+  by default (`TOP_ECO_ROUTE = reroute`, since commit 5be68a7), takes the
+  wires off every signal net, keeps the guides and routes the whole top
+  again: 95 minutes on 12 threads in run top-route-7, against about 30
+  for a round that holds the other nets. Held wiring is not judged by the
+  router's line-end and corner rules, so the held round left 72 markers
+  beside it (run top-route-5), and a round that kept every net's wiring
+  as its own stopped at DRT-1231 (run top-route-6); both stay as options
+  (`held`, `full`). As every wire moves, the repair asks for 10 ps of
+  margin; sign-off then read setup +6.1 ps and hold +7.1 ps. The stage
+  clears every instance's pin access before the router runs and extracts
+  only in sessions that write no database, because the router crashed
+  writing back pin access and extraction drops the router's patches (run
+  top-route-4, sections 7 and 8). The mode is set in `mk/lcor_top.mk`;
+  an older `TOP_ECO_ROUTE` line stays in `flow/lcor_top/route.mk` until
+  the stages that sum that file are built again, and the command line
+  overrides it.
+- Routed, the tiles' clock pins arrive 12.7 to 31.8 ps later at FF than
+  global routing estimates, while the tree holds them within 1 ps there
+  (run top-route-7, section 3); the hold that this costs at the tiles'
+  inputs is repaired after routing.
 - A trial repair of the clock trunk in the ECO (repeaters on the root net
   of the H-tree, stronger trunk buffers) brought the tiles' clock pins to
   a spread of 24.5 ps at SS, but the latest pin stayed at 391.4 ps and
