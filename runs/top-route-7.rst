@@ -281,7 +281,19 @@ the model, so the tile's view of the reset input matches the tile's own
 flat timing; the 22 ps between sign-off and flat timing on the reset
 paths into tile 15 (section 5) lies elsewhere.
 
-The release run on the top had not ended when this record was first written.
+``signoff run signoff/lcor_top.toml --release -j 8 --out
+build/signoff/release-lcor_top`` on the same build, with the pending file
+of this run (the drc row removed), took 46 min::
+
+    FAIL  routing      5 of 7 items passed, 781 s
+    PASS  drc          3 of 3 items passed, 2741 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL lcor_top (not signed off): 29 passed; failed: routing; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars an open item fails, so the 4 router markers at
+tile 2 are the release run's only miss; drc passes and the recorded
+figures match. No release was made and nothing was tagged: a fix at the
+markers' cause is on trial (section 6).
 
 Commands: ``make lcor_top-final THREADS=12``, ``signoff run
 signoff/lcor_top.toml -j 12 --record``, ``make lcor_top-clock``, ``make

@@ -28,7 +28,9 @@ top's sign-off run gives SIGNOFF FAIL, not signed off: 27 checks pass
 drc error in the windows that it ran on, routing is open with 4 router
 markers (M6 and V6 shorts of two nets at tile 2's west edge), and drc
 fails only because its pending row of run top-route-5 had nothing left
-under it; that row is now removed. The flat timing of both netlists
+under it; that row is now removed. A run with the release bars on the
+same build, with that row gone, gives SIGNOFF FAIL with routing as its
+only miss (29 passed, drc and record pass). The flat timing of both netlists
 misses setup by 15.9 ps (10 paths into tile 15) and hold by 3.7 ps (22
 result-stream outputs), and the project's clock window check fails
 three of its limits. A change of global routing at the cause of the
