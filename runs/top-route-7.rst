@@ -109,7 +109,8 @@ the M7 tracks between the gcell's outer edge and the tile (four here),
 and when they are taken the detailed router uses one just inside the
 tile. ``scripts/tile_edge_guides.tcl`` counts such guides: in this run's
 ``5_1_grt.odb``, 410 M6 guides of 210 nets straddle a tile's west or east
-edge within the tile's height, among them ``net11681`` of the short at
+edge and overlap the tile's height (288 of 123 nets lie wholly within it,
+section 6), among them ``net11681`` of the short at
 tile 3 in runs top-route-5 and top-route-6 and ``net12177``, one of the
 nets at tile 4's edge in the ECO's early passes. (On ``4_cts.odb``, which
 has no gcell grid, the script stops with an error.)
@@ -243,14 +244,58 @@ side by side, 6 min) on the sign-off run's netlists and parasitics::
 6 Trial at global routing: no M6 into the tiles' edge gcells
 =============================================================
 
-The trial had not ended when this record was first written; its result follows in a later commit of this record.
+The trial ran the top's global routing stage (``make lcor_top-grt
+TOP_CORES=4``, 87 min) in a build folder of its own, from a copy of this
+build's ``4_cts.odb``, with ``grt_setup.tcl`` and ``grt_check.tcl`` as
+committed with this record. Two forms of the change came first:
+
+- Region adjustments of 1.0 on M6 (``set_global_routing_region_adjustment``),
+  first 0.02 um wide at each edge and then spanning the straddling gcell
+  and its channel neighbour: the congestion report, the demand of every
+  layer and the wire length came out the same as without them, to the
+  unit, so they did nothing here. Both trials were stopped.
+- M6 obstructions over the channel side of each straddling gcell, from
+  the gcell's outer edge to the tile's: a session on ``4_cts.odb`` found
+  228 overlaps with the top's M6 supply straps, which in the channels
+  east of tiles 3, 7, 11 and 15 begin 0.43 um from the tile's edge.
+
+The committed form pulls each obstruction back one M6 spacing (72 DBU)
+from any strap that reaches into it. It assumes the gcell grid that the
+global router made in every earlier run (origin 0, step 570 DBU), which
+``grt_check.tcl`` now checks after routing. Against this run's global
+routing (top-route-6's build)::
+
+    Global routing: M6 obstructed in the gcells at the west and east edges of 16 tiles
+
+    ================================  ===============  ===============
+    Figure                            top-route-6      trial
+    ================================  ===============  ===============
+    M6 resources after derating       708,520          695,994
+    Overflow                          0                0
+    Global route wire length          872,687 um       872,322 um
+    Setup WNS / TNS (stage report)    -8.0 / -25.8 ps  -4.9 / -10.4 ps
+    Setup failing endpoints           6                4
+    Hold WNS                          +12.5 ps         +14.4 ps
+    M6 guides straddling an edge      288 of 123 nets  151 of 97 nets
+    ================================  ===============  ===============
+
+The last row is ``scripts/tile_edge_guides.tcl``, counting guides wholly
+within a tile's height (its first count in section 2, 410 guides of 210
+nets, also took guides in the channel rows beside a tile's corners). The
+change halves the drops that global routing asks for at the tiles' edges
+but leaves 151; why the global router still gives M6 to gcells whose M6
+is obstructed on both sides of the tile's edge was not found in this run.
+Both runs needed their 30 extra iterations and the double-width rule
+taken off one tile clock net to reach 0 overflow. Whether the change
+ends the shorts is known only after detailed routing, which was not run.
 
 7 Not run and open
 ==================
 
-- The 4 router markers at tile 2's west edge (section 2). The fix at
-  global routing (section 6) needs the top routed again from global
-  routing, about 4 hours with the ECO.
+- The 4 router markers at tile 2's west edge (section 2). The change at
+  global routing (section 6) is committed and its global route is built;
+  detailed routing, the ECO and sign-off of it, about 3 hours, were not
+  run. It leaves 151 M6 guides at the tiles' edges.
 - Flat timing's setup at tile 15 and hold at the result stream's ports
   (section 5): causes not found.
 - The strip's clock windows (``make lcor_top-clock``, 3 limits), as in

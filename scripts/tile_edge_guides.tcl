@@ -3,7 +3,9 @@
 # ==============================================================================
 
 # Counts the nets whose global route has an M6 guide in a gcell that
-# straddles a tile's west or east edge, within the tile's height. A drop
+# straddles a tile's west or east edge, with the guide wholly within the
+# tile's height (a guide in a channel row beside the tile's corner is not
+# counted). A drop
 # from M7 to M6 in such a gcell is what left the M6 shorts at the tiles'
 # edges after detailed routing. Reads the database in TILE_EDGE_ODB, with
 # the LEF files in TILE_EDGE_LEFS, and prints the count and the first nets.
@@ -53,7 +55,7 @@ foreach net [$block getNets] {
         set box [$guide getBox]
         foreach edge $edges {
             lassign $edge x y1 y2
-            if {[$box xMin] < $x && $x < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+            if {[$box xMin] < $x && $x < [$box xMax] && [$box yMin] >= $y1 && [$box yMax] <= $y2} {
                 incr guides
                 lappend nets [$net getName]
                 break
@@ -65,5 +67,5 @@ if {$guided == 0} {
     error "tile_edge_guides.tcl: no net of [file tail $::env(TILE_EDGE_ODB)] has guides"
 }
 set nets [lsort -unique $nets]
-puts [format "Tile edge guides of %s: %d M6 guides of %d nets straddle a tile's west or east edge (%d nets with guides); first: %s" \
+puts [format "Tile edge guides of %s: %d M6 guides of %d nets straddle a tile's west or east edge within its height (%d nets with guides); first: %s" \
           [file tail $::env(TILE_EDGE_ODB)] $guides [llength $nets] $guided [lrange $nets 0 9]]

@@ -34,8 +34,9 @@ only miss (29 passed, drc and record pass). The flat timing of both netlists
 misses setup by 15.9 ps (10 paths into tile 15) and hold by 3.7 ps (22
 result-stream outputs), and the project's clock window check fails
 three of its limits. A change of global routing at the cause of the
-edge shorts is on trial and not yet routed (run top-route-7, sections 2
-and 6).
+edge shorts is committed and built to global routing, not yet routed
+(run top-route-7, sections 2 and 6), so the next build of the top starts
+from global routing.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
@@ -108,9 +109,11 @@ e93ed50.
   via's M6 enclosure lies in the tile's M6 obstruction. V6 obstructions
   inside the tiles' edges (added by the ECO stage) did not stop it: the
   global router offers M6 in the gcells that straddle a tile's west or
-  east edge (410 such guides of 210 nets, run top-route-7, section 2).
-  An M6 obstruction over the channel side of those gcells is on trial at
-  global routing and has not been routed.
+  east edge (288 such guides of 123 nets within the tiles' height, run
+  top-route-7, section 6). M6 obstructions over the channel side of those
+  gcells (`grt_setup.tcl`, since the commit after a9119a6) took that to
+  151 guides of 97 nets at global routing, with 0 overflow; the top has
+  not been routed with them.
 - The tiles' clock pins come later against the strip's flops after
   routing than the tree's estimate gives. In run top-route-4 they spread
   over 37.5 ps at SS (limit 30 ps in the specification's windows), the
