@@ -65,6 +65,8 @@ top-route-6          0ee68ae  global route  -8.0        -26   +12.5   0 (grt)   
 top-route-6          0ee68ae  detail route  --          --    --      --        2      5,457
 top-route-7          5be68a7  ECO           -28.0 (1)   -28   +7.1    --        9      5,483
 top-route-7          5be68a7  sign-off      +6.1        0     +7.1    --        4+0    5,483
+top-route-8          bfa2e5d  global route  -4.9        -10   +14.4   0 (grt)   --     --
+top-route-8          bfa2e5d  detail route  --          --    --      --        107    --
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -112,3 +114,7 @@ The records of the runs are:
   clock pins at global routing and routed, the cause of the shorts left
   at the tiles' edges in global routing, sign-off, flat timing and the
   project's checks of that build.
+* ``top-route-8.rst``: detailed routing with M6 obstructions at the
+  tiles' edges, which did not converge, and their removal from the flow.
+* ``release-1.0.rst``: release 1.0, not signed off: its commit and build,
+  verdicts, targets, open items and what was not run.

@@ -5,19 +5,6 @@
 source flow/lcor_top/setup.tcl
 source flow/lcor_top/clock_setup.tcl
 
-# The obstructions of grt_setup.tcl at the tiles' edges assume the gcell grid
-# that the global router made in earlier runs.
-set grid [[ord::get_db_block] getGCellGrid]
-if {$grid eq "NULL"} {
-  error "grt_check.tcl: the block has no gcell grid after global routing"
-}
-foreach lines [list [$grid getGridX] [$grid getGridY]] {
-  if {[llength $lines] < 2 || [lindex $lines 0] != $top::gcell_origin ||
-      [lindex $lines 1] - [lindex $lines 0] != $top::gcell_step} {
-    error "grt_check.tcl: gcell grid [lrange $lines 0 1], not origin $top::gcell_origin and step $top::gcell_step as grt_setup.tcl assumes"
-  }
-}
-
 # The hold asked at the tiles' clock pins for the repair (grt_setup.tcl)
 # is reported and then taken off, so that the stage's constraints and
 # every later stage time the tiles without it.

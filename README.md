@@ -17,26 +17,25 @@ twice the scale. It is drawn by `scripts/floorplan_picture.py` from the
 final database. The routed layout is in `doc/images/lcor_top_route.png`
 (`make lcor_top-image`, same run).
 
-The block is not signed off, and no release has been made. The tile's
-whole sign-off run gives SIGNOFF PASS (recorded, runs top-route-5 and
-top-route-6, also with the release bars). The top's latest figures come
-from run top-route-7: the stages up to detailed routing of the build of
-commit 0ee68ae (run top-route-6) and the ECO and final stages of commit
-5be68a7, whose ECO stage routes the whole top again after its repair. The
-top's sign-off run gives SIGNOFF FAIL, not signed off: 27 checks pass
-(setup +6.1 ps, hold +7.1 ps, IR drop, lvs, mutants), the deck finds no
-drc error in the windows that it ran on, routing is open with 4 router
-markers (M6 and V6 shorts of two nets at tile 2's west edge), and drc
-fails only because its pending row of run top-route-5 had nothing left
-under it; that row is now removed. A run with the release bars on the
-same build, with that row gone, gives SIGNOFF FAIL with routing as its
-only miss (29 passed, drc and record pass). The flat timing of both netlists
-misses setup by 15.9 ps (10 paths into tile 15) and hold by 3.7 ps (22
-result-stream outputs), and the project's clock window check fails
-three of its limits. A change of global routing at the cause of the
-edge shorts is committed and built to global routing, not yet routed
-(run top-route-7, sections 2 and 6), so the next build of the top starts
-from global routing.
+**The block is not signed off.** Release 1.0 (tag `v1.0`, see Release
+below) hands over the best measured design with its one open sign-off
+item. The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
+top-route-5 and top-route-6, also with the release bars). The top's
+figures come from run top-route-7: the stages up to detailed routing of
+the build of commit 0ee68ae (run top-route-6) and the ECO and final stages
+of commit 5be68a7, whose ECO stage routes the whole top again after its
+repair. The top's sign-off run gives SIGNOFF FAIL, not signed off: 27
+checks pass (setup +6.1 ps, hold +7.1 ps, IR drop, lvs, mutants), the
+deck finds no drc error in the windows that it ran on, and routing is
+open with 4 router markers (M6 and V6 shorts of two nets at tile 2's west
+edge); drc failed only on a stale pending row, since removed. A run with
+the release bars on the same build gives SIGNOFF FAIL with routing as its
+only miss (29 passed, drc and record pass). The flat timing of both
+netlists misses setup by 15.9 ps (10 paths into tile 15) and hold by 3.7
+ps (22 result-stream outputs), and the project's clock window check fails
+three of its limits. M6 obstructions at the tiles' edges, the fourth
+attempt at the routing markers, did not converge in detailed routing
+(run top-route-8, 107 markers) and are taken out of the flow again.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
@@ -111,9 +110,10 @@ e93ed50.
   global router offers M6 in the gcells that straddle a tile's west or
   east edge (288 such guides of 123 nets within the tiles' height, run
   top-route-7, section 6). M6 obstructions over the channel side of those
-  gcells (`grt_setup.tcl`, since the commit after a9119a6) took that to
-  151 guides of 97 nets at global routing, with 0 overflow; the top has
-  not been routed with them.
+  gcells took that to 151 guides of 97 nets at global routing, with 0
+  overflow, but the detailed router keeps to them too and stayed at 107
+  to 119 markers from its 22nd pass on, all at the tiles' edges (run
+  top-route-8); they are out of the flow again.
 - The tiles' clock pins come later against the strip's flops after
   routing than the tree's estimate gives. In run top-route-4 they spread
   over 37.5 ps at SS (limit 30 ps in the specification's windows), the
@@ -177,6 +177,15 @@ e93ed50.
   the reason that no port behaviour differs. The top's sign-off run of
   top-route-4 passed its coverage, gate-level and mutant checks on the
   changed bench, and `make fourstate` passed on it.
+
+## Release
+
+Release 1.0 is the commit tagged `v1.0`, which adds `runs/release-1.0.rst`.
+It is not signed off: the top's routing keeps 4 router markers, and flat
+timing misses as given above. Its flow files equal those of commit
+a9119a6, and its figures are those of run top-route-7 (tile: run
+top-route-6). The record gives every target against its figure, the open
+items with their reasons, and what was not run.
 
 ## Layout of the repository
 
