@@ -650,9 +650,11 @@ five points 3.2 um apart along its strap.
 ================
 
 The top's port budgets are set by the customer's requirements and counted
-from the mean clock arrival at the registers. They are given in the
-following table with the time left inside the block after the 28 ps setup
-uncertainty.
+from the mean clock arrival at the top's own registers, the strip's; the
+tiles and SRAMs are macros at the top and their registers do not count.
+Flat timing of both netlists counts from the same register that sign-off
+takes as nearest that mean. They are given in the following table with the
+time left inside the block after the 28 ps setup uncertainty.
 
 =====  =======  ==========  ===============================================
 Mode   Outside  Inside      Ports

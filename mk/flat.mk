@@ -17,8 +17,10 @@ FLAT_TOP_SPEF_FF   ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
 FLAT_TILE_NETLIST  ?= $(FLAT_TILE_RUN)/layout/final.v
 FLAT_TILE_SPEF_SS  ?= $(FLAT_TILE_RUN)/parasitics/SS.spef
 FLAT_TILE_SPEF_FF  ?= $(FLAT_TILE_RUN)/parasitics/FF.spef
-FLAT_SDC_func      ?= constraints/lcor_top_func.sdc
-FLAT_SDC_shift     ?= constraints/lcor_top_shift.sdc
+# The constraints as sign-off resolved them for each mode and corner, in ns,
+# so that the port budgets count from sign-off's own reference register
+FLAT_SDC_UNITS     ?= ns
+flat_sdc            = $(FLAT_TOP_RUN)/timing/$(1)/$(2)/effective.sdc
 
 # Set to 1 where the top SPEF is an estimate, which no verdict may pass on
 FLAT_TOP_SPEF_ESTIMATED ?= 0
@@ -56,7 +58,8 @@ flat-timing-$(1)-$(2):
 	@mkdir -p $(FLAT_OUT)/$(1)/$(2)
 	@echo "Flat timing $(1) $(2), log in $(FLAT_OUT)/$(1)/$(2)/flat_timing.log"
 	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SESSION_DIR=$(FLAT_OUT)/$(1)/$(2) \
-	  FLAT_SDC=$(FLAT_SDC_$(1)) FLAT_LIBRARIES='$(FLAT_LIBRARIES_$(2))' \
+	  FLAT_SDC=$(or $(FLAT_SDC_$(1)),$(call flat_sdc,$(1),$(2))) FLAT_SDC_UNITS=$(if $(FLAT_SDC_$(1)),ps,$(FLAT_SDC_UNITS)) \
+	  FLAT_LIBRARIES='$(FLAT_LIBRARIES_$(2))' \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 	  FLAT_TOP_SPEF_ESTIMATED=$(FLAT_TOP_SPEF_ESTIMATED) \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF_$(2)) \
@@ -93,6 +96,7 @@ flat-timing-dev:
 	  openroad -no_init -exit -threads $(FLAT_THREADS) scripts/flat_timing_netlist.tcl \
 	  > $(FLAT_DEV_OUT)/netlist.log 2>&1 || { tail -20 $(FLAT_DEV_OUT)/netlist.log; exit 1; }
 	@$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(FLAT_DEV_OUT) \
+	  FLAT_SDC_func=constraints/lcor_top_func.sdc FLAT_SDC_shift=constraints/lcor_top_shift.sdc \
 	  FLAT_TOP_NETLIST=$(FLAT_DEV_OUT)/lcor_top.v \
 	  FLAT_TOP_SPEF_SS=$(FLAT_DEV_OUT)/lcor_top_estimate.spef \
 	  FLAT_TOP_SPEF_FF=$(FLAT_DEV_OUT)/lcor_top_estimate.spef \

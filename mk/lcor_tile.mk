@@ -16,7 +16,7 @@ TILE_CORES ?= 6
 # Every stage after synthesis reads these. The clock tree and routing stages
 # read their own settings too.
 TILE_COMMON = $(TILE_CONFIG) $(TILE_SDC) $(TILE_FLOW)/setup.tcl \
-              $(filter-out flow/lib/clock.tcl flow/lib/abstract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+              $(filter-out flow/lib/clock.tcl flow/lib/abstract.tcl flow/lib/fold_derates.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 TILE_LATER  = $(TILE_COMMON) flow/lib/clock.tcl $(TILE_CTS) $(TILE_ROUTE)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command
@@ -154,7 +154,7 @@ TILE_VIEW_STAGE  ?= $(call tile_newest,3_place 4_cts 5_route 6_final)
 TILE_VIEW_ODB     = $(TILE_OUT)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_CORNERS = slow typical fast
 
-$(eval $(call tile_stamp,views,$(TILE_LATER) $(TILE_FLOW)/views.tcl flow/lib/abstract.tcl,$(TILE_VIEW_ODB)))
+$(eval $(call tile_stamp,views,$(TILE_LATER) $(TILE_FLOW)/views.tcl flow/lib/abstract.tcl flow/lib/fold_derates.tcl,$(TILE_VIEW_ODB)))
 
 # The views are written to a folder of their own and then take the old
 # one's place, so that a top run in progress never finds them half written.

@@ -54,7 +54,7 @@ TOP_TOOLS := $(shell openroad -version 2>/dev/null; yosys -V 2>/dev/null)
 # Every stage after synthesis reads these, the tile's views among them. The
 # clock tree and routing stages read their own settings too.
 TOP_COMMON = $(TOP_CONFIG) $(TOP_SDC) $(TOP_TILE) $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/units.tcl \
-             $(TOP_FLOW)/floorplan_plan.tcl $(filter-out flow/lib/clock.tcl flow/lib/abstract.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+             $(TOP_FLOW)/floorplan_plan.tcl $(filter-out flow/lib/clock.tcl flow/lib/abstract.tcl flow/lib/fold_derates.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 TOP_LATER  = $(TOP_COMMON) $(TOP_CTS) $(TOP_ROUTE) flow/lib/clock.tcl $(TOP_FLOW)/clock_setup.tcl \
              $(TOP_FLOW)/fastroute.tcl
 
@@ -225,7 +225,7 @@ $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds &: $(TOP_STAMPS)/final.sum
 TOP_VIEWS        = $(TOP_OUT)/views
 TOP_VIEW_CORNERS = slow fast
 
-$(eval $(call top_stamp,views,$(TOP_LATER) $(TOP_FLOW)/views.tcl flow/lib/abstract.tcl,$(TOP_OUT)/6_final.odb))
+$(eval $(call top_stamp,views,$(TOP_LATER) $(TOP_FLOW)/views.tcl flow/lib/abstract.tcl flow/lib/fold_derates.tcl,$(TOP_OUT)/6_final.odb))
 
 $(TOP_VIEWS)/lcor_top.lef $(TOP_VIEW_CORNERS:%=$(TOP_VIEWS)/lcor_top_%.lib) &: $(TOP_STAMPS)/views.sum
 	rm -rf $(TOP_VIEWS).new

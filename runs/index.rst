@@ -65,6 +65,7 @@ top-route-6          0ee68ae  global route  -8.0        -26   +12.5   0 (grt)   
 top-route-6          0ee68ae  detail route  --          --    --      --        2      5,457
 top-route-7          5be68a7  ECO           -28.0 (1)   -28   +7.1    --        9      5,483
 top-route-7          5be68a7  sign-off      +6.1        0     +7.1    --        4+0    5,483
+flat-2               5be68a7  flat timing   -15.9       -56   -3.7    --        --     --
 top-route-8          bfa2e5d  global route  -4.9        -10   +14.4   0 (grt)   --     --
 top-route-8          bfa2e5d  detail route  --          --    --      --        107    --
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
@@ -118,3 +119,7 @@ The records of the runs are:
   tiles' edges, which did not converge, and their removal from the flow.
 * ``release-1.0.rst``: release 1.0, not signed off: its commit and build,
   verdicts, targets, open items and what was not run.
+* ``flat-2.rst``: the causes of the two flat timing misses of run
+  top-route-7, the derates folded into the views' constraints, the model
+  check judged with derates, and flat timing on sign-off's resolved
+  constraints.

@@ -224,10 +224,33 @@ puts "Parasitics read: top [expr {$top_spef eq "" ? "none" : [file tail $top_spe
 
 elapsed "parasitics"
 
+# The constraints are those that sign-off resolved for this mode and corner
+# (its effective SDC), so that every port budget counts from sign-off's own
+# reference register. The project's SDC, resolved here, takes the mean clock
+# arrival over every register of the flat design, the tiles' 44,848 among
+# them, where sign-off and the integration notes take the strip's registers:
+# at FF its reference was a tile register 46 ps later than sign-off's (run
+# top-route-7). A development run, before sign-off, reads the project's SDC.
+# write_sdc gives the effective SDC in ns, and the session's commands are
+# in ps again after it.
+set sdc_units [expr {[info exists ::env(FLAT_SDC_UNITS)] ? $::env(FLAT_SDC_UNITS) : "ps"}]
+if {$sdc_units ni {ps ns}} {
+    verdict 0 "FLAT_SDC_UNITS is $sdc_units, neither ps nor ns"
+    finish
+}
 set ::clock_tree_built 1
+set_cmd_units -time $sdc_units -capacitance fF -resistance kohm
 strict_names {
     source $sdc
 }
+set_cmd_units -time ps -capacitance fF -resistance kohm
+set period [get_property [get_clocks clk] period]
+if {abs($period - 941) > 0.01} {
+    verdict 0 "clock period reads $period ps after [file tail $sdc] in $sdc_units, not 941 ps"
+    finish
+}
+puts "Constraints: $sdc ($sdc_units)"
+record constraints $sdc
 
 elapsed "constraints"
 

@@ -42,6 +42,7 @@ foreach mode $modes {
                 verdict     { if {[lindex $fields 1] eq "FAIL"} { lappend failures "$session: [lindex $fields 2]" } }
                 development { dict set development [lindex $fields 1] 1 }
                 session     { set word [lindex $fields 1] }
+                constraints { }
                 end         { set ended 1 }
                 default     { lappend failures "$session: unread result line '$line'" }
             }

@@ -113,11 +113,13 @@ set data_inputs [lmap port [all_inputs] {expr {[get_full_name $port] eq "clk" ? 
 set_input_delay  0 -clock clk $data_inputs
 set_output_delay 0 -clock clk [all_outputs]
 
-# As in the constraints, rst_n has no hold check: a hold miss at the reset
-# synchronizer's first stage delays the reset by one cycle at most, which
-# the second stage absorbs. The views are written with that exception.
+# As in the top's constraints, its rst_n has no hold check: a hold miss at
+# the reset synchronizer's first stage delays the reset by one cycle at
+# most, which the second stage absorbs. The views are written with that
+# exception. The tile's rst_n comes from that synchronizer and is timed
+# like its other inputs, hold included.
 set reset [get_ports -quiet rst_n]
-if {[llength $reset]} {
+if {$design eq "lcor_top" && [llength $reset]} {
     set_false_path -hold -from $reset
 }
 set_operating_conditions -analysis_type on_chip_variation

@@ -68,6 +68,11 @@ def interface_of(port, direction, interfaces):
     return None
 
 
+# The SoC times a model with its own derates, which apply to the model's
+# delay arcs and not to its setup and hold constraints; the views fold the
+# level's derates into those constraints. So each figure is judged with the
+# sign-off derates on both sides, and the difference without them, where the
+# folded constraints stand apart by design, is given for reference only.
 def compare(corner, flat, model, tolerance, interfaces, problems):
     lines = []
     if set(flat) != set(model):
@@ -89,43 +94,45 @@ def compare(corner, flat, model, tolerance, interfaces, problems):
         estimate = any(flat[port]["sram"] for port in ports)
         for column in ("late", "early"):
             label, pick = FIGURES[(kind, column)]
+            derated = column + "_derated"
             timed = [port for port in ports
-                     if flat[port][column] is not None or model[port][column] is not None]
+                     if any(side[port][key] is not None for side in (flat, model) for key in (column, derated))]
             if not timed:
                 lines.append((name, label, None, None, None, None, None, estimate))
                 continue
-            missing = [port for port in timed if flat[port][column] is None or model[port][column] is None]
+            missing = [port for port in timed
+                       if any(side[port][key] is None for side in (flat, model) for key in (column, derated))]
             if missing:
                 problems.append(f"{corner}: {name} {label} has a path on one side only, at {missing[:3]}")
                 continue
-            flat_value = pick(flat[port][column] for port in timed)
-            model_value = pick(model[port][column] for port in timed)
-            port_worst = max(timed, key=lambda port: abs(model[port][column] - flat[port][column]))
-            port_difference = model[port_worst][column] - flat[port_worst][column]
-            derated = column + "_derated"
-            derated_difference = (pick(model[port][derated] for port in timed)
-                                  - pick(flat[port][derated] for port in timed))
+            flat_value = pick(flat[port][derated] for port in timed)
+            model_value = pick(model[port][derated] for port in timed)
+            port_worst = max(timed, key=lambda port: abs(model[port][derated] - flat[port][derated]))
+            port_difference = model[port_worst][derated] - flat[port_worst][derated]
+            underated_difference = (pick(model[port][column] for port in timed)
+                                    - pick(flat[port][column] for port in timed))
             if abs(port_difference) > tolerance:
                 problems.append(f"{corner}: {name} {label} differs by {port_difference:+.1f} ps at {port_worst}, "
                                 f"tolerance {tolerance} ps")
             lines.append((name, label, flat_value, model_value, model_value - flat_value,
-                          port_difference, derated_difference, estimate))
+                          port_difference, underated_difference, estimate))
     return lines
 
 
 def render(corner, lines):
-    headers = ["Interface", "Figure", "Flat", "Model", "Difference", "Worst port", "Derated"]
+    headers = ["Interface", "Figure", "Flat", "Model", "Difference", "Worst port", "Underated"]
     cells = []
-    for name, label, flat_value, model_value, difference, port_difference, derated, estimate in lines:
+    for name, label, flat_value, model_value, difference, port_difference, underated, estimate in lines:
         def number(value, signed=False):
             if value is None:
                 return "--"
             return f"{value:+.1f}" if signed else f"{value:.1f}"
         cells.append([name + (" (est.)" if estimate else ""), label, number(flat_value), number(model_value),
-                      number(difference, True), number(port_difference, True), number(derated, True)])
+                      number(difference, True), number(port_difference, True), number(underated, True)])
     widths = [max(len(headers[i]), *(len(row[i]) for row in cells)) for i in range(len(headers))]
     rule = "  ".join("=" * width for width in widths)
-    text = [f"{corner}, ps", "", rule, "  ".join(h.ljust(w) for h, w in zip(headers, widths)).rstrip(), rule]
+    text = [f"{corner}, ps, with the sign-off derates", "", rule,
+            "  ".join(h.ljust(w) for h, w in zip(headers, widths)).rstrip(), rule]
     text += ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in cells]
     text += [rule, ""]
     return "\n".join(text)
@@ -157,7 +164,8 @@ def main():
     if problems:
         print(f"FAIL {arguments.level} timing models against flat timing: {len(problems)} problems")
         return 1
-    print(f"PASS {arguments.level} timing models within {arguments.tolerance:g} ps of flat timing at every port")
+    print(f"PASS {arguments.level} timing models within {arguments.tolerance:g} ps of flat timing at every port, "
+          "both with the sign-off derates")
     return 0
 
 

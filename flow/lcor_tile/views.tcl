@@ -4,6 +4,7 @@
 
 source flow/lcor_tile/setup.tcl
 source flow/lib/abstract.tcl
+source flow/lib/fold_derates.tcl
 
 set corner     $::env(TILE_VIEW_CORNER)
 set source_odb $::env(TILE_VIEW_ODB)
@@ -73,3 +74,13 @@ if {$corner eq "slow"} {
   source $::env(SCRIPTS_DIR)/util.tcl
   write_verilog -remove_cells [find_physical_only_masters] $view_dir/lcor_tile.v
 }
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+
+# The model's setup and hold constraints get the derates of the tile's
+# constraints, which write_timing_model leaves out (fold_derates.tcl). This
+# leaves the session underated, so it comes after every timed figure and
+# after the constraints are written.
+fold_derates $view_dir/lcor_tile_$corner.lib clk

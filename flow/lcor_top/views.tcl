@@ -4,6 +4,7 @@
 
 source flow/lcor_top/setup.tcl
 source flow/lib/abstract.tcl
+source flow/lib/fold_derates.tcl
 source flow/lib/clock.tcl
 
 set corner     $::env(TOP_VIEW_CORNER)
@@ -109,3 +110,22 @@ if {$corner eq "slow"} {
     check_abstract $view_dir/lcor_top.lef M9
     write_sdc -no_timestamp $view_dir/lcor_top.sdc
 }
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+# The model's setup and hold constraints get the derates of the block's
+# constraints, the SRAMs' 10% among them, which write_timing_model leaves
+# out (fold_derates.tcl). The tiles' share comes with their own views. This
+# leaves the session underated, so it comes after every timed figure and
+# after the constraints are written.
+#
+# The constraints time rst_n by a maximum delay that ignores the clock tree,
+# but write_timing_model gives the pin a setup arc against the clock pin
+# with the tree. Its margin is taken without that exception, as its arc is
+# (24 ps at SS against 3 ps with it, run flat-2). The pin keeps no hold
+# check, as in the view.
+unset_path_exceptions -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+fold_derates $view_dir/lcor_top_$corner.lib clk

@@ -36,6 +36,12 @@ ps (22 result-stream outputs), and the project's clock window check fails
 three of its limits. M6 obstructions at the tiles' edges, the fourth
 attempt at the routing markers, did not converge in detailed routing
 (run top-route-8, 107 markers) and are taken out of the flow again.
+The causes of both flat timing misses were found after that build (run
+flat-2): the timing views left the derates out of their setup and hold
+constraints, and flat timing took its port reference over the tiles'
+registers too. Both are fixed in the flow since release 1.0, which
+changes the tile's views and so rebuilds the top from synthesis; no
+build of the top has them yet.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
@@ -160,11 +166,17 @@ e93ed50.
   the strip's early flops at 77.1 ps, so it is not part of the flow (run
   top-eco-2, section 5).
 - The hand-off gives each level a late and an early timing model at SS
-  and FF, which the SoC must read as max and min libraries. With both,
-  every port of the top is within 7.7 ps of flat timing (run handoff-2).
-  The top's own flow and sign-off still read the tile's late model alone,
-  so hold at top registers fed by tile outputs reads up to about 10.6 ps
-  optimistic at FF there; flat timing of both netlists covers it.
+  and FF, which the SoC must read as max and min libraries. Since release
+  1.0 the views fold each level's derates into their setup and hold
+  constraints (`flow/lib/fold_derates.tcl`), which `write_timing_model`
+  leaves out, and the models' check judges them with the derates on both
+  sides: on the databases of run top-route-7 every port of the top is
+  within 7.9 ps of flat timing and every port of the tile within 6.6 ps
+  (run flat-2). Release 1.0's models are without the fold, up to 47.6 ps
+  optimistic at the top's scan enable. The top's own flow and sign-off
+  read the tile's late model alone, so hold at top registers fed by tile
+  outputs reads up to about 10.6 ps optimistic at FF there; flat timing
+  of both netlists covers it.
 - The drain takes 640 cycles at PIXELS = 6, so the SoC must leave a guard
   time of at least 640 cycles between rows, against the requirements'
   figure of about 400 cycles, which belongs to 4 macro-pixels (review row
@@ -180,7 +192,7 @@ e93ed50.
 
 ## Release
 
-Release 1.0 is the commit tagged `v1.0`, which adds `runs/release-1.0.rst`.
+Release 1.0 is commit 37e8078, tagged `v1.0`, which adds `runs/release-1.0.rst`.
 It is not signed off: the top's routing keeps 4 router markers, and flat
 timing misses as given above. Its flow files equal those of commit
 a9119a6, and its figures are those of run top-route-7 (tile: run
