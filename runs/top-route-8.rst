@@ -77,9 +77,16 @@ Change
 ``grt_setup.tcl`` and ``grt_check.tcl`` go back to their text of a9119a6,
 the flow of run top-route-7, whose build gave the best routed result (4
 markers, sign-off setup +6.1 ps and hold +7.1 ps). The release is made on
-that flow (``runs/release-1.0.rst``). A form that steers only the global
-router, with the obstructions taken off again before the route stage
-reads the database, is the next attempt; it was not built here.
+that flow (``runs/release-1.0.rst``). The next attempt, committed after
+the release, lets the obstructions steer only the global router:
+``grt_check.tcl`` takes exactly the 32 that ``grt_setup.tcl`` made off
+the database before the stage writes it. On this run's ``5_1_grt.odb``
+the procedure took all 32 off and left no M6 obstruction, and given one
+box that the database does not hold it stopped::
+
+    grt_check.tcl: 1 edge obstructions of grt_setup.tcl not found
+
+That form has not been built.
 
 Commands: ``make lcor_top-final THREADS=12`` (stopped), and a reading of
 the router's report of the 35th pass.

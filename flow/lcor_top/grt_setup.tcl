@@ -50,6 +50,90 @@ detailed_placement
 # on M6 after 30 extra iterations). M7 keeps a tenth instead.
 set_global_routing_layer_adjustment M7 0.10
 
+# M6 at the tiles' west and east edges
+# A gcell (0.57 um) that straddles a tile's west or east edge offers the
+# global router M6 capacity from the channel side, so a net may drop from
+# M7 to M6 there. The detailed router can place that via only on the few
+# M7 tracks between the gcell's outer side and the tile's edge, and where
+# other nets held them it used a track just inside the tile, whose VIA67
+# then put M6 into the tile's obstruction (runs top-route-3 to top-route-7:
+# M6 shorts of the nets 23142, 23143 and 11681 at tiles 2 and 3, where
+# every M7 track at the channel's edge was taken from y = 50 to 135 um).
+# An M6 obstruction over the channel side of each straddling gcell, along
+# the tile's height and clear of the top's M6 supply straps, leaves those
+# gcells no M6 for the global router, so that its guides drop to M6 in
+# gcells wholly in the channel. A region adjustment of the global router did
+# not serve: with regions inside one gcell, or spanning the straddling
+# gcell and its neighbour, global routing came out the same to the unit.
+# A horizontal M6 wire cannot cross a tile anyway. The global router
+# makes its gcell grid only when it starts, so the obstructions use the
+# grid that it made in every earlier run (origin 0, step 570 DBU), and
+# grt_check.tcl stops the stage if the grid differs.
+# The detailed router keeps to the obstructions too, and with them it stayed
+# at 107 markers at the tiles' edges (run top-route-8), so grt_check.tcl
+# takes them off again before the stage writes its database: they steer the
+# global router's guides alone.
+namespace eval top {
+  variable gcell_origin 0
+  variable gcell_step   570
+  variable edge_obstructions {}
+}
+
+proc top::tile_edge_m6_obstructions {} {
+  set block  [ord::get_db_block]
+  set layer  [[ord::get_db_tech] findLayer M6]
+  set step   $top::gcell_step
+  set origin $top::gcell_origin
+  set added  0
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+        lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+      }
+    }
+  }
+  if {[llength $straps] == 0} {
+    error "grt_setup.tcl: no M6 supply straps in the block"
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lcor_tile"} continue
+    set box [$inst getBBox]
+    foreach {edge outward} [list [$box xMin] -1 [$box xMax] 1] {
+      if {($edge - $origin) % $step == 0} {
+        error "grt_setup.tcl: a tile edge at x = $edge DBU lies on a gcell edge"
+      }
+      # Outer side of the gcell that holds the edge, pulled back by one M6
+      # spacing (72 DBU) from the top's M6 supply straps that reach into it
+      set low [expr {$origin + (($edge - $origin) / $step) * $step}]
+      set outer [expr {$outward < 0 ? $low : $low + $step}]
+      foreach wire $straps {
+        lassign $wire x1 y1 x2 y2
+        if {$y2 <= [$box yMin] || $y1 >= [$box yMax]} continue
+        if {$outward > 0 && $x1 < $outer && $x2 > $edge} {
+          set outer [expr {min($outer, $x1 - 72)}]
+        } elseif {$outward < 0 && $x2 > $outer && $x1 < $edge} {
+          set outer [expr {max($outer, $x2 + 72)}]
+        }
+      }
+      if {($outer - $edge) * $outward <= 0} {
+        error "grt_setup.tcl: no room for an M6 obstruction at the tile edge x = $edge DBU"
+      }
+      set rect [list [expr {min($outer, $edge)}] [$box yMin] [expr {max($outer, $edge)}] [$box yMax]]
+      odb::dbObstruction_create $block $layer {*}$rect
+      lappend top::edge_obstructions $rect
+      incr added
+    }
+  }
+  if {$added != 32} {
+    error "grt_setup.tcl: $added tile edges, 32 expected"
+  }
+  puts "Global routing: M6 obstructed in the gcells at the west and east edges of 16 tiles"
+}
+top::tile_edge_m6_obstructions
+
 # Hold at the tiles' inputs
 # Routing moves the tiles' clock pins later against the strip's flops than
 # the tree's estimate gives: up to 35 ps at SS after the routing of run

@@ -35,7 +35,9 @@ netlists misses setup by 15.9 ps (10 paths into tile 15) and hold by 3.7
 ps (22 result-stream outputs), and the project's clock window check fails
 three of its limits. M6 obstructions at the tiles' edges, the fourth
 attempt at the routing markers, did not converge in detailed routing
-(run top-route-8, 107 markers) and are taken out of the flow again.
+(run top-route-8, 107 markers); since release 1.0 they steer global
+routing alone and are taken off before detailed routing, which has not
+been built.
 The causes of both flat timing misses were found after that build (run
 flat-2): the timing views left the derates out of their setup and hold
 constraints, and flat timing took its port reference over the tiles'
@@ -119,7 +121,10 @@ e93ed50.
   gcells took that to 151 guides of 97 nets at global routing, with 0
   overflow, but the detailed router keeps to them too and stayed at 107
   to 119 markers from its 22nd pass on, all at the tiles' edges (run
-  top-route-8); they are out of the flow again.
+  top-route-8). Since release 1.0 the global routing stage takes them
+  off again before it writes its database (`grt_check.tcl`), so that
+  they steer only the global router's guides; that form has not been
+  built.
 - The tiles' clock pins come later against the strip's flops after
   routing than the tree's estimate gives. In run top-route-4 they spread
   over 37.5 ps at SS (limit 30 ps in the specification's windows), the
