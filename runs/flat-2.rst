@@ -187,29 +187,35 @@ Each flat session now reads the constraints as sign-off resolved them for
 its mode and corner, the effective SDC of the sign-off run, in ns, so that
 every port counts from sign-off's own reference register. The session
 sets the command units to ns for that file, back to ps after it, and
-stops unless the clock's period then reads 941 ps. The development run,
-before sign-off, still reads the project's SDC. Run with the units set
-wrongly to ps on the effective SDC, the session stopped::
+stops unless the clock's period then equals the one in the project's SDC
+of the mode (941 ps in ``func``, 10 ns in ``shift``). The development
+run, before sign-off, still reads the project's SDC. A first version
+compared with 941 ps in every mode and so stopped both ``shift``
+sessions; run with the units set wrongly to ps on the effective SDC, the
+session stopped::
 
     FAIL clock period reads 0.941000 ps after effective.sdc in ps, not 941 ps
 
 Result
 ------
 
-``func`` at SS and FF with the change (``make flat-timing-func-SS
-flat-timing-func-FF`` on run top-route-7's sign-off run, 3 threads):
+The four sessions with the change (``make flat-timing-func-SS`` and the
+others, two at a time on 3 threads each, on run top-route-7's sign-off
+runs), and ``scripts/flat_timing_summary.tcl``::
 
-==============  ============  ============
-Figure          Before        After
-==============  ============  ============
-SS setup WNS    -15.9 ps      -15.9 ps
-SS hold WNS     +13.4 ps      +13.4 ps
-FF setup WNS    +204.6 ps     +254.0 ps
-FF hold WNS     -3.7 ps       +1.1 ps (tile boundary)
-==============  ============  ============
+    session          setup WNS    setup TNS     hold WNS     hold TNS  insertion   block skew    tile skew
+    func SS              -15.9        -55.6         13.4          0.0      566.0         92.9         24.2
+    func FF              254.0          0.0          1.1          0.0      418.8         89.9         27.6
+    shift SS             878.8          0.0         13.4          0.0      566.0         92.9         24.2
+    shift FF             908.1          0.0          1.1          0.0      418.8         89.9         27.6
+    FAIL func SS: setup WNS -15.9 ps at SS in func, limit 0 ps
+    FLAT TIMING FAIL: 1 faults
 
-Insertion (566.0 ps), block skew (92.9 ps) and tile skew (24.2 ps) are
-unchanged at SS. The ``shift`` sessions were not run with the change.
+Against run top-route-7 the hold miss at FF is gone (-3.7 to +1.1 ps,
+the tile boundary's worst path in both modes) and setup at FF in
+``func`` rose from 204.6 to 254.0 ps, since the inputs now count from an
+earlier register. The setup miss at SS stays until the top is built with
+the folded tile views (section 1).
 
 3 What is open
 ==============
@@ -229,6 +235,7 @@ and ``scripts/handoff_early.tcl`` run through the flow's ``run`` target
 into scratch folders, ``scripts/handoff_model_check.tcl`` and
 ``scripts/handoff_model_table.py`` on those models against run
 handoff-2's flat figures (the tile's also again with the script as
-committed here), and ``make flat-timing-func-SS flat-timing-func-FF``
-with ``FLAT_TOP_RUN`` and ``FLAT_TILE_RUN`` on run top-route-7's sign-off
-runs. The scripts are those committed with this record.
+committed here), and the four flat sessions with ``FLAT_TOP_RUN`` and
+``FLAT_TILE_RUN`` on run top-route-7's sign-off runs. The scripts are
+those committed with this record and the period check of the commit
+after it.

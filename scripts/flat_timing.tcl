@@ -244,9 +244,17 @@ strict_names {
     source $sdc
 }
 set_cmd_units -time ps -capacitance fF -resistance kohm
+set project_sdc constraints/lcor_top_$mode.sdc
+set channel [open $project_sdc]
+set project_text [read $channel]
+close $channel
+if {![regexp {create_clock\s+-name\s+clk\s+-period\s+([0-9.]+)} $project_text -> expected_period]} {
+    verdict 0 "no clock period of clk found in $project_sdc"
+    finish
+}
 set period [get_property [get_clocks clk] period]
-if {abs($period - 941) > 0.01} {
-    verdict 0 "clock period reads $period ps after [file tail $sdc] in $sdc_units, not 941 ps"
+if {abs($period - $expected_period) > 0.01} {
+    verdict 0 "clock period reads $period ps after [file tail $sdc] in $sdc_units, not $expected_period ps as in $project_sdc"
     finish
 }
 puts "Constraints: $sdc ($sdc_units)"
