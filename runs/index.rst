@@ -68,6 +68,8 @@ top-route-7          5be68a7  sign-off      +6.1        0     +7.1    --        
 flat-2               5be68a7  flat timing   -15.9       -56   -3.7    --        --     --
 top-route-8          bfa2e5d  global route  -4.9        -10   +14.4   0 (grt)   --     --
 top-route-8          bfa2e5d  detail route  --          --    --      --        107    --
+top-route-9          d234a18  clock tree    +11.8       0     +13.4   --        --     4,479
+top-route-9          d234a18  global route  -3.0        -8    +10.7   0 (grt)   --     5,455
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -123,3 +125,5 @@ The records of the runs are:
   top-route-7, the derates folded into the views' constraints, the model
   check judged with derates, and flat timing on sign-off's resolved
   constraints.
+* ``top-route-9.rst``: the top built again with the folded tile views and
+  the edge obstructions for global routing alone, to global routing.

@@ -31,19 +31,19 @@ open with 4 router markers (M6 and V6 shorts of two nets at tile 2's west
 edge); drc failed only on a stale pending row, since removed. A run with
 the release bars on the same build gives SIGNOFF FAIL with routing as its
 only miss (29 passed, drc and record pass). The flat timing of both
-netlists misses setup by 15.9 ps (10 paths into tile 15) and hold by 3.7
-ps (22 result-stream outputs), and the project's clock window check fails
-three of its limits. M6 obstructions at the tiles' edges, the fourth
-attempt at the routing markers, did not converge in detailed routing
-(run top-route-8, 107 markers); since release 1.0 they steer global
-routing alone and are taken off before detailed routing, which has not
-been built.
-The causes of both flat timing misses were found after that build (run
-flat-2): the timing views left the derates out of their setup and hold
-constraints, and flat timing took its port reference over the tiles'
-registers too. Both are fixed in the flow since release 1.0, which
-changes the tile's views and so rebuilds the top from synthesis; no
-build of the top has them yet.
+netlists misses setup by 15.9 ps at SS (10 paths into tile 15); its hold
+miss of 3.7 ps at FF (22 result-stream outputs) came from a port
+reference other than sign-off's, and with sign-off's the same build reads
++1.1 ps (run flat-2). The project's clock window check fails three of its
+limits. M6 obstructions at the tiles' edges, the fourth attempt at the
+routing markers, did not converge in detailed routing (run top-route-8,
+107 markers); since release 1.0 they steer global routing alone and are
+taken off before detailed routing, which has not been built. The setup
+miss of flat timing comes from the timing views, which left the derates
+out of their setup and hold constraints (run flat-2); since release 1.0
+they fold them in, which changes the tile's views and so rebuilds the
+top from synthesis. A build of the top with both changes has reached
+global routing (run top-route-9).
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
@@ -70,7 +70,7 @@ the following table. A run name refers to its record under `runs/`, and
 | Tile utilization, square outline        | 56%, at most 5,880 um2 die     | 56.1% at floorplan, 58.8% routed, 5,879.8 um2 | top-route-4    |
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
 | Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-5    |
-| Top global route                        | 0 overflow, slack met          | 0 overflow, setup -8.0 ps (6 tile inputs), hold +12.3 ps; 96 min (top-route-4: +20.5 ps, +13.5 ps) | top-route-5 |
+| Top global route                        | 0 overflow, slack met          | 0 overflow, setup -3.0 ps (3 tile inputs, folded tile views), hold +10.7 ps; 111 min (top-route-5: -8.0 ps, +12.3 ps) | top-route-9 |
 | Top setup at SS, routed and signed off  | no negative slack              | +6.1 ps (top-route-5: +6.4 ps)                | top-route-7    |
 | Top hold, routed and signed off         | no negative slack              | +7.1 ps at FF, worst of SS, TT and FF         | top-route-7    |
 | Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-7    |
@@ -81,13 +81,16 @@ the following table. A run name refers to its record under `runs/`, and
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
 | SLVT share                              | at most 25% of cells           | 2.0% of 429,790 cells (`make cells`, final)   | top-route-7    |
 | Block clock skew, flat                  | at most 100 ps                 | 92.9 ps at SS, 89.9 ps at FF; insertion 566.0 ps against 595 | top-route-7 |
-| Flat timing of both netlists            | no negative slack              | setup -15.9 ps at SS (func, 10 paths into tile 15), hold -3.7 ps at FF (22 result-stream outputs, both modes), open | top-route-7 |
+| Flat timing of both netlists            | no negative slack              | setup -15.9 ps at SS (func, 10 paths into tile 15), open; hold +1.1 ps at FF with sign-off's port reference (top-route-7: -3.7 ps at 22 result-stream outputs against a tile register) | flat-2 (build of top-route-7) |
 | Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34%                | top-route-7    |
 | Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF FAIL, 27 passed, not signed off: 4 router markers at tile 2's west edge, open; drc failed only on a stale pending row (no deck error in its windows, top-route-5: 17), row removed; lvs passes | top-route-7 |
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
 | Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` passes on top-route-7 |
 
-The top's figures of run top-route-7 come from the build of commit
+The figures of run top-route-9 come from a build of the top from
+synthesis to global routing with the flow files of commit d234a18, and
+those of run flat-2 from scripts of commit 92e6f6f on the sign-off runs of
+top-route-7. The top's figures of run top-route-7 come from the build of commit
 0ee68ae up to detailed routing (run top-route-6) and the ECO and final
 stages of commit 5be68a7 (top sign-off recorded in `runs/signoff.csv`).
 The tile's figures of run top-route-6 come from the build of commit
