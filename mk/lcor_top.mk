@@ -71,7 +71,7 @@ lcor_top-place:     $(TOP_OUT)/3_place.odb
 lcor_top-cts:       $(TOP_OUT)/4_cts.odb
 lcor_top-grt:       $(TOP_OUT)/5_1_grt.odb
 lcor_top-route:     $(TOP_OUT)/5_route.odb
-lcor_top-eco:       $(TOP_OUT)/5_eco.odb
+lcor_top-eco:       $(TOP_OUT)/5_eco_hold.odb
 lcor_top-final:     $(TOP_OUT)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -137,8 +137,11 @@ TOP_ECO_ROUTE ?= reroute
 $(eval $(call top_stamp,eco,$(TOP_LATER) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/eco_round.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
          $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/tile_edges.tcl,$(TOP_OUT)/5_route.odb,$(TOP_DONT_USE) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
 
+$(eval $(call top_stamp,eco_hold,$(TOP_LATER) $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
+         $(TOP_FLOW)/route_setup.tcl,$(TOP_OUT)/5_eco.odb,$(TOP_DONT_USE)))
+
 $(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
-         $(TOP_OUT)/5_eco.odb,$(TOP_DONT_USE)))
+         $(TOP_OUT)/5_eco_hold.odb,$(TOP_DONT_USE)))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -205,14 +208,38 @@ $(TOP_OUT)/5_eco.odb: $(TOP_STAMPS)/eco.sum
 	grep '^ECO' $(TOP_OUT)/logs/5_eco.out
 	test -f $@
 
+# Hold is repaired once more on the extraction of the ECO's result, and
+# only the nets that this changes are routed, with every other net's
+# wiring held (eco_hold.tcl). A round that leaves markers of the router's
+# check frees the nets at them for the next, and the round with the fewest
+# is the result once a round mends no more of them, or after round 4.
+$(TOP_OUT)/5_eco_hold.odb: $(TOP_STAMPS)/eco_hold.sum
+	rm -f $@ $(TOP_OUT)/5_eco_hold.sdc $(TOP_OUT)/5_eco_hold_*.odb $(TOP_OUT)/5_eco_hold_held_*.txt \
+	  $(TOP_OUT)/reports/5_eco_hold_check_*.txt $(TOP_OUT)/objects/5_eco_hold_before.spef $(TOP_OUT)/logs/5_eco_hold.out
+	for step in extract repair; do \
+	  ECO_HOLD_STEP=$$step $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run \
+	    RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold_$$step \
+	    >> $(TOP_OUT)/logs/5_eco_hold.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco_hold.out; exit 1; }; \
+	done
+	for round in 2 3 4 5; do \
+	  test -f $@ && break; \
+	  for step in check round; do \
+	    ECO_HOLD_STEP=$$step ECO_HOLD_ROUND=$$round $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run \
+	      RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco_hold_$${step}_$$round \
+	      >> $(TOP_OUT)/logs/5_eco_hold.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco_hold.out; exit 1; }; \
+	  done; \
+	done
+	grep '^ECO' $(TOP_OUT)/logs/5_eco_hold.out
+	test -f $@
+
 # The final stage starts from the ECO's database. Density fill is off on this
 # platform, so the flow's fill step would only copy 5_route.odb: the copy is
-# made here from 5_eco.odb instead. The GDS is streamed by the flow's
+# made here from 5_eco_hold.odb instead. The GDS is streamed by the flow's
 # KLayout script from the final DEF, with the tiles' GDS merged in.
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds &: $(TOP_STAMPS)/final.sum
-	cp $(TOP_OUT)/5_eco.odb $(TOP_OUT)/6_1_fill.odb
-	cp $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/6_1_fill.sdc
-	cp $(TOP_OUT)/5_eco.sdc $(TOP_OUT)/6_final.sdc
+	cp $(TOP_OUT)/5_eco_hold.odb $(TOP_OUT)/6_1_fill.odb
+	cp $(TOP_OUT)/5_eco_hold.sdc $(TOP_OUT)/6_1_fill.sdc
+	cp $(TOP_OUT)/5_eco_hold.sdc $(TOP_OUT)/6_final.sdc
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-6_report
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-gds
 

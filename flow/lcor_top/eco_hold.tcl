@@ -1,0 +1,275 @@
+# ==============================================================================
+# eco_hold.tcl : hold repair on the ECO's routed top, changed nets routed held
+# ==============================================================================
+
+# The ECO stage repairs with parasitics from before its routing, and its
+# round 1 routes the whole top again, so the wires it lays can leave a few
+# picoseconds of hold short (run top-route-9: -0.9 ps at one tile input at
+# FF). This stage repairs hold once more on the extraction of the ECO's
+# own result and routes only the nets it changes, with every other net's
+# wiring held. It runs in sessions named by ECO_HOLD_STEP:
+#   extract  the extraction of 5_eco.odb, in a session that writes no
+#            database, since extraction drops the router's patches
+#   repair   the repair and the route of the changed nets (5_eco_hold_1.odb)
+#   check    the held nets given back and the router's check of every net
+#            after round ECO_HOLD_ROUND - 1
+#   round    the nets at that check's markers freed and routed again
+#            (5_eco_hold_<ECO_HOLD_ROUND>.odb), or with no marker, fill,
+#            5_eco_hold.odb and the figures after it
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set step $::env(ECO_HOLD_STEP)
+set spef $::env(OBJECTS_DIR)/5_eco_hold_before.spef
+set held_file $::env(RESULTS_DIR)/5_eco_hold_held_1.txt
+
+# The margin covers the change of the changed nets' own wires alone, as in
+# the ECO's held rounds.
+set hold_margin 5
+
+if {$step eq "extract"} {
+    load_design 5_eco.odb 5_eco.sdc
+    source flow/lcor_top/setup.tcl
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    exit
+}
+
+# The router's check of round N-1 with the held nets given back, in a
+# session of its own, as in the ECO stage (eco_check.tcl).
+if {$step eq "check"} {
+    set round    $::env(ECO_HOLD_ROUND)
+    set previous [expr {$round - 1}]
+    load_design 5_eco_hold_$previous.odb 5_eco.sdc
+    source flow/lcor_top/setup.tcl
+    source flow/lcor_top/eco_lib.tcl
+    set held $::env(RESULTS_DIR)/5_eco_hold_held_$previous.txt
+    if {[file exists $held]} {
+        eco_release $held
+    }
+    set channel [open $::env(REPORTS_DIR)/5_eco_hold_check_$round.txt w]
+    puts $channel [eco_check hold_$round]
+    close $channel
+    exit
+}
+
+# A round that frees the nets at the markers routes them against held
+# wiring again, and can leave more markers than it mends (run top-route-9:
+# 1, then 2, then 12). Once a round leaves no fewer markers than the one
+# before it, or after round 4, the round with the fewest is the result, and
+# its markers are left to sign-off, listed in 5_eco_hold_markers.rpt, as in
+# the ECO stage (eco_round.tcl).
+proc hold_check {round} {
+    set file $::env(REPORTS_DIR)/5_eco_hold_check_$round.txt
+    if {![file exists $file]} {
+        error "eco_hold.tcl: no check of the router before round $round"
+    }
+    set channel [open $file]
+    set checked [read $channel]
+    close $channel
+    if {[llength $checked] != 2} {
+        error "eco_hold.tcl: [file tail $file] is not a list of markers and nets"
+    }
+    return $checked
+}
+
+if {$step eq "round"} {
+    set round    $::env(ECO_HOLD_ROUND)
+    set previous [expr {$round - 1}]
+    set base     $previous
+    set last     0
+    lassign [hold_check $round] markers names
+    if {[llength $markers] > 0} {
+        if {$round >= 3 && [llength $markers] >= [llength [lindex [hold_check $previous] 0]]} {
+            set base [expr {$previous - 1}]
+            lassign [hold_check $previous] markers names
+            set last 1
+        } elseif {$round > 4} {
+            set last 1
+        }
+    }
+    load_design 5_eco_hold_$base.odb 5_eco.sdc
+    source flow/lcor_top/setup.tcl
+    source flow/lcor_top/eco_lib.tcl
+    set_propagated_clock [all_clocks]
+    set held $::env(RESULTS_DIR)/5_eco_hold_held_$base.txt
+    if {[file exists $held]} {
+        eco_release $held
+    }
+    if {[llength $markers] > 0 && !$last} {
+        puts "ECO hold round $base left [llength $markers] markers on nets: $names"
+        eco_hold {} [boxes_to_bins $markers] $names $::env(RESULTS_DIR)/5_eco_hold_held_$round.txt
+        eco_route hold_$round
+        exit
+    }
+    if {![design_is_routed]} {
+        error "eco_hold.tcl: nets are left unrouted"
+    }
+    set channel [open $::env(REPORTS_DIR)/5_eco_hold_markers.rpt w]
+    foreach box $markers {
+        puts $channel "marker $box"
+    }
+    puts $channel "nets $names"
+    close $channel
+    if {[llength $markers] > 0} {
+        puts "ECO hold result: round $base, with [llength $markers] markers of the router's check left for sign-off (5_eco_hold_markers.rpt)"
+    } else {
+        puts "ECO hold result: round $base, and the router's check finds no marker"
+    }
+    filler_placement $::env(FILL_CELLS)
+    check_placement
+    global_connect
+    orfs_write_db $::env(RESULTS_DIR)/5_eco_hold.odb
+    file copy -force $::env(RESULTS_DIR)/5_eco.sdc $::env(RESULTS_DIR)/5_eco_hold.sdc
+    define_process_corner -ext_model_index 0 X
+    eco_extract hold_after
+    eco_violations hold_after
+    exit
+}
+
+if {$step ne "repair"} {
+    error "eco_hold.tcl: ECO_HOLD_STEP is '$step', not extract, repair, check or round"
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+load_design 5_eco.odb 5_eco.sdc
+source flow/lcor_top/setup.tcl
+source flow/lcor_top/eco_lib.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+if {[routed_nets] == 0} {
+    error "eco_hold.tcl: 5_eco.odb is not routed"
+}
+set start [clock seconds]
+remove_fillers
+
+source flow/lcor_top/layer_rc.tcl
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+eco_violations hold_before
+
+proc inst_place {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [inst_place $inst]
+}
+set pins [dict create]
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins [$net getName] [net_pins $net]
+    }
+}
+
+# scan_en is held constant in both sign-off modes (eco.tcl).
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin
+puts "ECO hold repair margin: $hold_margin ps"
+
+# Only new and resized cells are legalised (eco.tcl).
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+        [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ------------------------------------------------------------------------------
+# Changed nets, routed with every other net held
+# ------------------------------------------------------------------------------
+
+set changed_cells {}
+set changed [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [inst_place $inst]} continue
+    lappend changed_cells $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+        dict set changed $name $net
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO hold changes: [llength $changed_cells] cells added, resized or moved, [dict size $changed] nets on them"
+if {[dict size $changed] == 0} {
+    file delete $held_file
+    orfs_write_db $::env(RESULTS_DIR)/5_eco_hold_1.odb
+    puts "ECO hold: no net changed, nothing routed"
+    exit
+}
+
+set kept_guides [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+    dict set kept_guides [$net getName] [net_guides $net]
+}
+source flow/lcor_top/fastroute.tcl
+dict for {name net} $changed {
+    grt::add_net_to_route $net
+}
+global_route
+set restored 0
+dict for {name guides} $kept_guides {
+    set net [$block findNet $name]
+    if {[llength [$net getGuides]] != [llength $guides]} {
+        $net clearGuides
+        set_net_guides $net $guides
+        incr restored
+    }
+}
+puts "ECO hold global route: [dict size $changed] changed nets routed, guides of $restored other nets put back"
+
+set pin_boxes {}
+foreach inst $changed_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [expr {[$box xMin] - 36}] [expr {[$box yMin] - 36}] \
+                               [expr {[$box xMax] + 36}] [expr {[$box yMax] + 36}]]
+    }
+}
+set freed [eco_hold [boxes_to_bins $pin_boxes] {} {} $held_file]
+puts "ECO hold round: [dict size $changed] changed nets and [llength $freed] freed nets to route"
+eco_route hold_1
+puts [format "ECO hold took %d min" [expr {([clock seconds] - $start) / 60}]]
