@@ -70,6 +70,14 @@ top-route-8          bfa2e5d  global route  -4.9        -10   +14.4   0 (grt)   
 top-route-8          bfa2e5d  detail route  --          --    --      --        107    --
 top-route-9          d234a18  clock tree    +11.8       0     +13.4   --        --     4,479
 top-route-9          d234a18  global route  -3.0        -8    +10.7   0 (grt)   --     5,455
+top-route-9          52cc7f7  detail route  --          --    --      --        0      5,455
+top-route-9          52cc7f7  ECO           -12.9 (1)   -13   -0.9    --        0      --
+top-route-9          52cc7f7  sign-off      +27.4       0     -0.9    --        0+0    5,508
+top-route-9          715599e  hold ECO      -12.9 (1)   -13   +5.0    --        1      --
+top-route-9          715599e  sign-off      +27.4       0     +5.0    --        1+0    5,509
+top-route-9          715599e  flat timing   +8.1        0     +5.1    --        --     --
+clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
+clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
 
 The records of the runs are:
@@ -126,4 +134,8 @@ The records of the runs are:
   check judged with derates, and flat timing on sign-off's resolved
   constraints.
 * ``top-route-9.rst``: the top built again with the folded tile views and
-  the edge obstructions for global routing alone, to global routing.
+  the edge obstructions for global routing alone, routed with no marker,
+  the hold ECO stage, sign-off and the project's checks of that build.
+* ``clock-window-2.rst``: why the strip lies early against the routed
+  tiles (the H-tree's first split routed down to a channel and back), a
+  later strip tried in timing alone, and a trial tree to global routing.

@@ -10,40 +10,37 @@ block drains them, with their peaks, on a 64-bit AXI4-Stream.
 
 ![Floorplan of the routed top](doc/images/lcor_top_floorplan.png)
 
-The picture shows the floorplan of the routed top (run top-route-7): the
+The picture shows the floorplan of the routed top (run top-route-9): the
 4 x 4 tiles over the control strip, with the strip's units coloured, the
 eight code SRAMs along the south edge and the strip repeated below at
 twice the scale. It is drawn by `scripts/floorplan_picture.py` from the
 final database. The routed layout is in `doc/images/lcor_top_route.png`
 (`make lcor_top-image`, same run).
 
-**The block is not signed off.** Release 1.0 (tag `v1.0`, see Release
-below) hands over the best measured design with its one open sign-off
-item. The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
-top-route-5 and top-route-6, also with the release bars). The top's
-figures come from run top-route-7: the stages up to detailed routing of
-the build of commit 0ee68ae (run top-route-6) and the ECO and final stages
-of commit 5be68a7, whose ECO stage routes the whole top again after its
-repair. The top's sign-off run gives SIGNOFF FAIL, not signed off: 27
-checks pass (setup +6.1 ps, hold +7.1 ps, IR drop, lvs, mutants), the
-deck finds no drc error in the windows that it ran on, and routing is
-open with 4 router markers (M6 and V6 shorts of two nets at tile 2's west
-edge); drc failed only on a stale pending row, since removed. A run with
-the release bars on the same build gives SIGNOFF FAIL with routing as its
-only miss (29 passed, drc and record pass). The flat timing of both
-netlists misses setup by 15.9 ps at SS (10 paths into tile 15); its hold
-miss of 3.7 ps at FF (22 result-stream outputs) came from a port
-reference other than sign-off's, and with sign-off's the same build reads
-+1.1 ps (run flat-2). The project's clock window check fails three of its
-limits. M6 obstructions at the tiles' edges, the fourth attempt at the
-routing markers, did not converge in detailed routing (run top-route-8,
-107 markers); since release 1.0 they steer global routing alone and are
-taken off before detailed routing, which has not been built. The setup
-miss of flat timing comes from the timing views, which left the derates
-out of their setup and hold constraints (run flat-2); since release 1.0
-they fold them in, which changes the tile's views and so rebuilds the
-top from synthesis. A build of the top with both changes has reached
-global routing (run top-route-9).
+**The block is not signed off.** The tile's whole sign-off run gives
+SIGNOFF PASS (recorded, runs top-route-5 and top-route-6). The top's
+figures come from run top-route-9: the build of commit 52cc7f7 from
+synthesis through detailed routing and the ECO stage, and the hold ECO
+stage and final stage of commit 715599e. Its sign-off run gives SIGNOFF
+FAIL, not signed off, on one item: routing, with one M4 corner spacing
+marker between two strip nets that the hold ECO stage routed against held
+wiring (`net14546` and `net24378`, at 314.18, 37.00 um). Every other
+item passes: setup +27.4 ps at SS, hold +5.0 ps at FF, drc, lvs, IR
+drop, mutants and gate-level simulation. The same build before the hold ECO
+stage gave SIGNOFF FAIL on hold alone (-0.9 ps at one tile input at FF,
+routing and drc passing). Detailed routing of this build left no marker
+at the tiles' edges, where runs top-route-5 to top-route-8 left 2 to 119:
+the M6 obstructions that steer global routing there, taken off before
+detailed routing, are the fix. The project's clock window check fails
+five of its limits, because the H-tree's first split, midway up a tile
+row, is routed down to the channel and back and so makes the tiles'
+clocks about 40 ps later than the tree was balanced for (run
+clock-window-2). The same cause makes flat timing's block skew 115.8 ps
+at SS against 100; its setup (+8.1 ps at SS) and hold (+5.1 ps at FF)
+pass, where run top-route-7 missed setup by 15.9 ps, since the views now
+fold the tile's derates into their constraints. Release 1.0 (tag `v1.0`,
+see Release below) is the earlier, also unsigned, build of run
+top-route-7.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
@@ -71,28 +68,34 @@ the following table. A run name refers to its record under `runs/`, and
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
 | Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-5    |
 | Top global route                        | 0 overflow, slack met          | 0 overflow, setup -3.0 ps (3 tile inputs, folded tile views), hold +10.7 ps; 111 min (top-route-5: -8.0 ps, +12.3 ps) | top-route-9 |
-| Top setup at SS, routed and signed off  | no negative slack              | +6.1 ps (top-route-5: +6.4 ps)                | top-route-7    |
-| Top hold, routed and signed off         | no negative slack              | +7.1 ps at FF, worst of SS, TT and FF         | top-route-7    |
-| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-7    |
-| Top clock slew at TT                    | at most 60 ps                  | 27.1 ps (sign-off's clocks check)             | top-route-7    |
-| Tile clock pins, spread at SS and FF    | at most 30 ps                  | 23.0 ps and 17.9 ps, latest 377.5 ps against 380 (top-eco-2: 37.5, 30.7 and 389.9 ps) | top-route-7 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 69.2 ps before at SS, 67.4 ps at FF, open | top-route-7  |
-| Flops launching into the first tile row | at most 34 ps before at FF     | up to 75.2 ps before, open                    | top-route-7    |
+| Top setup at SS, routed and signed off  | no negative slack              | +27.4 ps (top-route-7: +6.1 ps)               | top-route-9    |
+| Top hold, routed and signed off         | no negative slack              | +5.0 ps at FF, worst of SS, TT and FF (before the hold ECO stage: -0.9 ps at one tile input) | top-route-9 |
+| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-9    |
+| Top clock slew at TT                    | at most 60 ps                  | 27.8 ps (sign-off's clocks check)             | top-route-9    |
+| Tile clock pins, spread at SS and FF    | at most 30 ps, latest 380 ps   | 30.7 ps and 24.4 ps, latest 393.7 ps, open (top-route-7: 23.0, 17.9 and 377.5 ps) | top-route-9 |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 88.3 ps before at SS, 80.3 ps at FF, open (cause in clock-window-2) | top-route-9 |
+| Flops launching into the first tile row | at most 34 ps before at FF     | up to 82.3 ps before, open                    | top-route-9    |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
-| SLVT share                              | at most 25% of cells           | 2.0% of 429,790 cells (`make cells`, final)   | top-route-7    |
-| Block clock skew, flat                  | at most 100 ps                 | 92.9 ps at SS, 89.9 ps at FF; insertion 566.0 ps against 595 | top-route-7 |
-| Flat timing of both netlists            | no negative slack              | setup -15.9 ps at SS (func, 10 paths into tile 15), open; hold +1.1 ps at FF with sign-off's port reference (top-route-7: -3.7 ps at 22 result-stream outputs against a tile register) | flat-2 (build of top-route-7) |
-| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34%                | top-route-7    |
-| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF FAIL, 27 passed, not signed off: 4 router markers at tile 2's west edge, open; drc failed only on a stale pending row (no deck error in its windows, top-route-5: 17), row removed; lvs passes | top-route-7 |
+| SLVT share                              | at most 25% of cells           | 1.9% of 430,187 cells (`make cells`, final)   | top-route-9    |
+| Block clock skew, flat                  | at most 100 ps                 | 115.8 ps at SS, 106.1 ps at FF, open (top-route-7: 92.9, 89.9); insertion 583.0 ps against 595 | top-route-9 |
+| Flat timing of both netlists            | no negative slack              | setup +8.1 ps at SS, hold +5.1 ps at FF in func and shift; FLAT TIMING FAIL on the block skew alone (top-route-7: setup -15.9 ps) | top-route-9 |
+| Top IR drop                             | at most 2.5% (top share)       | VDD 1.69% (11.8 mV), VSS 1.48%                | top-route-9    |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF FAIL, 28 passed, not signed off: 1 router marker (M4 corner spacing) left by the hold ECO stage, open; drc and lvs pass (top-route-7: 4 markers at tile 2's west edge) | top-route-9 |
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` passes on top-route-7 |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` and `make fourstate` pass on top-route-9 |
 
-The figures of run top-route-9 come from a build of the top from
-synthesis to global routing with the flow files of commit d234a18, and
-those of run flat-2 from scripts of commit 92e6f6f on the sign-off runs of
+The figures of run top-route-9 come from one build of the top from
+synthesis: its stages through the ECO stage ran with the flow files of
+commit 52cc7f7 (unchanged since d234a18), and its hold ECO stage and
+final stage with those of commit 715599e, which this README's commit
+holds unchanged; its sign-off run is recorded in `runs/signoff.csv`. The
+tile is the build of run top-route-6, its views written again in run
+top-route-9. Run clock-window-2 ran on the databases of runs top-route-7
+and top-route-9 and on a trial build of its own. Those of run flat-2
+come from scripts of commit 92e6f6f on the sign-off runs of
 top-route-7. The top's figures of run top-route-7 come from the build of commit
 0ee68ae up to detailed routing (run top-route-6) and the ECO and final
-stages of commit 5be68a7 (top sign-off recorded in `runs/signoff.csv`).
+stages of commit 5be68a7 (its sign-off figures are in `runs/signoff.csv` up to commit 52cc7f7).
 The tile's figures of run top-route-6 come from the build of commit
 0ee68ae, and equal those of top-route-5. The figures of run top-route-5
 come from one build of every stage of both levels from commit 80fb1cc,
@@ -126,8 +129,17 @@ e93ed50.
   to 119 markers from its 22nd pass on, all at the tiles' edges (run
   top-route-8). Since release 1.0 the global routing stage takes them
   off again before it writes its database (`grt_check.tcl`), so that
-  they steer only the global router's guides; that form has not been
-  built.
+  they steer only the global router's guides: in run top-route-9 detailed
+  routing then ended with no marker, and the ECO stage too.
+- The hold ECO stage (`flow/lcor_top/eco_hold.tcl`) routes its changed
+  nets against held wiring, which the router does not judge by its corner
+  and line-end rules. In run top-route-9 its first round left one M4
+  corner spacing marker beside a held net, and freeing the nets at the
+  markers made 2 and then 12, so the stage keeps the round with the
+  fewest and sign-off fails routing on that one marker. The stage repeats
+  the repair, changed-net and global-route code of `eco.tcl`, because
+  moving it into `eco_lib.tcl` would rebuild the 95-minute ECO stage; the
+  two are to share it at the next rebuild of that stage.
 - The tiles' clock pins come later against the strip's flops after
   routing than the tree's estimate gives. In run top-route-4 they spread
   over 37.5 ps at SS (limit 30 ps in the specification's windows), the
@@ -137,9 +149,18 @@ e93ed50.
   other signal routes, the spread was 23.0 ps and the latest pin 377.0
   ps, but the strip's early flops (67.9 ps at SS, limit 55) and the flops
   launching into the first tile row (73.8 ps at FF, limit 34) still miss.
-  Sign-off's own clock checks pass. The fix (tracks kept free beside the
-  trunk, a buffer halfway along its root net) needs a build from the
-  clock tree and has not been made.
+  Sign-off's own clock checks pass. In run top-route-9 the check fails
+  five limits (latest pin 393.7 ps, spread 30.7 ps at SS, strip flops up
+  to 88.3 ps early). The cause is the H-tree's first split: its node lies
+  midway up a tile row, where no layer runs east and west over the tiles,
+  so the router takes that net down to the channel and back, 294 um where
+  the tree's estimate sees 177 um, and the tiles' clock pins come about
+  40 ps later at SS than the strip was balanced against (run
+  clock-window-2). A trial that ends the trunk in the channel took that
+  detour out at global routing but missed setup there by 29.3 ps on the
+  strip's broadcasts to the fourth tile row, which the late tile clock
+  had covered, so it is not in the flow; those broadcasts need a register
+  stage or a copy near the upper rows first.
 - Global routing asks for 25 ps more hold at the tiles' clock pins during
   its repair (run top-route-5), so that the hold buffers for the tiles'
   later clocks after routing come before detailed routing. It took the
