@@ -13,7 +13,9 @@
 #   repair   the repair and the route of the changed nets (5_eco_hold_1.odb)
 #   check    the held nets given back and the router's check of every net
 #            after round ECO_HOLD_ROUND - 1
-#   round    the nets at that check's markers freed and routed again
+#   round    the nets at that check's markers and the nets wholly beside
+#            them routed again by the router's own rules, every other net
+#            held
 #            (5_eco_hold_<ECO_HOLD_ROUND>.odb), or with no marker, fill,
 #            5_eco_hold.odb and the figures after it
 
@@ -73,6 +75,96 @@ proc hold_check {round} {
     return $checked
 }
 
+# From round 2 on, no wire is taken out. The nets at the markers and every
+# net whose whole wiring lies within around_um of a marker keep their wiring
+# and guides as their own, and every other net is held. The router's check
+# then sees each marker between two nets of its own, judges it by all its
+# rules, and rips up and routes again only those nets. Freeing the nets over
+# the markers' bins instead (run top-route-9) routed whole clock leaves
+# again against held wiring, and left 2 markers elsewhere on them for the 1
+# it mended. Keeping as their own every net with any wiring near a marker
+# (209 nets, clock leaves among them) let the router read markers along
+# those nets' whole length and route them again away from the marker, and
+# left 5 new markers at x = 290 um for the 1 at x = 314 um.
+set around_um 2.0
+
+proc hold_around {boxes names held_file} {
+    global around_um
+    set block  [ord::get_db_block]
+    set margin [expr {round($around_um * [$block getDbUnitsPerMicron])}]
+    set windows {}
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        lappend windows [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] \
+                              [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    }
+    set itr   [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set piece [odb::new_dbWirePathShape]
+    set channel [open $held_file w]
+    set held 0
+    set own  {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set shapes {}
+        set near [expr {[$net getName] in $names}]
+        set inside 1
+        odb::dbWirePathItr_begin $itr [$net getWire]
+        while {[odb::dbWirePathItr_getNextPath $itr $path]} {
+            while {[odb::dbWirePathItr_getNextShape $itr $piece]} {
+                set shape [odb::dbWirePathShape_shape_get $piece]
+                set sx1 [$shape xMin]
+                set sy1 [$shape yMin]
+                set sx2 [$shape xMax]
+                set sy2 [$shape yMax]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set point [odb::dbWirePathShape_point_get $piece]
+                    lappend shapes [list $via [$point x] [$point y]]
+                } else {
+                    lappend shapes [list [$shape getTechLayer] $sx1 $sy1 $sx2 $sy2]
+                }
+                if {$inside} {
+                    set inside 0
+                    foreach window $windows {
+                        lassign $window wx1 wy1 wx2 wy2
+                        if {$wx1 <= $sx1 && $sx2 <= $wx2 && $wy1 <= $sy1 && $sy2 <= $wy2} {
+                            set inside 1
+                            break
+                        }
+                    }
+                }
+            }
+        }
+        if {$near || $inside} {
+            lappend own [$net getName]
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape $shapes {
+            odb::dbSBox_create $swire {*}$shape STRIPE
+        }
+        set guides [net_guides $net]
+        set wire [$net getWire]
+        puts $channel [list [$net getName] [$wire count] [$wire getId] $guides]
+        $wire detach
+        $net clearGuides
+        $net setSpecial
+        incr held
+    }
+    close $channel
+    foreach name $names {
+        if {$name ni $own} {
+            puts "ECO hold: marker net $name has no wiring of its own"
+        }
+    }
+    puts "ECO hold kept the wiring of [llength $own] nets at or within $around_um um of the markers as their own and held $held: $own"
+    return $own
+}
+
 if {$step eq "round"} {
     set round    $::env(ECO_HOLD_ROUND)
     set previous [expr {$round - 1}]
@@ -98,7 +190,7 @@ if {$step eq "round"} {
     }
     if {[llength $markers] > 0 && !$last} {
         puts "ECO hold round $base left [llength $markers] markers on nets: $names"
-        eco_hold {} [boxes_to_bins $markers] $names $::env(RESULTS_DIR)/5_eco_hold_held_$round.txt
+        hold_around $markers $names $::env(RESULTS_DIR)/5_eco_hold_held_$round.txt
         eco_route hold_$round
         exit
     }
