@@ -76,6 +76,8 @@ top-route-9          52cc7f7  sign-off      +27.4       0     -0.9    --        
 top-route-9          715599e  hold ECO      -12.9 (1)   -13   +5.0    --        1      --
 top-route-9          715599e  sign-off      +27.4       0     +5.0    --        1+0    5,509
 top-route-9          715599e  flat timing   +8.1        0     +5.1    --        --     --
+top-route-9          229b961  hold ECO      -12.9 (1)   -13   +5.0    --        0      --
+top-route-9          229b961  sign-off      +27.4       0     +5.0    --        0+0    5,509
 clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
 clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
@@ -135,7 +137,8 @@ The records of the runs are:
   constraints.
 * ``top-route-9.rst``: the top built again with the folded tile views and
   the edge obstructions for global routing alone, routed with no marker,
-  the hold ECO stage, sign-off and the project's checks of that build.
+  the hold ECO stage and its second round by the router's own rules,
+  sign-off (SIGNOFF PASS) and the project's checks of that build.
 * ``clock-window-2.rst``: why the strip lies early against the routed
   tiles (the H-tree's first split routed down to a channel and back), a
   later strip tried in timing alone, and a trial tree to global routing.

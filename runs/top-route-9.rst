@@ -198,10 +198,66 @@ skew 54.3 ps, IR drop 1.69% on VDD (11.8 mV) and 1.48% on VSS, and drc,
 lvs, mutants, coverage and gate-level simulation pass. The routing miss
 is listed in ``signoff/pending`` with its cause.
 
+Hold ECO stage, second round by the router's own rules
+======================================================
+
+Commit 229b961 changes the stage's rounds from round 2 on. No wire is
+taken out: the nets at the check's markers, and every net whose whole
+wiring lies within 2 um of a marker, keep their wiring and guides as
+their own, and every other net is held as before. The router's check
+then sees the marker between two nets of its own and judges it by all
+its rules, and only those nets are ripped up and routed again.
+
+A first version kept as their own every net with any wiring within 2 um
+of the marker: 209 nets, clock leaves of the crossbar's bus gates among
+them. The router read 26 markers along those nets in its first pass and
+routed them again away from the marker, ending with none of its own, but
+the check then found 5 new markers at x = 290 um (line-end and corner
+spacing between those clock nets and held nets), for the 1 at x = 314
+um. The stage kept round 1 with its 1 marker, as its rule says.
+
+With the committed rule, ``make lcor_top-final THREADS=8`` from the
+ECO's unchanged ``5_eco.odb`` (13 min for the stage and the final stage)::
+
+    ECO hold round 1 left 1 markers on nets: net14546 net24378
+    ECO hold kept the wiring of 19 nets at or within 2.0 um of the markers as their own and held 45640: ...
+    ECO check before round hold_3: 240 and 26 markers in the two grids, 0 in both
+    ECO hold result: round 2, and the router's check finds no marker
+    ECO hold_after setup  -12.9 ps on 1 endpoints, TNS -12.9 ps, hold    5.0 ps on 0, 0 slew and 0 capacitance misses
+
+The two marker nets are short strip nets (about 6 and 17 um between
+their pins); the other 17 lie wholly within the window. Setup -12.9 ps
+is ``scan_en``, which both sign-off modes hold constant.
+
+Sign-off after the second round
+-------------------------------
+
+``signoff run signoff/lcor_top.toml -j 8 --record`` on the final database
+of commit 229b961, with ``signoff/pending`` empty (42 min)::
+
+    PASS  slack        36 of 36 items passed, 110 s
+    PASS  routing      6 of 6 items passed, 495 s
+    PASS  lvs          7 of 7 items passed, 599 s
+    PASS  mutants      2 of 2 items passed, 1731 s
+    PASS  drc          3 of 3 items passed, 2527 s
+    figures: ... cell_area_um2=5508.7 wire_length_um=7.8658e+05 power_mw=181.46 period_ns=0.941 setup_slack_ns=0.027372 hold_slack_ns=0.005009 ...
+    SIGNOFF PASS lcor_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off by the command: setup +27.4 ps at SS, hold +5.0 ps
+at FF, clock slew 27.8 ps at TT, clock skew 54.3 ps, port skew 24.9 ps,
+IR drop 1.69% on VDD (11.8 mV) and 1.48% on VSS. The recorded figures
+equal those of the run before, so ``runs/signoff.csv`` is unchanged. The
+mutant survivors 12, 106 and 109 that the run notes are those of run
+bench-2, where each is traced.
+
 Project checks
 ==============
 
-On the final database and sign-off's netlists and parasitics:
+On the final database and sign-off's netlists and parasitics. Each check
+below ran on the hold ECO stage's result of commit 715599e, and again on
+that of commit 229b961 after its sign-off run, with the same figures and
+verdicts (``make lcor_top-clock``, the four flat timing sessions on two
+threads each, ``make cells``, ``make scan`` and ``make fourstate``):
 
 - ``make lcor_top-clock``: fails five limits (latest tile pin 393.7 ps,
   spread 30.7 ps at SS, strip flops up to 88.3 ps early at SS and 80.3 ps
@@ -233,9 +289,8 @@ On the final database and sign-off's netlists and parasitics:
 Open
 ====
 
-- Routing: 1 marker left by the hold ECO stage (pending row). The next
-  attempt is a round that lets the router rip up the held neighbours at
-  the marker, or the hold repair folded into the ECO stage's own round.
+- Routing: mended by the hold ECO stage's second round of commit
+  229b961; sign-off passes and ``signoff/pending`` is empty.
 - The clock windows and flat timing's block skew (run clock-window-2).
 - ``make handoff`` on this build, and a clean ``make signoff`` from an
   empty build folder.

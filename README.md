@@ -17,28 +17,28 @@ twice the scale. It is drawn by `scripts/floorplan_picture.py` from the
 final database. The routed layout is in `doc/images/lcor_top_route.png`
 (`make lcor_top-image`, same run).
 
-**The block is not signed off.** The tile's whole sign-off run gives
-SIGNOFF PASS (recorded, runs top-route-5 and top-route-6). The top's
-figures come from run top-route-9: the build of commit 52cc7f7 from
-synthesis through detailed routing and the ECO stage, and the hold ECO
-stage and final stage of commit 715599e. Its sign-off run gives SIGNOFF
-FAIL, not signed off, on one item: routing, with one M4 corner spacing
-marker between two strip nets that the hold ECO stage routed against held
-wiring (`net14546` and `net24378`, at 314.18, 37.00 um). Every other
-item passes: setup +27.4 ps at SS, hold +5.0 ps at FF, drc, lvs, IR
-drop, mutants and gate-level simulation. The same build before the hold ECO
-stage gave SIGNOFF FAIL on hold alone (-0.9 ps at one tile input at FF,
-routing and drc passing). Detailed routing of this build left no marker
-at the tiles' edges, where runs top-route-5 to top-route-8 left 2 to 119:
-the M6 obstructions that steer global routing there, taken off before
-detailed routing, are the fix. The project's clock window check fails
-five of its limits, because the H-tree's first split, midway up a tile
-row, is routed down to the channel and back and so makes the tiles'
-clocks about 40 ps later than the tree was balanced for (run
-clock-window-2). The same cause makes flat timing's block skew 115.8 ps
-at SS against 100; its setup (+8.1 ps at SS) and hold (+5.1 ps at FF)
-pass, where run top-route-7 missed setup by 15.9 ps, since the views now
-fold the tile's derates into their constraints. Release 1.0 (tag `v1.0`,
+**Both levels pass the sign-off command; the block is not yet closed.**
+The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
+top-route-5 and top-route-6). The top's figures come from run
+top-route-9: the build of commit 52cc7f7 from synthesis through detailed
+routing and the ECO stage, and the hold ECO stage and final stage of
+commit 229b961. Its sign-off run gives SIGNOFF PASS, 29 passed, with
+`signoff/pending` empty: setup +27.4 ps at SS, hold +5.0 ps at FF, clock
+slew 27.8 ps at TT, IR drop 1.69%, and routing, drc, lvs, mutants and
+gate-level simulation pass. The hold ECO stage of commit 715599e had left
+one M4 corner spacing marker, which its second round now mends by
+letting the router judge the nets at the marker by all its rules.
+Detailed routing of this build left no marker at the tiles' edges, where
+runs top-route-5 to top-route-8 left 2 to 119: the M6 obstructions that
+steer global routing there, taken off before detailed routing, are the
+fix. Two of the project's own checks still fail, so the closure is open:
+the clock window check fails five of its limits, because the H-tree's
+first split, midway up a tile row, is routed down to the channel and back
+and so makes the tiles' clocks about 40 ps later than the tree was
+balanced for (run clock-window-2), and the same cause makes flat timing's
+block skew 115.8 ps at SS against 100; flat timing's setup (+8.1 ps at
+SS) and hold (+5.1 ps at FF) pass. A clean `make signoff` from an empty
+build folder has not been run on this commit. Release 1.0 (tag `v1.0`,
 see Release below) is the earlier, also unsigned, build of run
 top-route-7.
 The RTL was frozen at 5327b45 and
@@ -80,14 +80,14 @@ the following table. A run name refers to its record under `runs/`, and
 | Block clock skew, flat                  | at most 100 ps                 | 115.8 ps at SS, 106.1 ps at FF, open (top-route-7: 92.9, 89.9); insertion 583.0 ps against 595 | top-route-9 |
 | Flat timing of both netlists            | no negative slack              | setup +8.1 ps at SS, hold +5.1 ps at FF in func and shift; FLAT TIMING FAIL on the block skew alone (top-route-7: setup -15.9 ps) | top-route-9 |
 | Top IR drop                             | at most 2.5% (top share)       | VDD 1.69% (11.8 mV), VSS 1.48%                | top-route-9    |
-| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF FAIL, 28 passed, not signed off: 1 router marker (M4 corner spacing) left by the hold ECO stage, open; drc and lvs pass (top-route-7: 4 markers at tile 2's west edge) | top-route-9 |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF PASS, 29 passed, recorded, `signoff/pending` empty; routing, drc and lvs pass (before the hold stage's second round: 1 M4 corner spacing marker) | top-route-9 |
 | Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
 | Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` and `make fourstate` pass on top-route-9 |
 
 The figures of run top-route-9 come from one build of the top from
 synthesis: its stages through the ECO stage ran with the flow files of
 commit 52cc7f7 (unchanged since d234a18), and its hold ECO stage and
-final stage with those of commit 715599e, which this README's commit
+final stage with those of commit 229b961, which this README's commit
 holds unchanged; its sign-off run is recorded in `runs/signoff.csv`. The
 tile is the build of run top-route-6, its views written again in run
 top-route-9. Run clock-window-2 ran on the databases of runs top-route-7
@@ -134,9 +134,14 @@ e93ed50.
 - The hold ECO stage (`flow/lcor_top/eco_hold.tcl`) routes its changed
   nets against held wiring, which the router does not judge by its corner
   and line-end rules. In run top-route-9 its first round left one M4
-  corner spacing marker beside a held net, and freeing the nets at the
-  markers made 2 and then 12, so the stage keeps the round with the
-  fewest and sign-off fails routing on that one marker. The stage repeats
+  corner spacing marker beside a held net. From round 2 (commit 229b961)
+  the nets at the markers and the nets wholly within 2 um of them keep
+  their wiring as their own, so the router judges the marker by all its
+  rules; that round mended the marker with 19 such nets. Keeping as their
+  own every net with any wiring near the marker (209 nets, clock leaves
+  among them) made 5 new markers elsewhere along them, and freeing the
+  nets over the markers made 2 and then 12. At a marker between long nets
+  the router may again move them along their whole length. The stage repeats
   the repair, changed-net and global-route code of `eco.tcl`, because
   moving it into `eco_lib.tcl` would rebuild the 95-minute ECO stage; the
   two are to share it at the next rebuild of that stage.
