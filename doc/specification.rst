@@ -316,7 +316,12 @@ The reset tree is a timed pipeline. The ``lane_ready`` and result-stream
 registers enter reset from the synchronizer output, one cycle ahead of the
 strip, and leave it together with the strip, no earlier than the logic
 behind them. The tiles leave reset two cycles after the strip, through a
-reset register for each tile column and the tile's pin register.
+reset register for each tile column and the tile's pin register. The
+clear and the drain's beat index also pass a register for each tile
+column. The four registers of each are equal, and synthesis keeps them
+apart (``flow/lcor_top/synth_keep.tcl``), so that each drives the four
+tiles of its column alone; ``scripts/check_broadcasts.py`` counts them in
+the gate netlist.
 
 Reset clears the lane FIFOs, the packet state, the gate table, the expose
 enable, the collector and every counter, and opens every clock gate. The
@@ -454,9 +459,12 @@ own tap insertion, so the channel taps are placed by the floorplan script.
 ============
 
 The clock enters at the southwest corner. A trunk on M6 and M7, with a
-double-width rule, runs to the centre of the tile array, and a four-level
-H-tree in the channels ends at the 16 tile clock pins. Buffers sit only in
-the channels. The strip's flops hang on the trunk and are delayed to the
+double-width rule, runs north to the channel nearest the centre of the
+tile array, and a four-level H-tree in the channels ends at the 16 tile
+clock pins. Its first split runs along that channel and then north or
+south in the column channels to its two nodes, level with the centre, so
+that no branch of the tree crosses a tile, where the tiles block every
+layer up to M6 and M7 runs north alone. Buffers sit only in the channels. The strip's flops hang on the trunk and are delayed to the
 tiles' arrival.
 
 The insertion budget at SS is given in the following table, against the

@@ -100,7 +100,7 @@ lcor_top-inputs:
 
 $(eval $(call top_stamp,outline,$(TOP_TILE_LEF) $(TOP_FLOW)/outline.tcl $(TOP_FLOW)/floorplan_plan.tcl))
 
-$(eval $(call top_stamp,synth,$(TOP_RTL) designs/lcor_top.json designs/lcor_tile.json $(TOP_CONFIG) \
+$(eval $(call top_stamp,synth,$(TOP_RTL) designs/lcor_top.json designs/lcor_tile.json $(TOP_CONFIG) $(TOP_FLOW)/synth_keep.tcl \
          $(TOP_SDC) $(TOP_TILE) flow/lib/checks.tcl,$(TOP_OUT)/outline.mk,$(TOP_SYNTH_DONT_USE)))
 
 $(eval $(call top_stamp,floorplan,$(TOP_COMMON) $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan.tcl \
@@ -151,8 +151,13 @@ $(TOP_OUT)/outline.mk: $(TOP_STAMPS)/outline.sum
 	mkdir -p $(TOP_OUT)
 	TOP_LEFS='$(TOP_LEFS)' TOP_OUTLINE=$@ openroad -no_init -exit $(TOP_FLOW)/outline.tcl
 
+# The tile broadcasts' registers are counted in the gate netlist, one for
+# each column (synth_keep.tcl).
 $(TOP_OUT)/1_synth.odb: $(TOP_STAMPS)/synth.sum
-	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	rm -f $@
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	python3 scripts/check_broadcasts.py $(TOP_OUT)/1_2_yosys.v
+	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_SYNTH_DONT_USE)' do-1_synth
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-floorplan

@@ -119,9 +119,33 @@ set root_y   [um_of [[$block getCoreArea] yMin]]
 set root_net [clock_buffer clk_root $top::clock_root_buffer $port_net $pin_x $root_y]
 set net      $root_net
 
+# The H-tree's centre lies midway up a tile row, where the tiles block
+# every layer up to M6 and M7 runs north alone, so a split by columns there
+# has no track to the columns' nodes. The router then took it down to the
+# channel below and back up on each side, 294 um where the placement
+# estimate saw 177 um, and the tiles' clock pins came 40 ps later at SS
+# than the estimate that the strip was balanced against (run
+# clock-window-2). The trunk therefore ends in the channel nearest the
+# centre (the lower of two at equal distance), and that split runs along
+# the channel and then north or south to its nodes, which stay level with
+# the centre, so that both sides keep equal wire and the estimate sees
+# the wire that the router lays.
+set hub_y $centre_y
+if {[lindex $top::clock_htree_splits 0] eq "columns"} {
+    set hub_y ""
+    foreach channel_y [lsort -real $channel_ys] {
+        if {$hub_y eq "" || abs($channel_y - $centre_y) < abs($hub_y - $centre_y) - 1e-6} {
+            set hub_y $channel_y
+        }
+    }
+}
+
+puts [format "Clock tree: trunk ends at (%.2f %.2f) for the H-tree's centre at (%.2f %.2f)" \
+          $centre_x $hub_y $centre_x $centre_y]
+
 # Trunk buffers at the bends and at most trunk_step apart between them.
 set trunk {}
-set corners [list [list $pin_x $strip_y] [list $centre_x $strip_y] [list $centre_x $centre_y]]
+set corners [list [list $pin_x $strip_y] [list $centre_x $strip_y] [list $centre_x $hub_y]]
 set point [lindex $corners 0]
 lappend trunk $point
 foreach corner [lrange $corners 1 end] {

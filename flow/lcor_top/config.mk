@@ -67,6 +67,9 @@ export SYNTH_ARGS         = -noabc
 export ADDER_MAP_FILE     =
 export SYNTH_HIERARCHICAL = 0
 
+# The tile broadcasts' registers, one for each column, kept from merging.
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW_DIR)/synth_keep.tcl
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
