@@ -1,0 +1,161 @@
+.. ============================================================================
+.. top-route-10.rst : one register of each tile broadcast for each column
+.. ============================================================================
+
+=====================================================================
+Run top-route-10: the tile broadcasts' registers and the channel hub
+=====================================================================
+
+Run clock-window-2 found that the tiles' clocks come about 40 ps late
+after routing because the H-tree's first split is routed down to a
+channel and back, and that a tree without that detour misses setup at
+global routing by 29.3 ps on the strip's broadcasts into the fourth tile
+row (``tile_clear_column[0]`` to the clear of tile 15, the drain's beat
+index and ``tile_rst_n[0]`` into tile 12). This run finds why those
+broadcasts are so slow, fixes that in synthesis, and builds the top again
+from synthesis with that fix and the trial's tree, up to detailed
+routing. Its stages ran in a build folder of their own, on the flow files
+of commit d682f7d, with the tile of run top-route-6.
+
+1 Cause: one register for all 16 tiles
+======================================
+
+The specification (section 5.1) and the RTL register the reset, the
+clear and the drain's beat index once for each tile column, so that each
+register drives the four tiles of its column. The gate netlist of run
+top-route-9 has one register for each of them, driving all 16 tiles::
+
+    $ python3 scripts/check_broadcasts.py build/lcor_top/6_final.v   (run top-route-9)
+    FAIL tile_rst_n: 1 of 4 bits as flops, missing 1 2 3
+    FAIL tile_clear_column: 1 of 4 bits as flops, missing 1 2 3
+    FAIL u_collector.drn_beat: 6 of 24 bits as flops, missing 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20 21 22 23
+    BROADCASTS FAIL: 3 faults in build/lcor_top/6_final.v
+
+The four registers of each have the same input, and synthesis merges
+equal registers. A scratch run of Yosys on the top's RTL (the flow's
+``synth -flatten -run :fine``, with debug messages on) shows where:
+``wreduce`` drops the equal bits of the 4-bit registers of the reset and
+the clear, and ``opt_merge`` joins the four 6-bit beat registers::
+
+    Removed top 3 bits (of 4) from FF cell lcor_top.$auto$ff.cc:337:slice$2374 ($sdff).
+    Removed top 3 bits (of 4) from FF cell lcor_top.$driver$tile_rst_n ($dff).
+      Cell `$auto$ff.cc:337:slice$2352' is identical to cell `$auto$ff.cc:337:slice$2353'.
+        Redirecting output \Q: \u_collector.drn_beat [17:12] = \u_collector.drn_beat [23:18]
+
+Each broadcast net therefore spans the whole tile array from one
+register, and its repeater tree (15 levels from ``tile_clear_column[0]``
+to tile 15 in the trial of run clock-window-2) did not fit into the
+cycle without the late tile clocks. The same run merges the write
+registers of the four lanes' SRAMs (``g_lookup[0..3].sram_write``), which
+stay in the strip and are left as they are.
+
+2 Fix
+=====
+
+- ``flow/lcor_top/synth_keep.tcl``, the flow's SYNTH_CANONICALIZE_TCL,
+  maps the registers of the three broadcasts to single-bit flops right
+  after the sources are read and marks them keep, which ``opt_merge``
+  respects. It asserts 1, 1 and 4 registers and 4, 4 and 24 flops, so
+  that a change of the RTL stops synthesis rather than keeping nothing.
+  Keep on the wire or on the multi-bit cell alone did not stop the merge
+  (scratch runs on a 4-bit example).
+- ``scripts/check_broadcasts.py`` counts the flops of each broadcast by
+  bit in the gate netlist and checks that no two drive one net. The
+  synthesis stage runs it on ``1_2_yosys.v``. It fails on run
+  top-route-9's netlists (above) and on a hand-made netlist in which two
+  beat flops drive one net. This run's synthesis ran before the recipe
+  held the check, so the check was run by hand on its ``1_2_yosys.v``::
+
+      PASS tile_rst_n: 4 bits, one flop each
+      PASS tile_clear_column: 4 bits, one flop each
+      PASS u_collector.drn_beat: 24 bits, one flop each
+
+- ``flow/lcor_top/clock_tree.tcl`` ends the trunk in the channel nearest
+  the H-tree's centre (y = 136.62 um), as in the trial of run
+  clock-window-2, so that the first split runs along the channel and then
+  north or south in the column channels to its nodes, and no branch
+  crosses a tile. The comment in ``clock_setup.tcl`` that describes the
+  trunk still says that it runs to the centre; that file is summed into
+  the stamps from the clock tree on, so the comment is corrected at the
+  next change of those stages.
+- The specification's sections 5.1 and 7 say both.
+
+The RTL is unchanged, so the benches, mutants and coverage of the RTL are
+unchanged; the gate netlist gains 3 + 3 + 18 = 24 flops.
+
+3 Build to global routing
+=========================
+
+``make lcor_top-synth THREADS=4``, then ``make lcor_top-grt THREADS=6
+TOP_CORES=6`` (global routing 107 min, 78 of them in the repair of slew
+and wire length after routing).
+
+Placement put each column's reset and clear register on the strip's north
+edge under its column (x = 31 to 34, 120, 209 to 234 and 297 um), and all
+24 beat flops at the collector on the strip's east end (x = 324 to 327
+um, y = 16 to 24 um), where the drain's beat index is made::
+
+    Clock tree: trunk ends at (173.36 136.62) for the H-tree's centre at (173.36 180.90)
+    Clock latency after repair at slow: tiles 338.2 to 339.0 ps (mean 338.6), SRAMs 497.3 to 519.1 ps (mean 506.6), strip 487.3 to 519.6 ps (mean 499.3)
+    Clock latency after repair at fast: tiles 253.5 to 254.2 ps (mean 253.9), SRAMs 332.1 to 341.8 ps (mean 336.9), strip 325.8 to 378.6 ps (mean 353.7)
+
+Against runs top-route-9 and the trial of clock-window-2:
+
+================================  ============  ============  ============
+Figure                            top-route-9   trial         top-route-10
+================================  ============  ============  ============
+Broadcast flops (reset, clear,    1, 1, 6       1, 1, 6       4, 4, 24
+beat)
+Tile clock pins at CTS, SS        334.2 ps      338.0 ps      338.6 ps
+Strip mean at CTS, SS             484.2 ps      485.3 ps      499.3 ps
+Setup after the clock tree        +11.8 ps      +12.8 ps      +11.3 ps
+Hold after the clock tree         +13.4 ps      +13.4 ps      +10.0 ps
+Global route overflow             0             0             0
+Setup WNS at global route         -3.0 ps       -29.3 ps      -6.8 ps
+Setup TNS at global route         -7.5 ps       -49.0 ps      -54.9 ps
+Setup failing endpoints           3             8             14
+Hold WNS at global route          +10.7 ps      +11.1 ps      +15.1 ps
+Cell area                         5,455.0 um2   5,446.6 um2   5,478.0 um2
+================================  ============  ============  ============
+
+Setup is the flow's, with ``scan_en`` free; the 14 failing endpoints are
+the broadcasts below and the scan enable into tiles 13 and 14. The worst
+paths at global routing with ``scan_en`` at 0 (TNS -45.1 ps)::
+
+    -6.8 ps   18 levels  u_collector.drn_beat[0]$_SDFF_PN0_/QN -> g_tile[12].u_tile/drn_beat[0]
+    -6.1 ps   18 levels  u_collector.drn_beat[1]$_SDFF_PN0_/QN -> g_tile[12].u_tile/drn_beat[1]
+    -5.6 ps    9 levels  tile_rst_n[1]$_DFF_P_/QN -> g_tile[13].u_tile/rst_n
+    -5.5 ps    9 levels  tile_rst_n[3]$_DFF_P_/QN -> g_tile[15].u_tile/rst_n
+    -5.4 ps    9 levels  tile_rst_n[0]$_DFF_P_/QN -> g_tile[12].u_tile/rst_n
+    -3.3 ps    9 levels  tile_rst_n[2]$_DFF_P_/QN -> g_tile[14].u_tile/rst_n
+    -2.6 ps   18 levels  u_collector.drn_beat[3]$_SDFF_PN0_/QN -> g_tile[12].u_tile/drn_beat[3]
+
+The miss of the trial (-29.3 ps on the clear into tile 15) is gone, and
+the broadcasts miss by at most 6.8 ps. A scratch timing session on this
+run's ``5_1_grt.odb`` (global routing parasitics) shows where the time of
+the reset into tile 15 goes at SS: the strip's register is clocked at
+541.5 ps against 292.7 ps at the tile's clock pin, the tile's view asks
+187.8 ps of setup at ``rst_n``, and the 425 ps from the register to the
+tile's pin are eight BUFx3 to BUFx10 repeaters with input slews up to 89
+ps on the column's 350 um. The beat index into tile 12 (column 0, fourth
+row) starts at the collector on the east end, so its net runs about 300
+um west before it turns north, through 18 levels.
+
+4 Detailed routing
+==================
+
+Started at 04:10 on 12 threads (``make lcor_top-route THREADS=12
+TOP_CORES=12``); its result is in section 5.
+
+5 Open
+======
+
+- The stages after global routing. The ECO stage repairs setup with 10
+  ps of margin, which covers the 6.8 ps at global routing if the routed
+  wires read as global routing estimates them.
+- The beat flops sit at the collector. Placing each column's beat flops
+  under its column, as the reset and clear registers are, would move the
+  long wire to the path from the collector into them, between strip
+  registers.
+- The tile's 187.8 ps of setup at ``rst_n`` comes from its own reset
+  fan-out; it is the tile's, and this run did not change the tile.

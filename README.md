@@ -37,8 +37,12 @@ first split, midway up a tile row, is routed down to the channel and back
 and so makes the tiles' clocks about 40 ps later than the tree was
 balanced for (run clock-window-2), and the same cause makes flat timing's
 block skew 115.8 ps at SS against 100; flat timing's setup (+8.1 ps at
-SS) and hold (+5.1 ps at FF) pass. A clean `make signoff` from an empty
-build folder has not been run on this commit. Release 1.0 (tag `v1.0`,
+SS) and hold (+5.1 ps at FF) pass. This commit's flow differs from that
+build from synthesis on: it keeps the tile broadcasts' registers, one for
+each column, which synthesis had merged into one for all 16 tiles, and
+ends the clock trunk in a channel; its build (run top-route-10) has
+reached detailed routing and is not signed off. A clean `make signoff`
+from an empty build folder has not been run on this commit. Release 1.0 (tag `v1.0`,
 see Release below) is the earlier, also unsigned, build of run
 top-route-7.
 The RTL was frozen at 5327b45 and
@@ -81,14 +85,16 @@ the following table. A run name refers to its record under `runs/`, and
 | Flat timing of both netlists            | no negative slack              | setup +8.1 ps at SS, hold +5.1 ps at FF in func and shift; FLAT TIMING FAIL on the block skew alone (top-route-7: setup -15.9 ps) | top-route-9 |
 | Top IR drop                             | at most 2.5% (top share)       | VDD 1.69% (11.8 mV), VSS 1.48%                | top-route-9    |
 | Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF PASS, 29 passed, recorded, `signoff/pending` empty; routing, drc and lvs pass (before the hold stage's second round: 1 M4 corner spacing marker) | top-route-9 |
-| Hand-off views and their checks         | every check passes             | read-back, GDS and SDC pass (handoff-1); both levels' model checks pass with early and late models, worst port 7.7 ps | handoff-2 |
+| Hand-off views and their checks         | every check passes             | `make handoff` on the final build: read-back, GDS, SDC and both levels' model checks pass with early and late models, worst port 8.1 ps (top's scan out at SS) | top-route-9 (handoff-2: 7.7 ps) |
 | Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` and `make fourstate` pass on top-route-9 |
 
 The figures of run top-route-9 come from one build of the top from
 synthesis: its stages through the ECO stage ran with the flow files of
 commit 52cc7f7 (unchanged since d234a18), and its hold ECO stage and
-final stage with those of commit 229b961, which this README's commit
-holds unchanged; its sign-off run is recorded in `runs/signoff.csv`. The
+final stage with those of commit 229b961; its sign-off run is recorded
+in `runs/signoff.csv`. This README's commit changes the synthesis and
+clock tree stages after that build (run top-route-10), so `make` would
+build the top again from synthesis. The
 tile is the build of run top-route-6, its views written again in run
 top-route-9. Run clock-window-2 ran on the databases of runs top-route-7
 and top-route-9 and on a trial build of its own. Those of run flat-2
@@ -164,8 +170,15 @@ e93ed50.
   clock-window-2). A trial that ends the trunk in the channel took that
   detour out at global routing but missed setup there by 29.3 ps on the
   strip's broadcasts to the fourth tile row, which the late tile clock
-  had covered, so it is not in the flow; those broadcasts need a register
-  stage or a copy near the upper rows first.
+  had covered. Those broadcasts (reset, clear and the drain's beat index)
+  each had one register for all 16 tiles, because synthesis merged the
+  register of each tile column that the RTL and the specification have.
+  Since commit d682f7d, synthesis keeps them
+  (`flow/lcor_top/synth_keep.tcl`, counted by
+  `scripts/check_broadcasts.py`) and the trunk ends in the channel; that
+  build misses setup at global routing by 6.8 ps on the broadcasts into
+  the fourth row, and its later stages have not yet run (run
+  top-route-10).
 - Global routing asks for 25 ps more hold at the tiles' clock pins during
   its repair (run top-route-5), so that the hold buffers for the tiles'
   later clocks after routing come before detailed routing. It took the
