@@ -13,7 +13,7 @@ global routing by 29.3 ps on the strip's broadcasts into the fourth tile
 row (``tile_clear_column[0]`` to the clear of tile 15, the drain's beat
 index and ``tile_rst_n[0]`` into tile 12). This run finds why those
 broadcasts are so slow, fixes that in synthesis, and builds the top again
-from synthesis with that fix and the trial's tree, up to detailed
+from synthesis with that fix and the trial's tree, through detailed
 routing. Its stages ran in a build folder of their own, on the flow files
 of commit d682f7d, with the tile of run top-route-6.
 
@@ -99,6 +99,23 @@ um, y = 16 to 24 um), where the drain's beat index is made::
     Clock latency after repair at slow: tiles 338.2 to 339.0 ps (mean 338.6), SRAMs 497.3 to 519.1 ps (mean 506.6), strip 487.3 to 519.6 ps (mean 499.3)
     Clock latency after repair at fast: tiles 253.5 to 254.2 ps (mean 253.9), SRAMs 332.1 to 341.8 ps (mean 336.9), strip 325.8 to 378.6 ps (mean 353.7)
 
+``make lcor_top-clock TOP_CLOCK_STAGE=4_cts`` on this run's tree (placement
+estimates) passes every window but one: 21 of 4,566 strip flops lie up to
+43.2 ps after the reference at SS, against 40 ps. The strip's latest leaf
+came 26 ps later than in run top-route-9 (leaf means up to 517.3 ps
+against 491.5 ps) and the tree balances the strip to it, so the strip's
+mean lies 23.2 ps after the tiles' target, where the tree adds pads only
+to a strip that is early. Run top-route-9 routed the tiles' clock pins
+about 43 ps later than this estimate, of which about 40 ps was the detour
+that this tree removes; the check after routing decides::
+
+    PASS slow  tile_insertion           339.0 ps, limit 380 ps
+    PASS slow  tile_spread                0.8 ps, limit 30 ps
+    PASS slow  strip_early              -10.9 ps, limit 55 ps
+    FAIL slow  strip_late                43.2 ps, limit 40 ps
+    PASS fast  strip_late                29.3 ps, limit 40 ps
+    PASS fast  launch_early_first_row    18.4 ps, limit 34 ps (u_collector.drn_req[0]$_SDFF_PN0_ at g_tile[0].u_tile)
+
 Against runs top-route-9 and the trial of clock-window-2:
 
 ================================  ============  ============  ============
@@ -144,18 +161,83 @@ um west before it turns north, through 18 levels.
 4 Detailed routing
 ==================
 
-Started at 04:10 on 12 threads (``make lcor_top-route THREADS=12
-TOP_CORES=12``); its result is in section 5.
+``make lcor_top-route THREADS=12 TOP_CORES=12`` (84 min; run top-route-9:
+90 min) ended with no marker::
+
+    Number of violations = 15953 (first pass; top-route-9: 16205), ... 0
+    Detailed routing: 0 router markers, 45179 routed nets
+
+A scratch session on ``5_route.odb`` (4 threads) extracted it with the
+ECO stage's own procedures (``eco_extract`` and ``eco_violations`` of
+``eco_lib.tcl``) and timed it with the flow's constraints at SS and FF::
+
+    ECO routed setup   18.0 ps on 0 endpoints, TNS 0.0 ps, hold   -2.4 ps on 2, 6 slew and 0 capacitance misses
+
+    g_tile[12].u_tile/drn_beat[0] (lcor_tile) 1238.54 1220.53   18.02 (MET)
+    g_tile[12].u_tile/rst_n (lcor_tile)  1053.53 1017.60   35.93 (MET)
+    g_tile[3].u_tile/rst_n (lcor_tile)    349.92  347.49   -2.44 (VIOLATED)
+    g_tile[3].u_tile/upd_code[19] (lcor_tile)  348.57  347.67   -0.90 (VIOLATED)
+    wire28261/A                           320.00  361.34  -41.34 (VIOLATED)
+
+The broadcasts that missed by 6.8 ps at global routing have 18.0 ps
+(beat index into tile 12) and 35.9 ps (reset into tile 12) once routed.
+Run top-route-9 read hold -15.9 ps on 225 endpoints and 4 slew misses at
+the same point (the ECO's "before" line); here 2 hold endpoints at tile 3
+and 6 slew misses on repeater inputs (worst 361.3 ps against 320 ps) are
+left for the ECO stage.
+
+``make lcor_top-clock TOP_CLOCK_STAGE=5_route`` (extracted) fails two
+windows, against five on the final database of run top-route-9::
+
+    slow  tile clock pins     16   325.1 to  360.9 ps, mean  342.3 ps, spread  35.7 ps
+    slow  strip flops       4566   450.0 to  505.2 ps, mean  471.4 ps, spread  55.3 ps
+    fast  tile clock pins     16   240.3 to  269.2 ps, mean  254.3 ps, spread  28.8 ps
+    PASS slow  tile_insertion           360.9 ps, limit 380 ps
+    FAIL slow  tile_spread               35.7 ps, limit 30 ps
+    PASS slow  strip_early               30.8 ps, limit 55 ps
+    PASS slow  strip_late                24.5 ps, limit 40 ps
+    PASS fast  strip_early               43.0 ps, limit 55 ps
+    FAIL fast  launch_early_first_row    43.2 ps, limit 34 ps (u_crossbar.g_zone[3].g_port[1].code_q[16]$_DFF_P_ at g_tile[3].u_tile)
+
+=============================  ============  ============  =====
+Figure                         top-route-9   top-route-10  Limit
+                               final         routed
+=============================  ============  ============  =====
+Latest tile clock pin, SS      393.7         360.9         380
+Tile pin spread, SS            30.7          35.7          30
+Strip before, SS               88.3          30.8          55
+Strip before, FF               80.3          43.0          55
+First row launch, FF           82.3          43.2          34
+=============================  ============  ============  =====
+
+The detour is gone: the latest tile pin is 33 ps earlier and the strip
+lies within its window at both corners. The tile pins now spread by
+quadrant of the H-tree: tiles 2, 3, 6 and 7 (southeast) at 356.9 to
+360.9 ps and tiles 8, 9, 12 and 13 (northwest) at 325.1 to 330.6 ps at
+SS, the other eight between 339.6 and 344.2 ps. The flop that launches
+earliest into the first row now goes into tile 3, the latest tile. From
+these figures the block's flops at SS span about 70 ps (tile registers
+from 325.1 + 120.4 to 360.9 + 155.0 ps, strip flops from 450.0 to 505.2
+ps), against a block skew of 115.8 ps in run top-route-9; flat timing on
+the final netlists will give the figure.
 
 5 Open
 ======
 
-- The stages after global routing. The ECO stage repairs setup with 10
-  ps of margin, which covers the 6.8 ps at global routing if the routed
-  wires read as global routing estimates them.
+- The ECO, hold ECO and final stages, sign-off, flat timing and the
+  project's checks of this build. The ECO stage repairs the 2 hold
+  endpoints and 6 slew misses above.
+- The tile pins' spread, 35.7 ps at SS against 30 ps, between the
+  H-tree's southeast and northwest quadrants; its cause (the branches'
+  routes or their coupling) was not yet traced.
+- The first row's launch window at FF (43.2 ps against 34 ps), a window
+  that the specification derives from the worst hold path of run
+  clock-window-1; flat timing's hold on the final netlists judges the
+  paths themselves.
 - The beat flops sit at the collector. Placing each column's beat flops
   under its column, as the reset and clear registers are, would move the
   long wire to the path from the collector into them, between strip
   registers.
-- The tile's 187.8 ps of setup at ``rst_n`` comes from its own reset
-  fan-out; it is the tile's, and this run did not change the tile.
+- The tile's 187.8 ps of setup at ``rst_n`` comes from its outputs'
+  clear on the pin reset (``lcor_tile_drain.sv``), which the interface
+  needs; this run did not change the tile.

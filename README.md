@@ -40,8 +40,8 @@ block skew 115.8 ps at SS against 100; flat timing's setup (+8.1 ps at
 SS) and hold (+5.1 ps at FF) pass. This commit's flow differs from that
 build from synthesis on: it keeps the tile broadcasts' registers, one for
 each column, which synthesis had merged into one for all 16 tiles, and
-ends the clock trunk in a channel; its build (run top-route-10) has
-reached detailed routing and is not signed off. A clean `make signoff`
+ends the clock trunk in a channel; its build (run top-route-10) is
+routed with no marker, before its ECO stage, and is not signed off. A clean `make signoff`
 from an empty build folder has not been run on this commit. Release 1.0 (tag `v1.0`,
 see Release below) is the earlier, also unsigned, build of run
 top-route-7.
@@ -76,9 +76,9 @@ the following table. A run name refers to its record under `runs/`, and
 | Top hold, routed and signed off         | no negative slack              | +5.0 ps at FF, worst of SS, TT and FF (before the hold ECO stage: -0.9 ps at one tile input) | top-route-9 |
 | Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-9    |
 | Top clock slew at TT                    | at most 60 ps                  | 27.8 ps (sign-off's clocks check)             | top-route-9    |
-| Tile clock pins, spread at SS and FF    | at most 30 ps, latest 380 ps   | 30.7 ps and 24.4 ps, latest 393.7 ps, open (top-route-7: 23.0, 17.9 and 377.5 ps) | top-route-9 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 88.3 ps before at SS, 80.3 ps at FF, open (cause in clock-window-2) | top-route-9 |
-| Flops launching into the first tile row | at most 34 ps before at FF     | up to 82.3 ps before, open                    | top-route-9    |
+| Tile clock pins, spread at SS and FF    | at most 30 ps, latest 380 ps   | 30.7 ps and 24.4 ps, latest 393.7 ps, open (top-route-7: 23.0, 17.9 and 377.5 ps) (top-route-10 after detailed routing: 35.7 ps and 28.8 ps, latest 360.9 ps) | top-route-9 |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 88.3 ps before at SS, 80.3 ps at FF, open (cause in clock-window-2) (top-route-10 after detailed routing: 30.8 ps before at SS, 43.0 ps at FF, pass) | top-route-9 |
+| Flops launching into the first tile row | at most 34 ps before at FF     | up to 82.3 ps before, open (top-route-10 after detailed routing: 43.2 ps) | top-route-9    |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
 | SLVT share                              | at most 25% of cells           | 1.9% of 430,187 cells (`make cells`, final)   | top-route-9    |
 | Block clock skew, flat                  | at most 100 ps                 | 115.8 ps at SS, 106.1 ps at FF, open (top-route-7: 92.9, 89.9); insertion 583.0 ps against 595 | top-route-9 |
@@ -177,7 +177,10 @@ e93ed50.
   (`flow/lcor_top/synth_keep.tcl`, counted by
   `scripts/check_broadcasts.py`) and the trunk ends in the channel; that
   build misses setup at global routing by 6.8 ps on the broadcasts into
-  the fourth row, and its later stages have not yet run (run
+  the fourth row, and after detailed routing (no marker) reads setup
+  +18.0 ps and hold -2.4 ps before its ECO; the clock check then fails
+  only the tile pins' spread (35.7 ps) and the first row's launch window
+  (43.2 ps). Its ECO and later stages have not yet run (run
   top-route-10).
 - Global routing asks for 25 ps more hold at the tiles' clock pins during
   its repair (run top-route-5), so that the hold buffers for the tiles'
