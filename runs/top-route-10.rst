@@ -228,8 +228,24 @@ the final netlists will give the figure.
   project's checks of this build. The ECO stage repairs the 2 hold
   endpoints and 6 slew misses above.
 - The tile pins' spread, 35.7 ps at SS against 30 ps, between the
-  H-tree's southeast and northwest quadrants; its cause (the branches'
-  routes or their coupling) was not yet traced.
+  H-tree's southeast and northwest quadrants. A scratch session on the
+  extraction above (clock paths to tiles 3, 13, 0 and 15 at SS, load and
+  delay of each H-tree stage) shows the branches toward the strip and the
+  east half loaded more than their mirrors, as run top-route-4 found for
+  the old tree::
+
+      stage             east / west            south / north (east)   south / north (west)
+      first split       43.1 / 32.9 fF         --                     --
+                        70.6 / 62.6 ps
+      second split      --                     26.0 / 13.7 fF         23.7 / 16.5 fF
+                                               51.6 / 45.1 ps         41.6 / 38.2 ps
+      third split       --                     19.9 / 13.6 fF         20.5 / 12.9 fF
+      (tiles 3, 15, 0, 13)                     31.4 / 24.2 ps         30.8 / 24.2 ps
+
+  The tree balances these legs by their estimated wire alone. Balancing
+  them on the routed loads (sizes or pads at the lighter legs, or the
+  south legs kept apart from the channels' signal wires) is the next
+  step; it was not tried.
 - The first row's launch window at FF (43.2 ps against 34 ps), a window
   that the specification derives from the worst hold path of run
   clock-window-1; flat timing's hold on the final netlists judges the
