@@ -40,31 +40,7 @@ eco_violations before
 # ------------------------------------------------------------------------------
 
 # Masters, places and pins before the repair, to find what it changes
-proc inst_place {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [inst_place $inst]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [net_pins $net]
-    }
-}
+lassign [eco_snapshot] places pins
 
 repair_design -slew_margin 15 -cap_margin 15
 
@@ -112,87 +88,17 @@ repair_timing -setup -setup_margin $eco_margin -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $eco_margin
 puts "ECO repair margins: $eco_margin ps for setup and hold"
 
-# Only new and resized cells are legalised. Every other cell is locked
-# while the legaliser runs, and released afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-        [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+# Only new and resized cells are legalised.
+eco_legalise $places
 
 # ------------------------------------------------------------------------------
 # Changed nets
 # ------------------------------------------------------------------------------
 
-# A net is routed again when its pins changed, or when a cell on it was
-# added, resized or moved. Its old wires are taken out.
-set changed_cells {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [inst_place $inst]} continue
-    lappend changed_cells $inst
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
-}
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO changes: [llength $changed_cells] cells added, resized or moved, [dict size $changed] nets on them"
-
-# The changed nets get new guides from a global route of those nets alone,
-# with the layers of the flow's global routing. The incremental mode of the
-# global router is not used: started ahead of the repair, it stopped the
-# resizer's setup repair on the first net that it changed (GRT-0703, no
-# segment at a pin position), and started after it, it routed only nets
-# whose pins had moved to another gcell (33 new nets left without guides).
-# Every other net keeps the guides that it had, which are put back if the
-# router takes them away.
-set kept_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    dict set kept_guides [$net getName] [net_guides $net]
-}
-source flow/lcor_top/fastroute.tcl
-dict for {name net} $changed {
-    grt::add_net_to_route $net
-}
-global_route
-set restored 0
-dict for {name guides} $kept_guides {
-    set net [$block findNet $name]
-    if {[llength [$net getGuides]] != [llength $guides]} {
-        $net clearGuides
-        set_net_guides $net $guides
-        incr restored
-    }
-}
-puts "ECO global route: [dict size $changed] changed nets routed, guides of $restored other nets put back"
+# The changed nets lose their wires and get new guides from a global route
+# of those nets alone; every other net keeps its guides (eco_lib.tcl).
+lassign [eco_changes $places $pins ECO] changed_cells changed
+eco_guides $changed ECO
 
 set unguided 0
 foreach net [$block getNets] {
@@ -209,18 +115,8 @@ if {$unguided} {
 # Routing
 # ------------------------------------------------------------------------------
 
-# Signal pins of the changed cells, bloated by one M2 pitch. A kept net with
-# wiring on M1 to M3 over such a pin would block its access for good, so it
-# is routed again instead.
-set pin_boxes {}
-foreach inst $changed_cells {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set box [$iterm getBBox]
-        lappend pin_boxes [list [expr {[$box xMin] - 36}] [expr {[$box yMin] - 36}] \
-                               [expr {[$box xMax] + 36}] [expr {[$box yMax] + 36}]]
-    }
-}
+# Signal pins of the changed cells, bloated by one M2 pitch (eco_lib.tcl).
+set pin_boxes [eco_pin_boxes $changed_cells]
 
 # Round 1 routes either the whole top again (TOP_ECO_ROUTE = reroute, the
 # flow's setting in mk/lcor_top.mk), or the changed nets, the kept nets over

@@ -246,84 +246,21 @@ foreach corner $::env(CORNERS) {
 }
 eco_violations hold_before
 
-proc inst_place {inst} {
-    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [$bterm getName]
-    }
-    return [lsort $pins]
-}
-set places [dict create]
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [inst_place $inst]
-}
-set pins [dict create]
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        dict set pins [$net getName] [net_pins $net]
-    }
-}
+lassign [eco_snapshot] places pins
 
 # scan_en is held constant in both sign-off modes (eco.tcl).
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 puts "ECO hold repair margin: $hold_margin ps"
 
-# Only new and resized cells are legalised (eco.tcl).
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
-        [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
+# Only new and resized cells are legalised (eco_lib.tcl).
+eco_legalise $places
 
 # ------------------------------------------------------------------------------
 # Changed nets, routed with every other net held
 # ------------------------------------------------------------------------------
 
-set changed_cells {}
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [inst_place $inst]} continue
-    lappend changed_cells $inst
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
-}
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "ECO hold changes: [llength $changed_cells] cells added, resized or moved, [dict size $changed] nets on them"
+lassign [eco_changes $places $pins "ECO hold"] changed_cells changed
 if {[dict size $changed] == 0} {
     file delete $held_file
     orfs_write_db $::env(RESULTS_DIR)/5_eco_hold_1.odb
@@ -331,36 +268,8 @@ if {[dict size $changed] == 0} {
     exit
 }
 
-set kept_guides [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
-    dict set kept_guides [$net getName] [net_guides $net]
-}
-source flow/lcor_top/fastroute.tcl
-dict for {name net} $changed {
-    grt::add_net_to_route $net
-}
-global_route
-set restored 0
-dict for {name guides} $kept_guides {
-    set net [$block findNet $name]
-    if {[llength [$net getGuides]] != [llength $guides]} {
-        $net clearGuides
-        set_net_guides $net $guides
-        incr restored
-    }
-}
-puts "ECO hold global route: [dict size $changed] changed nets routed, guides of $restored other nets put back"
-
-set pin_boxes {}
-foreach inst $changed_cells {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND}} continue
-        set box [$iterm getBBox]
-        lappend pin_boxes [list [expr {[$box xMin] - 36}] [expr {[$box yMin] - 36}] \
-                               [expr {[$box xMax] + 36}] [expr {[$box yMax] + 36}]]
-    }
-}
+eco_guides $changed "ECO hold"
+set pin_boxes [eco_pin_boxes $changed_cells]
 set freed [eco_hold [boxes_to_bins $pin_boxes] {} {} $held_file]
 puts "ECO hold round: [dict size $changed] changed nets and [llength $freed] freed nets to route"
 eco_route hold_1

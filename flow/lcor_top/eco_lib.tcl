@@ -34,6 +34,149 @@ proc eco_violations {stage} {
 }
 
 # ------------------------------------------------------------------------------
+# Changes of a repair
+# ------------------------------------------------------------------------------
+
+# Masters, places and pins before a repair, to find what it changes. Both
+# the ECO stage (eco.tcl) and the hold ECO stage (eco_hold.tcl) use these.
+proc inst_place {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Returns {places pins}: each instance's master, place and orientation, and
+# each signal net's pins.
+proc eco_snapshot {} {
+    set block [ord::get_db_block]
+    set places [dict create]
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [inst_place $inst]
+    }
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [net_pins $net]
+        }
+    }
+    return [list $places $pins]
+}
+
+# Only new and resized cells are legalised. Every other cell is locked
+# while the legaliser runs, and released afterwards.
+proc eco_legalise {places} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places $name] &&
+            [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -global \
+        -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+        -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+}
+
+# A net is routed again when its pins changed, or when a cell on it was
+# added, resized or moved. Its old wires are taken out. Returns
+# {changed_cells changed}, changed as a dict of net name to net.
+proc eco_changes {places pins label} {
+    set block [ord::get_db_block]
+    set changed_cells {}
+    set changed [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [inst_place $inst]} continue
+        lappend changed_cells $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "$label changes: [llength $changed_cells] cells added, resized or moved, [dict size $changed] nets on them"
+    return [list $changed_cells $changed]
+}
+
+# The changed nets get new guides from a global route of those nets alone,
+# with the layers of the flow's global routing. The incremental mode of the
+# global router is not used: started ahead of the repair, it stopped the
+# resizer's setup repair on the first net that it changed (GRT-0703, no
+# segment at a pin position), and started after it, it routed only nets
+# whose pins had moved to another gcell (33 new nets left without guides).
+# Every other net keeps the guides that it had, which are put back if the
+# router takes them away.
+proc eco_guides {changed label} {
+    set block [ord::get_db_block]
+    set kept_guides [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $changed [$net getName]]} continue
+        dict set kept_guides [$net getName] [net_guides $net]
+    }
+    source flow/lcor_top/fastroute.tcl
+    dict for {name net} $changed {
+        grt::add_net_to_route $net
+    }
+    global_route
+    set restored 0
+    dict for {name guides} $kept_guides {
+        set net [$block findNet $name]
+        if {[llength [$net getGuides]] != [llength $guides]} {
+            $net clearGuides
+            set_net_guides $net $guides
+            incr restored
+        }
+    }
+    puts "$label global route: [dict size $changed] changed nets routed, guides of $restored other nets put back"
+}
+
+# Signal pins of the changed cells, bloated by one M2 pitch. A kept net with
+# wiring on M1 to M3 over such a pin would block its access for good, so it
+# is routed again instead.
+proc eco_pin_boxes {changed_cells} {
+    set pin_boxes {}
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            lappend pin_boxes [list [expr {[$box xMin] - 36}] [expr {[$box yMin] - 36}] \
+                                   [expr {[$box xMax] + 36}] [expr {[$box yMax] + 36}]]
+        }
+    }
+    return $pin_boxes
+}
+
+# ------------------------------------------------------------------------------
 # Boxes and markers
 # ------------------------------------------------------------------------------
 
