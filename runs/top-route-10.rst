@@ -221,11 +221,41 @@ from 325.1 + 120.4 to 360.9 + 155.0 ps, strip flops from 450.0 to 505.2
 ps), against a block skew of 115.8 ps in run top-route-9; flat timing on
 the final netlists will give the figure.
 
+ECO stage with the shared procedures
+------------------------------------
+
+The ECO and hold ECO stages' common code (snapshot of places and pins,
+legalisation of the changed cells, changed nets, their global route and
+the pin boxes) moved from ``eco.tcl`` and ``eco_hold.tcl`` into
+``eco_lib.tcl`` (commit f5c8e06), which changes the ECO stage's stamp;
+this build had not yet run that stage. Two checks of the move:
+
+- The hold ECO stage's sessions, run by hand with the make rule's
+  settings on a copy of run top-route-9's ``5_eco.odb`` (4 threads),
+  printed the same lines as in run top-route-9 (4 cells, 8 nets, 19
+  freed, round 2 with no marker, hold +5.0 ps) and wrote a
+  ``5_eco_hold.odb`` byte-identical to that run's.
+- ``make lcor_top-eco THREADS=8 TOP_CORES=8`` on this build ran through
+  its repair session and was stopped once its round 1 had started, for
+  lack of time::
+
+      ECO before setup   18.0 ps on 0 endpoints, TNS 0.0 ps, hold   -2.4 ps on 2, 6 slew and 0 capacitance misses
+      ECO slew: 0 drivers made stronger
+      ECO repair margins: 10 ps for setup and hold
+      ECO changes: 87 cells added, resized or moved, 174 nets on them
+      ECO global route: 174 changed nets routed, guides of 0 other nets put back
+      ECO round 1: 174 changed nets, the wires of 45092 nets taken out, every net routed again
+
+  Run top-route-9's repair changed 672 cells and 1,299 nets at this
+  point. ``repair_design`` (70 slew misses by its own estimate with 15%
+  margin) left none for the pass that makes drivers stronger.
+
 5 Open
 ======
 
-- The ECO, hold ECO and final stages, sign-off, flat timing and the
-  project's checks of this build. The ECO stage repairs the 2 hold
+- The ECO stage to its end (stopped in its round 1, above), the hold ECO
+  and final stages, sign-off, flat timing and the project's checks of
+  this build. The ECO stage repairs the 2 hold
   endpoints and 6 slew misses above.
 - The tile pins' spread, 35.7 ps at SS against 30 ps, between the
   H-tree's southeast and northwest quadrants. A scratch session on the

@@ -147,10 +147,11 @@ e93ed50.
   own every net with any wiring near the marker (209 nets, clock leaves
   among them) made 5 new markers elsewhere along them, and freeing the
   nets over the markers made 2 and then 12. At a marker between long nets
-  the router may again move them along their whole length. The stage repeats
-  the repair, changed-net and global-route code of `eco.tcl`, because
-  moving it into `eco_lib.tcl` would rebuild the 95-minute ECO stage; the
-  two are to share it at the next rebuild of that stage.
+  the router may again move them along their whole length. The ECO and
+  hold ECO stages share their snapshot, legalisation, changed-net and
+  global-route procedures in `eco_lib.tcl` since commit f5c8e06; on run
+  top-route-9's `5_eco.odb` the hold stage then wrote a
+  byte-identical `5_eco_hold.odb`.
 - The tiles' clock pins come later against the strip's flops after
   routing than the tree's estimate gives. In run top-route-4 they spread
   over 37.5 ps at SS (limit 30 ps in the specification's windows), the
@@ -180,8 +181,8 @@ e93ed50.
   the fourth row, and after detailed routing (no marker) reads setup
   +18.0 ps and hold -2.4 ps before its ECO; the clock check then fails
   only the tile pins' spread (35.7 ps) and the first row's launch window
-  (43.2 ps). Its ECO and later stages have not yet run (run
-  top-route-10).
+  (43.2 ps). Its ECO stage was started only to check its repair session,
+  and its later stages have not yet run (run top-route-10).
 - Global routing asks for 25 ps more hold at the tiles' clock pins during
   its repair (run top-route-5), so that the hold buffers for the tiles'
   later clocks after routing come before detailed routing. It took the
