@@ -495,6 +495,16 @@ whole strip is delayed last, at its branch buffer, towards the tile pins'
 arrival plus the tile's own register latency (137.5 ps at SS, the midpoint
 of the routed tile's 124.4 to 150.5 ps).
 
+The tree is balanced on estimated wires, and routing loads its legs
+unequally: those toward the strip and in the east half run in the busier
+channels and carry up to twice the load of their mirrors. The ECO stage
+on the routed top therefore sizes the clock buffers again on the
+extracted loads, ahead of its timing repair: the 30 buffers of the H-tree
+and the strip's branch buffer, one at a time, each within its Vt flavour
+and in its place, to keep every window of this section and section 7.1
+furthest inside its limit, while no tile clock pin comes later than its
+latest before.
+
 The scan chains are stitched by location at global placement, before the
 tree exists. After the tree, each chain's strip flops are reordered so
 that the flops on one clock leaf follow each other, because a shift path

@@ -11,24 +11,9 @@ set source_odb $::env(TOP_CLOCK_ODB)
 # Limits of the specification, in ps
 # ------------------------------------------------------------------------------
 
-# Each entry is {corner figure ps}. The strip window counts from the
-# centre of the tile clock pins' range plus the midpoint of the tile's own
-# register latency, which the tile's timing view gives. A strip flop that
-# launches into a tile or captures from one counts from that tile's own pin
-# plus the same midpoint instead. The first row of tiles, beside the strip,
-# has the shortest buses and so the narrowest hold window.
-set limits {
-    {slow tile_insertion         380}
-    {slow tile_spread            30}
-    {fast tile_spread            30}
-    {slow strip_early            55}
-    {slow strip_late             40}
-    {fast strip_early            55}
-    {fast strip_late             40}
-    {fast launch_early_first_row 34}
-    {slow capture_late           52}
-    {fast capture_late           16}
-}
+# The windows and the tile register latency (clock_windows.tcl)
+source flow/lcor_top/clock_windows.tcl
+set limits $clock_windows::limits
 
 # A stricter limit may be given for one run, as {corner figure ps} entries.
 if {[info exists ::env(TOP_CLOCK_LIMITS)]} {
@@ -92,32 +77,9 @@ set_propagated_clock [all_clocks]
 # Tile's own register latency
 # ------------------------------------------------------------------------------
 
-# Midpoint of the rising min_clock_tree_path and max_clock_tree_path arcs
-# of the tile's clock pin, from the tile's Liberty view among libraries.
-proc tile_register_midpoint {libraries} {
-    foreach library $libraries {
-        if {[file extension $library] eq ".gz"} continue
-        set channel [open $library]
-        set text [read $channel]
-        close $channel
-        if {![regexp {cell\s*\(\s*"?lcor_tile"?\s*\)} $text]} continue
-        set values {}
-        foreach role {min max} {
-            set pattern [string map [list ROLE $role] \
-                             {timing_type : ROLE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE]+)"\)}]
-            if {![regexp $pattern $text -> value]} {
-                error "[file tail $library] gives no ${role}_clock_tree_path for the tile's clock"
-            }
-            lappend values $value
-        }
-        return [list [file tail $library] {*}$values [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]]
-    }
-    error "no library of lcor_tile among $libraries"
-}
-
 set tile_midpoint [dict create]
 foreach {corner variable} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
-    lassign [tile_register_midpoint $::env($variable)] library early late midpoint
+    lassign [clock_windows::tile_register_latency $::env($variable)] library early late midpoint
     dict set tile_midpoint $corner $midpoint
     puts [format "%-5s tile register latency %.1f to %.1f ps from %s, midpoint %.1f ps" \
               $corner $early $late $library $midpoint]
@@ -129,39 +91,11 @@ foreach {corner variable} {slow SLOW_LIB_FILES fast FAST_LIB_FILES} {
 
 # Strip flops that launch into each tile's inputs and that capture from its
 # outputs, and the tiles of the first row beside the strip.
-set tile_insts [lmap inst [[ord::get_db_block] getInsts] {
-    expr {[[$inst getMaster] getName] eq "lcor_tile" ? $inst : [continue]}
-}]
-set first_row_y [tcl::mathfunc::min {*}[lmap inst $tile_insts {lindex [$inst getLocation] 1}]]
-set first_row  {}
-set upper_rows {}
-set launching [dict create]
-set capturing [dict create]
-foreach inst $tile_insts {
-    set cell [sta::find_instance [$inst getName]]
-    set tile [get_full_name $cell]
-    if {[lindex [$inst getLocation] 1] == $first_row_y} {
-        lappend first_row $tile
-    } else {
-        lappend upper_rows $tile
-    }
-
-    set inputs  {}
-    set outputs {}
-    foreach pin [get_pins -of_objects $cell] {
-        if {[get_full_name $pin] eq "$tile/clk"} continue
-        switch -- [get_property $pin direction] {
-            input  { lappend inputs $pin }
-            output { lappend outputs $pin }
-        }
-    }
-    dict set launching $tile [lmap flop [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
-        get_full_name $flop
-    }]
-    dict set capturing $tile [lmap flop [get_fanout -from $outputs -endpoints_only -only_cells -flat] {
-        get_full_name $flop
-    }]
-}
+set boundary   [clock_windows::boundary_flops]
+set first_row  [dict get $boundary first_row]
+set upper_rows [dict get $boundary upper_rows]
+set launching  [dict get $boundary launching]
+set capturing  [dict get $boundary capturing]
 
 # ------------------------------------------------------------------------------
 # Figures

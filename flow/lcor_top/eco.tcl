@@ -42,6 +42,22 @@ eco_violations before
 # Masters, places and pins before the repair, to find what it changes
 lassign [eco_snapshot] places pins
 
+# The clock tree's buffers are sized again on the extracted loads, so that
+# the tiles' clock pins and the strip meet the specification's windows,
+# ahead of the repair, which then times the data against those clocks
+# (eco_clock.tcl).
+source flow/lcor_top/eco_clock.tcl
+eco_clock_balance
+
+# The sizing leaves the estimator with nets marked for a new estimate,
+# which the repair refuses (EST-0104). Every net is estimated again and
+# the extraction read back, so that the resized buffers' nets keep their
+# routed loads.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/5_eco_before.spef
+}
+
 repair_design -slew_margin 15 -cap_margin 15
 
 # repair_design judges a net by its own estimate, and passes over an
