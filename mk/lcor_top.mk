@@ -137,7 +137,7 @@ TOP_ECO_ROUTE ?= reroute
 $(eval $(call top_stamp,eco,$(TOP_LATER) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/clock_windows.tcl $(TOP_FLOW)/eco_check.tcl $(TOP_FLOW)/eco_round.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
          $(TOP_FLOW)/route_setup.tcl $(TOP_FLOW)/tile_edges.tcl,$(TOP_OUT)/5_route.odb,$(TOP_DONT_USE) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE)))
 
-$(eval $(call top_stamp,eco_hold,$(TOP_LATER) $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
+$(eval $(call top_stamp,eco_hold,$(TOP_LATER) $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/clock_windows.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
          $(TOP_FLOW)/route_setup.tcl,$(TOP_OUT)/5_eco.odb,$(TOP_DONT_USE)))
 
 $(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \

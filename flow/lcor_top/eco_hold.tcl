@@ -248,6 +248,49 @@ eco_violations hold_before
 
 lassign [eco_snapshot] places pins
 
+# The ECO's round 1 routes every net again, the clock's too, so the clock
+# loads that its sizing judged change once more (run top-route-10: tile
+# pins up to 343.5 ps at SS against 356.3 ps foreseen, and the strip 42.9
+# ps after the reference against 40 ps). The strip's branch buffer is
+# therefore sized again here on this extraction, among the sizes of
+# eco_clock.tcl, to keep every window of the specification's sections 7
+# and 7.1 furthest inside its limit. It shifts the whole strip against the
+# tiles and changes only its own two nets, which are routed again with
+# every other net held; the H-tree keeps its sizes, since its nets would
+# change again if routed again.
+source flow/lcor_top/eco_clock.tcl
+proc eco_hold_strip_clock {} {
+    set midpoints [eco_clock_midpoints]
+    set name clk_strip_buffer
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_hold.tcl: no $name"
+    }
+    lassign [eco_clock::boundary_flops] launching capturing
+    set master [[$inst getMaster] getName]
+    set choice $master
+    set best ""
+    foreach size [concat $master [eco_clock::candidates $inst]] {
+        replace_cell $name $size
+        set figures [eco_clock::figures [top::block_clock_latencies lcor_tile] \
+                         [eco_clock::strip_summary $launching $capturing] {slow 0.0 fast 0.0} $midpoints]
+        set value [eco_clock::score $figures]
+        puts [format "ECO hold clock: %s at %s, score %.3f: %s" $name $size $value [eco_clock::describe $figures]]
+        if {$best eq "" || $value < $best - 0.002} {
+            set best  $value
+            set choice $size
+        }
+    }
+    replace_cell $name $choice
+    puts "ECO hold clock: $name $master to $choice"
+}
+eco_hold_strip_clock
+# The sizing leaves nets marked for a new estimate (EST-0104, eco.tcl).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+}
+
 # scan_en is held constant in both sign-off modes (eco.tcl).
 set_false_path -setup -from [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
