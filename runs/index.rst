@@ -81,6 +81,10 @@ top-route-9          229b961  sign-off      +27.4       0     +5.0    --        
 top-route-10         d682f7d  clock tree    +11.3       0     +10.0   --        --     --
 top-route-10         d682f7d  global route  -6.8        -55   +15.1   0 (grt)   --     5,478
 top-route-10         d682f7d  detail route  +18.0       0     -2.4    --        0      --
+top-route-10         45f7d24  ECO           +2.7        0     +6.0    --        0      --
+top-route-10         e11bdde  hold ECO      +6.8        0     +3.2    --        0      --
+top-route-10         e11bdde  sign-off      +11.8       0     +3.2    --        0+0    5,485
+top-route-10         e11bdde  flat timing   +8.0        0     +3.2    --        --     --
 clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
 clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
@@ -143,8 +147,10 @@ The records of the runs are:
   the hold ECO stage and its second round by the router's own rules,
   sign-off (SIGNOFF PASS) and the project's checks of that build.
 * ``top-route-10.rst``: the tile broadcasts' registers kept one for each
-  column in synthesis, the trunk ended in a channel, and that build
-  through detailed routing with its timing and clock windows there.
+  column in synthesis, the trunk ended in a channel, the clock buffers
+  sized again on the routed loads in the ECO and hold ECO stages, and
+  that build to SIGNOFF PASS, flat timing, the clock windows and the
+  hand-off checks, all passing.
 * ``clock-window-2.rst``: why the strip lies early against the routed
   tiles (the H-tree's first split routed down to a channel and back), a
   later strip tried in timing alone, and a trial tree to global routing.

@@ -14,8 +14,14 @@ row (``tile_clear_column[0]`` to the clear of tile 15, the drain's beat
 index and ``tile_rst_n[0]`` into tile 12). This run finds why those
 broadcasts are so slow, fixes that in synthesis, and builds the top again
 from synthesis with that fix and the trial's tree, through detailed
-routing. Its stages ran in a build folder of their own, on the flow files
-of commit d682f7d, with the tile of run top-route-6.
+routing, on the flow files of commit d682f7d, with the tile of run
+top-route-6. Its ECO stage then sizes the clock buffers again on the
+routed loads (commit 45f7d24), and its hold ECO stage sizes the strip's
+branch buffer again after the ECO's reroute (commit e11bdde). The final
+database gives SIGNOFF PASS (setup +11.8 ps, hold +3.2 ps), passes flat
+timing with a block skew of 59.1 ps at SS against 100 ps, and passes
+every window of the clock check, the hand-off checks and the project's
+other checks (sections 5 to 7).
 
 1 Cause: one register for all 16 tiles
 ======================================
@@ -250,40 +256,200 @@ this build had not yet run that stage. Two checks of the move:
   point. ``repair_design`` (70 slew misses by its own estimate with 15%
   margin) left none for the pass that makes drivers stronger.
 
-5 Open
+5 Clock sizing on the routed loads
+==================================
+
+The tree balances its legs by estimated wire alone (section 4 above), so
+the ECO stage now sizes the clock buffers again on the extracted loads,
+ahead of its timing repair (``flow/lcor_top/eco_clock.tcl``, commit
+45f7d24). It moves one buffer at a time to another size of its Vt flavour
+(BUFx4f to BUFx24): one of the 30 H-tree buffers, or the strip's branch
+buffer, which shifts the whole strip. Each move is judged by every window
+of the specification's sections 7 and 7.1, each as a share of its limit;
+the move that lowers the worst share most is made, and no move may make a
+corner's latest tile pin later than at the start. The windows, the tile's
+register latency and the boundary flop sets moved from
+``scripts/report_top_clock.tcl`` into ``flow/lcor_top/clock_windows.tcl``,
+which both use; ``make lcor_top-clock`` on ``5_route.odb`` printed the
+same figures before and after that move.
+
+A scratch session on ``5_route.odb`` with the extraction of section 4 (3
+threads, 20 min) gave the search's 10 moves and its result::
+
+    ECO clock: start, score 1.331: slow,tile_spread 35.7, fast,tile_spread 28.8, ... fast,launch_early_first_row 43.2, ...
+    ECO clock: clk_strip_buffer to BUFx4f_ASAP7_75t_SL, score 1.251: ...
+    ECO clock: clk_tile_0_buffer to BUFx8_ASAP7_75t_SL, score 1.097: slow,tile_spread 18.4, fast,tile_spread 18.5, ...
+    ECO clock: clk_strip_buffer to BUFx8_ASAP7_75t_SL, score 1.017: ...
+    ECO clock: result, score 0.984: slow,tile_spread 8.8, fast,tile_spread 15.7, slow,strip_early 31.0,
+               slow,strip_late 24.5, fast,strip_early 40.4, fast,strip_late -6.6, fast,launch_early_first_row 32.0,
+               slow,capture_late 28.9, fast,capture_late -12.0
+
+The ECO stage's own session printed the same lines. Its first attempt
+stopped in ``repair_design`` with ``[ERROR EST-0104] inconsistent
+parasitics state``: the sizing leaves nets marked for a new estimate,
+which the repair refuses. The stage now estimates every net again and
+reads the extraction back after the sizing; a scratch session with two
+resizes and that sequence ran ``repair_design`` through.
+
+6 ECO, hold ECO and final stages
+================================
+
+``make lcor_top-final`` (TOP_CORES = 12 for the ECO stage, 4 for the hold
+and final stages), in a build folder of its own with this run's
+``5_route.odb``; round 1 took 86 min::
+
+    ECO before setup   18.0 ps on 0 endpoints, TNS 0.0 ps, hold   -2.4 ps on 2, 6 slew and 0 capacitance misses
+    ECO clock: 10 moves
+    ECO changes: 58 cells added, resized or moved, 110 nets on them
+    ECO round 1: 110 changed nets, the wires of 45118 nets taken out, every net routed again
+    ECO result: round 1, and the router's check finds no marker
+    ECO after  setup    2.7 ps on 0 endpoints, TNS 0.0 ps, hold    6.0 ps on 0, 0 slew and 0 capacitance misses
+
+Round 1 routes every net again, the clock's too, and the clock loads
+changed once more. ``make lcor_top-clock`` on that build's final database
+(the hold stage then changed nothing) failed two windows at SS::
+
+    slow  tile clock pins     16   321.2 to  343.5 ps, mean  331.7 ps, spread  22.3 ps
+    FAIL slow  strip_late                42.9 ps, limit 40 ps
+    FAIL slow  capture_late              53.9 ps, limit 52 ps (u_collector.column_data[153]$_DFF_P_ at g_tile[2].u_tile)
+    PASS fast  launch_early_first_row    28.0 ps, limit 34 ps (u_collector.drn_req[0]$_SDFF_PN0_ at g_tile[0].u_tile)
+
+The tile pins came 13 ps earlier at SS than the search foresaw (latest
+343.5 against 356.3 ps), while the strip, at the BUFx8 that the search
+chose to delay it, stayed where it foresaw, so the strip lay late. The
+hold ECO stage therefore sizes the strip's branch buffer again on its own
+extraction of the rerouted top (commit e11bdde): only that buffer, whose
+two nets are routed again with every other net held, while the H-tree
+keeps its sizes, since its nets would change again if routed again. Its
+first line reproduces the failing figures above exactly::
+
+    ECO hold clock: clk_strip_buffer at BUFx8_ASAP7_75t_SL, score 1.128: ... slow,strip_late 42.9, ... slow,capture_late 53.9, ...
+    ECO hold clock: clk_strip_buffer at BUFx16f_ASAP7_75t_SL, score 0.988: ... slow,strip_late 34.8, ... fast,launch_early_first_row 31.8, slow,capture_late 45.7, ...
+    ECO hold clock: clk_strip_buffer BUFx8_ASAP7_75t_SL to BUFx16f_ASAP7_75t_SL
+    ECO hold changes: 1 cells added, resized or moved, 2 nets on them
+    ECO hold result: round 1, and the router's check finds no marker
+    ECO hold_after setup    6.8 ps on 0 endpoints, TNS 0.0 ps, hold    3.2 ps on 0, 0 slew and 0 capacitance misses
+
+The hold stage and the final stage ran on a copy of the ECO stage's
+result (6 and 4 min), which then became the build's ``lcor_top``. The
+ECO stage's stamp was written by the make rule's own command after the
+header comment of ``eco_clock.tcl`` was corrected and its shared code
+moved into ``clock_windows.tcl`` (commit 45f7d24); the code that ran
+printed the same lines as the moved code in a scratch session on the same
+input, as above.
+
+``make lcor_top-clock`` on the final database passes every window::
+
+    slow  tile clock pins     16   321.0 to  343.3 ps, mean  331.5 ps, spread  22.3 ps
+    slow  strip flops       4566   457.0 to  505.7 ps, mean  477.8 ps, spread  48.7 ps
+    fast  tile clock pins     16   235.1 to  251.6 ps, mean  241.5 ps, spread  16.4 ps
+    PASS slow  tile_insertion           343.3 ps, limit 380 ps
+    PASS slow  tile_spread               22.3 ps, limit 30 ps
+    PASS slow  strip_early               12.8 ps, limit 55 ps
+    PASS slow  strip_late                35.9 ps, limit 40 ps
+    PASS slow  capture_late              46.9 ps, limit 52 ps (u_collector.column_data[153]$_DFF_P_ at g_tile[2].u_tile)
+    PASS fast  tile_spread               16.4 ps, limit 30 ps
+    PASS fast  strip_early               31.4 ps, limit 55 ps
+    PASS fast  strip_late                11.9 ps, limit 40 ps
+    PASS fast  launch_early_first_row    31.4 ps, limit 34 ps (u_collector.drn_req[0]$_SDFF_PN0_ at g_tile[0].u_tile)
+    PASS fast  capture_late               2.2 ps, limit 16 ps (u_collector.column_data[153]$_DFF_P_ at g_tile[14].u_tile)
+    PASS top clock tree
+
+=============================  ============  ============  ============  =====
+Figure                         top-route-9   top-route-10  top-route-10  Limit
+                               final         routed        final
+=============================  ============  ============  ============  =====
+Latest tile clock pin, SS      393.7         360.9         343.3         380
+Tile pin spread, SS            30.7          35.7          22.3          30
+Tile pin spread, FF            24.4          28.8          16.4          30
+Strip before, SS               88.3          30.8          12.8          55
+Strip after, SS                --            24.5          35.9          40
+Strip before, FF               80.3          43.0          31.4          55
+First row launch, FF           82.3          43.2          31.4          34
+Capture late, SS               --            26.8          46.9          52
+=============================  ============  ============  ============  =====
+
+7 Sign-off, flat timing and checks
+==================================
+
+``signoff run signoff/lcor_top.toml -j 10 --record`` on the final database
+(40 min) gives SIGNOFF PASS, 29 passed, with ``signoff/pending`` empty::
+
+    PASS  slack        36 of 36 items passed, 338 s
+    PASS  clocks       10 of 10 items passed, 447 s
+    PASS  routing      6 of 6 items passed, 543 s
+    PASS  ir           2 of 2 items passed, 670 s
+    PASS  lvs          7 of 7 items passed, 728 s
+    PASS  mutants      2 of 2 items passed, 1374 s
+    PASS  drc          3 of 3 items passed, 2417 s
+    SIGNOFF PASS lcor_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+    setup/func/SS | 0.011828 ns (at least 0), g_fifo[0].u_fifo.head_word[27]$_DFF_P_/QN to g_lookup[0].u_lookup.even_address[2]$_DFF_P_/D
+    hold/func/FF  | 0.003237 ns (at least 0), g_lookup[0].u_lookup.window_select[17]$_SDFF_PN0_/QN to u_crossbar.g_zone[8].g_port[1].code_q[31]$_DFF_P_/D
+    drop/VDD      | 1.5601 % (at most 2.5), 10.9 mV at g_lookup[3].u_lookup.u_even_sram.u_ram (206.972, 12.96)
+
+The clocks check reads 25.0 ps of clock slew at TT and 48.7 ps of skew.
+A sign-off run on the ECO stage's result before the hold stage's strip
+sizing was stopped once the strip had failed the clock window check, and
+gave no verdict.
+
+``make flat-timing-func-SS flat-timing-func-FF`` and the two shift
+sessions (3 threads each), then ``scripts/flat_timing_summary.tcl``::
+
+    session          setup WNS    setup TNS     hold WNS     hold TNS setup across  hold across    insertion   block skew    tile skew
+    func SS                8.0          0.0         31.1          0.0         18.6         33.1        541.8         59.1         24.2
+    func FF              241.9          0.0          3.2          0.0        331.1         13.7        386.6         53.5         27.6
+    shift SS             884.0          0.0         31.1          0.0       5332.8         33.1        541.8         59.1         24.2
+    shift FF             910.6          0.0          3.2          0.0       5578.1         13.7        386.6         53.5         27.6
+    FLAT TIMING PASS
+
+The block skew falls from 115.8 ps at SS and 106.1 ps at FF (run
+top-route-9) to 59.1 and 53.5 ps, and the insertion from 583.0 to 541.8
+ps at SS. A first attempt of these sessions, started while the sign-off
+run was emptying its folder, failed on its missing netlist, constraints
+and parasitics, as the summary should.
+
+On the same build: ``make lcor_top-clock`` passes (section 6), ``make
+cells`` passes (1.9% SLVT, 8,285 of 429,756 cells in the tiles; 6.1% of
+the top's own cells), ``make scan`` (BENCH PASS, SCAN PASS), ``make
+fourstate`` and ``make lcor_top-check`` (top floorplan: all checks
+passed) pass, and ``make handoff THREADS=4`` (30 min) passes every check:
+the tile abstract read back into the top, the hand-off GDS, the SDCs of
+both modes at SS and FF, and both levels' timing models within 10 ps of
+flat timing at every port with the sign-off derates. The top's worst port
+is its scan input's setup need at SS, 9.2 ps early in the model (386.5 ps
+flat, 377.3 ps model; run top-route-9: 8.1 ps on the scan output).
+
+=============================  ============  ============  =====
+Figure                         top-route-9   top-route-10  Limit
+=============================  ============  ============  =====
+Sign-off setup, SS             +27.4 ps      +11.8 ps      0
+Sign-off hold, FF              +5.0 ps       +3.2 ps       0
+Clock slew, TT                 27.8 ps       25.0 ps       60
+IR drop, VDD                   1.69%         1.56%         2.5%
+Cell area                      5,508.7 um2   5,484.7 um2   --
+Flat setup, SS                 +8.1 ps       +8.0 ps       0
+Flat hold, FF                  +5.1 ps       +3.2 ps       0
+Block skew, SS                 115.8 ps      59.1 ps       100
+Block skew, FF                 106.1 ps      53.5 ps       100
+Clock window check             5 fail        pass          --
+=============================  ============  ============  =====
+
+8 Open
 ======
 
-- The ECO stage to its end (stopped in its round 1, above), the hold ECO
-  and final stages, sign-off, flat timing and the project's checks of
-  this build. The ECO stage repairs the 2 hold
-  endpoints and 6 slew misses above.
-- The tile pins' spread, 35.7 ps at SS against 30 ps, between the
-  H-tree's southeast and northwest quadrants. A scratch session on the
-  extraction above (clock paths to tiles 3, 13, 0 and 15 at SS, load and
-  delay of each H-tree stage) shows the branches toward the strip and the
-  east half loaded more than their mirrors, as run top-route-4 found for
-  the old tree::
-
-      stage             east / west            south / north (east)   south / north (west)
-      first split       43.1 / 32.9 fF         --                     --
-                        70.6 / 62.6 ps
-      second split      --                     26.0 / 13.7 fF         23.7 / 16.5 fF
-                                               51.6 / 45.1 ps         41.6 / 38.2 ps
-      third split       --                     19.9 / 13.6 fF         20.5 / 12.9 fF
-      (tiles 3, 15, 0, 13)                     31.4 / 24.2 ps         30.8 / 24.2 ps
-
-  The tree balances these legs by their estimated wire alone. Balancing
-  them on the routed loads (sizes or pads at the lighter legs, or the
-  south legs kept apart from the channels' signal wires) is the next
-  step; it was not tried.
-- The first row's launch window at FF (43.2 ps against 34 ps), a window
-  that the specification derives from the worst hold path of run
-  clock-window-1; flat timing's hold on the final netlists judges the
-  paths themselves.
-- The beat flops sit at the collector. Placing each column's beat flops
-  under its column, as the reset and clear registers are, would move the
-  long wire to the path from the collector into them, between strip
-  registers.
-- The tile's 187.8 ps of setup at ``rst_n`` comes from its outputs'
-  clear on the pin reset (``lcor_tile_drain.sv``), which the interface
-  needs; this run did not change the tile.
+- A clean ``make signoff`` from an empty build folder on one commit. This
+  run's stages through detailed routing ran with the flow files of commit
+  d682f7d, its ECO stage with those of 45f7d24 and its hold ECO and final
+  stages with those of e11bdde; ``make`` on that commit finds every stamp
+  of the top equal.
+- Setup and hold margins are thin: sign-off hold is +3.2 ps at FF after
+  the hold stage's strip sizing, under the stage's 5 ps repair margin,
+  because its repair ran before the strip's two nets were routed again;
+  setup is +11.8 ps at SS.
+- The search of the ECO stage foresaw the H-tree's figures on loads that
+  its own full reroute then changed (tile pins 13 ps earlier at SS than
+  foreseen). Keeping the clock nets' wiring through round 1, or routing
+  the H-tree's legs apart from the channels' signal wires, would make the
+  clock sizing's forecast hold; neither was tried.
+- The beat flops still sit at the collector (section 4).

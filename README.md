@@ -10,41 +10,36 @@ block drains them, with their peaks, on a 64-bit AXI4-Stream.
 
 ![Floorplan of the routed top](doc/images/lcor_top_floorplan.png)
 
-The picture shows the floorplan of the routed top (run top-route-9): the
+The picture shows the floorplan of the routed top (run top-route-10): the
 4 x 4 tiles over the control strip, with the strip's units coloured, the
 eight code SRAMs along the south edge and the strip repeated below at
 twice the scale. It is drawn by `scripts/floorplan_picture.py` from the
 final database. The routed layout is in `doc/images/lcor_top_route.png`
 (`make lcor_top-image`, same run).
 
-**Both levels pass the sign-off command; the block is not yet closed.**
+**Both levels pass the sign-off command and every check of the project on
+one build; a clean rebuild from an empty build folder is still to run.**
 The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
 top-route-5 and top-route-6). The top's figures come from run
-top-route-9: the build of commit 52cc7f7 from synthesis through detailed
-routing and the ECO stage, and the hold ECO stage and final stage of
-commit 229b961. Its sign-off run gives SIGNOFF PASS, 29 passed, with
-`signoff/pending` empty: setup +27.4 ps at SS, hold +5.0 ps at FF, clock
-slew 27.8 ps at TT, IR drop 1.69%, and routing, drc, lvs, mutants and
-gate-level simulation pass. The hold ECO stage of commit 715599e had left
-one M4 corner spacing marker, which its second round now mends by
-letting the router judge the nets at the marker by all its rules.
-Detailed routing of this build left no marker at the tiles' edges, where
-runs top-route-5 to top-route-8 left 2 to 119: the M6 obstructions that
-steer global routing there, taken off before detailed routing, are the
-fix. Two of the project's own checks still fail, so the closure is open:
-the clock window check fails five of its limits, because the H-tree's
-first split, midway up a tile row, is routed down to the channel and back
-and so makes the tiles' clocks about 40 ps later than the tree was
-balanced for (run clock-window-2), and the same cause makes flat timing's
-block skew 115.8 ps at SS against 100; flat timing's setup (+8.1 ps at
-SS) and hold (+5.1 ps at FF) pass. This commit's flow differs from that
-build from synthesis on: it keeps the tile broadcasts' registers, one for
-each column, which synthesis had merged into one for all 16 tiles, and
-ends the clock trunk in a channel; its build (run top-route-10) is
-routed with no marker, before its ECO stage, and is not signed off. A clean `make signoff`
-from an empty build folder has not been run on this commit. Release 1.0 (tag `v1.0`,
-see Release below) is the earlier, also unsigned, build of run
-top-route-7.
+top-route-10: the build of commit d682f7d from synthesis through detailed
+routing, the ECO stage of commit 45f7d24 and the hold ECO and final
+stages of commit e11bdde; `make` on this commit finds every stamp of the
+top equal to that build's. Its sign-off run gives SIGNOFF PASS, 29
+passed, with `signoff/pending` empty: setup +11.8 ps at SS, hold +3.2 ps
+at FF, clock slew 25.0 ps at TT, IR drop 1.56%, and routing, drc, lvs,
+mutants and gate-level simulation pass. Flat timing of both netlists
+passes (setup +8.0 ps at SS, hold +3.2 ps at FF, block skew 59.1 ps at SS
+against 100 ps), and so do `make lcor_top-clock` (every window of the
+specification's section 7), `make cells`, `make scan`, `make fourstate`,
+`make lcor_top-check` and `make handoff`. Synthesis now keeps the tile
+broadcasts' registers, one for each column, which it had merged into one
+for all 16 tiles; the clock trunk ends in a channel; and the ECO stage
+sizes the clock buffers again on the routed loads, the hold ECO stage
+sizing the strip's branch buffer once more after the ECO's reroute. The
+margins are thin: hold +3.2 ps and the top model's scan input 9.2 ps
+from flat timing against 10 ps. A clean `make signoff` from an empty
+build folder has not been run on this commit. Release 1.0 (tag `v1.0`,
+see Release below) is the earlier, unsigned, build of run top-route-7.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
 reason, and at c3ca4a0, where Icarus could not elaborate that change. The
@@ -71,30 +66,34 @@ the following table. A run name refers to its record under `runs/`, and
 | Tile utilization, square outline        | 56%, at most 5,880 um2 die     | 56.1% at floorplan, 58.8% routed, 5,879.8 um2 | top-route-4    |
 | Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
 | Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-5    |
-| Top global route                        | 0 overflow, slack met          | 0 overflow, setup -3.0 ps (3 tile inputs, folded tile views), hold +10.7 ps; 111 min (top-route-5: -8.0 ps, +12.3 ps) | top-route-9 |
-| Top setup at SS, routed and signed off  | no negative slack              | +27.4 ps (top-route-7: +6.1 ps)               | top-route-9    |
-| Top hold, routed and signed off         | no negative slack              | +5.0 ps at FF, worst of SS, TT and FF (before the hold ECO stage: -0.9 ps at one tile input) | top-route-9 |
-| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-9    |
-| Top clock slew at TT                    | at most 60 ps                  | 27.8 ps (sign-off's clocks check)             | top-route-9    |
-| Tile clock pins, spread at SS and FF    | at most 30 ps, latest 380 ps   | 30.7 ps and 24.4 ps, latest 393.7 ps, open (top-route-7: 23.0, 17.9 and 377.5 ps) (top-route-10 after detailed routing: 35.7 ps and 28.8 ps, latest 360.9 ps) | top-route-9 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | up to 88.3 ps before at SS, 80.3 ps at FF, open (cause in clock-window-2) (top-route-10 after detailed routing: 30.8 ps before at SS, 43.0 ps at FF, pass) | top-route-9 |
-| Flops launching into the first tile row | at most 34 ps before at FF     | up to 82.3 ps before, open (top-route-10 after detailed routing: 43.2 ps) | top-route-9    |
+| Top global route                        | 0 overflow, slack met          | 0 overflow, setup -3.0 ps (3 tile inputs, folded tile views), hold +10.7 ps; 111 min (top-route-5: -8.0 ps, +12.3 ps; top-route-10: -6.8 ps on the broadcasts into the fourth row, mended by the ECO stage, hold +15.1 ps) | top-route-9 |
+| Top setup at SS, routed and signed off  | no negative slack              | +11.8 ps (top-route-9: +27.4 ps)              | top-route-10   |
+| Top hold, routed and signed off         | no negative slack              | +3.2 ps at FF, worst of SS, TT and FF (top-route-9: +5.0 ps) | top-route-10 |
+| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-10   |
+| Top clock slew at TT                    | at most 60 ps                  | 25.0 ps (sign-off's clocks check)             | top-route-10   |
+| Tile clock pins, spread at SS and FF    | at most 30 ps, latest 380 ps   | 22.3 ps and 16.4 ps, latest 343.3 ps (top-route-9: 30.7, 24.4 and 393.7 ps) | top-route-10 |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | 12.8 ps before and 35.9 ps after at SS, 31.4 ps before and 11.9 ps after at FF (top-route-9: 88.3 ps before at SS) | top-route-10 |
+| Flops launching into the first tile row | at most 34 ps before at FF     | 31.4 ps (top-route-9: 82.3 ps)                | top-route-10   |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
-| SLVT share                              | at most 25% of cells           | 1.9% of 430,187 cells (`make cells`, final)   | top-route-9    |
-| Block clock skew, flat                  | at most 100 ps                 | 115.8 ps at SS, 106.1 ps at FF, open (top-route-7: 92.9, 89.9); insertion 583.0 ps against 595 | top-route-9 |
-| Flat timing of both netlists            | no negative slack              | setup +8.1 ps at SS, hold +5.1 ps at FF in func and shift; FLAT TIMING FAIL on the block skew alone (top-route-7: setup -15.9 ps) | top-route-9 |
-| Top IR drop                             | at most 2.5% (top share)       | VDD 1.69% (11.8 mV), VSS 1.48%                | top-route-9    |
-| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF PASS, 29 passed, recorded, `signoff/pending` empty; routing, drc and lvs pass (before the hold stage's second round: 1 M4 corner spacing marker) | top-route-9 |
-| Hand-off views and their checks         | every check passes             | `make handoff` on the final build: read-back, GDS, SDC and both levels' model checks pass with early and late models, worst port 8.1 ps (top's scan out at SS) | top-route-9 (handoff-2: 7.7 ps) |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` and `make fourstate` pass on top-route-9 |
+| SLVT share                              | at most 25% of cells           | 1.9% of 429,756 tile cells (`make cells`, final) | top-route-10 |
+| Block clock skew, flat                  | at most 100 ps                 | 59.1 ps at SS, 53.5 ps at FF (top-route-9: 115.8, 106.1); insertion 541.8 ps against 595 | top-route-10 |
+| Flat timing of both netlists            | no negative slack              | setup +8.0 ps at SS, hold +3.2 ps at FF in func and shift; FLAT TIMING PASS | top-route-10 |
+| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34%                | top-route-10   |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF PASS, 29 passed, recorded, `signoff/pending` empty; routing, drc and lvs pass | top-route-10 |
+| Hand-off views and their checks         | every check passes             | `make handoff` on the final build: read-back, GDS, SDC and both levels' model checks pass with early and late models, worst port 9.2 ps (top's scan input setup at SS) | top-route-10 (top-route-9: 8.1 ps) |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` and `make fourstate` pass on top-route-10 |
 
-The figures of run top-route-9 come from one build of the top from
-synthesis: its stages through the ECO stage ran with the flow files of
-commit 52cc7f7 (unchanged since d234a18), and its hold ECO stage and
-final stage with those of commit 229b961; its sign-off run is recorded
-in `runs/signoff.csv`. This README's commit changes the synthesis and
-clock tree stages after that build (run top-route-10), so `make` would
-build the top again from synthesis. The
+The figures of run top-route-10 come from one build of the top from
+synthesis: its stages through detailed routing ran with the flow files of
+commit d682f7d, its ECO stage with those of 45f7d24 and its hold ECO and
+final stages with those of e11bdde; its sign-off run is recorded in
+`runs/signoff.csv`, and `make` on this README's commit finds every stamp
+of the top equal to that build's (the ECO stage's stamp was written again
+after its code was moved without change into `clock_windows.tcl`; see the
+run's record). The figures of run top-route-9 come
+from the build of commit 52cc7f7 through the ECO stage and the hold ECO
+and final stages of commit 229b961 (its sign-off figures are in
+`runs/signoff.csv` up to commit e11bdde). The
 tile is the build of run top-route-6, its views written again in run
 top-route-9. Run clock-window-2 ran on the databases of runs top-route-7
 and top-route-9 and on a trial build of its own. Those of run flat-2
@@ -181,8 +180,18 @@ e93ed50.
   the fourth row, and after detailed routing (no marker) reads setup
   +18.0 ps and hold -2.4 ps before its ECO; the clock check then fails
   only the tile pins' spread (35.7 ps) and the first row's launch window
-  (43.2 ps). Its ECO stage was started only to check its repair session,
-  and its later stages have not yet run (run top-route-10).
+  (43.2 ps). The routed legs of the H-tree toward the strip and in the
+  east half carried up to twice the load of their mirrors. Since commit
+  45f7d24 the ECO stage sizes the 30 H-tree buffers and the strip's
+  branch buffer again on the extracted loads, aiming at every window
+  (`flow/lcor_top/eco_clock.tcl`); its full reroute changed the clock
+  loads once more (tile pins 13 ps earlier than foreseen, strip 42.9 ps
+  late at SS), so since commit e11bdde the hold ECO stage sizes the
+  strip's branch buffer again on its own extraction. On that build every
+  window passes, and flat timing's block skew is 59.1 ps at SS (run
+  top-route-10). The forecast of the ECO stage's sizing does not survive
+  its own reroute; keeping the clock nets' wiring through it was not
+  tried.
 - Global routing asks for 25 ps more hold at the tiles' clock pins during
   its repair (run top-route-5), so that the hold buffers for the tiles'
   later clocks after routing come before detailed routing. It took the
