@@ -418,7 +418,10 @@ the tile abstract read back into the top, the hand-off GDS, the SDCs of
 both modes at SS and FF, and both levels' timing models within 10 ps of
 flat timing at every port with the sign-off derates. The top's worst port
 is its scan input's setup need at SS, 9.2 ps early in the model (386.5 ps
-flat, 377.3 ps model; run top-route-9: 8.1 ps on the scan output).
+flat, 377.3 ps model; run top-route-9: 8.1 ps on the scan output). On
+the tile of the same build (run top-route-6), ``make lcor_tile-clock``
+passes (latency 167.3 ps, skew 24.1 ps at SS and 27.6 ps at FF) and ``make
+lcor_tile-check`` passes 13 of 13.
 
 =============================  ============  ============  =====
 Figure                         top-route-9   top-route-10  Limit
