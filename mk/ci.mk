@@ -43,10 +43,20 @@ ci-coverage:
 # 1,355 on a clean clone of 0ee68ae beside a flow run), and the flow's
 # metrics reports, which no check reads, took about 5 minutes of it: they
 # are skipped here (SKIP_REPORT_METRICS). The top's placement starts about
-# when the mutant runs end, and takes six cores.
+# when the mutant runs end. On a clean clone of f19774a this chain held
+# the landing to 1,175 s, with every flow step 40 to 75% slower than on a
+# clean clone of 78dd795 (816 s in all), so the tile's placement now takes
+# six cores, and the tile's scan shift runs beside the top's placement,
+# which takes eight, instead of ahead of it.
 ci-layout: export SKIP_REPORT_METRICS = 1
 ci-layout:
-	$(MAKE) -j 1 --no-print-directory lcor_tile-ci TILE_CORES=4
-	$(MAKE) -j 1 --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=4
-	$(MAKE) -j 1 --no-print-directory scan-tile SCAN_THREADS=3
-	$(MAKE) -j 1 --no-print-directory lcor_top-ci TOP_CORES=6
+	$(MAKE) -j 1 --no-print-directory lcor_tile-ci TILE_CORES=6
+	$(MAKE) -j 1 --no-print-directory lcor_tile-views TILE_VIEW_STAGE=3_place TILE_CORES=6
+	$(MAKE) -j 2 --no-print-directory ci-scan-tile ci-top-place
+
+.PHONY: ci-scan-tile ci-top-place
+ci-scan-tile:
+	$(MAKE) -j 1 --no-print-directory scan-tile SCAN_THREADS=2
+
+ci-top-place:
+	$(MAKE) -j 1 --no-print-directory lcor_top-ci TOP_CORES=8
