@@ -41,7 +41,10 @@ include $(wildcard mk/*.mk)
 # Every level is built to GDS, the tile first, because the top's levels
 # check reads the tile's own run under build/signoff. The project's own
 # scripts run after the command, and every one of them runs even when an
-# earlier one fails, so that a run lists every miss.
+# earlier one fails, so that a run lists every miss. SIGNOFF_ARGS goes to
+# both sign-off runs: SIGNOFF_ARGS=--record writes their figures into
+# runs/signoff.csv, which the record check compares with later runs.
+SIGNOFF_ARGS ?=
 SIGNOFF_SCRIPTS = lcor_tile-check lcor_tile-clock lcor_top-check lcor_top-clock \
                   fourstate scan flat-timing cells
 
@@ -49,8 +52,8 @@ signoff:
 	$(MAKE) --no-print-directory lcor_tile
 	$(MAKE) --no-print-directory lcor_top
 	status=0; \
-	signoff run signoff/lcor_tile.toml -j $(THREADS) || status=1; \
-	signoff run signoff/lcor_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/lcor_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/lcor_top.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for script in $(SIGNOFF_SCRIPTS); do \
 	  $(MAKE) --no-print-directory $$script || { echo "FAIL $$script"; status=1; }; \
 	done; \

@@ -85,6 +85,10 @@ top-route-10         45f7d24  ECO           +2.7        0     +6.0    --        
 top-route-10         e11bdde  hold ECO      +6.8        0     +3.2    --        0      --
 top-route-10         e11bdde  sign-off      +11.8       0     +3.2    --        0+0    5,485
 top-route-10         e11bdde  flat timing   +8.0        0     +3.2    --        --     --
+clean-1 (tile)       d822963  sign-off      +1.6        0     +10.8   --        0      3,242
+clean-1              d822963  clock tree    +11.3       0     +10.0   --        --     --
+clean-1              d822963  global route  -6.8        -55   +15.1   0 (grt)   --     5,478
+clean-1              d822963  detail route  +18.0       0     -2.4    --        0      --
 clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
 clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
@@ -151,6 +155,10 @@ The records of the runs are:
   sized again on the routed loads in the ECO and hold ECO stages, and
   that build to SIGNOFF PASS, flat timing, the clock windows and the
   hand-off checks, all passing.
+* ``clean-1.rst``: ``make signoff`` from an empty build folder on commit
+  d822963: the tile to sign-off with its recorded figures, and the top
+  through detailed routing with the figures of run top-route-10; the ECO
+  stage and everything after it still to run.
 * ``clock-window-2.rst``: why the strip lies early against the routed
   tiles (the H-tree's first split routed down to a channel and back), a
   later strip tried in timing alone, and a trial tree to global routing.

@@ -18,13 +18,14 @@ final database. The routed layout is in `doc/images/lcor_top_route.png`
 (`make lcor_top-image`, same run).
 
 **Both levels pass the sign-off command and every check of the project on
-one build; a clean rebuild from an empty build folder is still to run.**
+one build; a clean rebuild from an empty build folder has reached the
+top's ECO stage (run clean-1) and is still to end.**
 The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
 top-route-5 and top-route-6). The top's figures come from run
 top-route-10: the build of commit d682f7d from synthesis through detailed
 routing, the ECO stage of commit 45f7d24 and the hold ECO and final
-stages of commit e11bdde; `make` on this commit finds every stamp of the
-top equal to that build's. Its sign-off run gives SIGNOFF PASS, 29
+stages of commit e11bdde; every stage input of the top on this commit has
+the checksum that that build's stamps hold. Its sign-off run gives SIGNOFF PASS, 29
 passed, with `signoff/pending` empty: setup +11.8 ps at SS, hold +3.2 ps
 at FF, clock slew 25.0 ps at TT, IR drop 1.56%, and routing, drc, lvs,
 mutants and gate-level simulation pass. Flat timing of both netlists
@@ -37,8 +38,12 @@ for all 16 tiles; the clock trunk ends in a channel; and the ECO stage
 sizes the clock buffers again on the routed loads, the hold ECO stage
 sizing the strip's branch buffer once more after the ECO's reroute. The
 margins are thin: hold +3.2 ps and the top model's scan input 9.2 ps
-from flat timing against 10 ps. A clean `make signoff` from an empty
-build folder has not been run on this commit. Release 1.0 (tag `v1.0`,
+from flat timing against 10 ps. Run clean-1, `make signoff` on commit
+d822963 from an empty build folder, rebuilt the tile with every sign-off
+figure of its recorded run, and the top through detailed routing with
+the figures of run top-route-10 at each stage; it was stopped in the ECO
+stage, and the ECO stage, sign-off and the project's scripts of that build
+are still to run. Release 1.0 (tag `v1.0`,
 see Release below) is the earlier, unsigned, build of run top-route-7.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
@@ -111,6 +116,17 @@ e93ed50.
 
 ## Known weaknesses
 
+- A clean `make signoff` takes longer than one working session of eight
+  hours: in run clean-1 the tile took 47 minutes to its views and the
+  top 3.5 hours from synthesis to the end of detailed routing; the ECO
+  stage took 110 minutes more in run top-route-10, and the hold ECO and
+  final stages, both sign-off runs (about an hour) and the project's
+  scripts follow. The stamps let a stopped run go on from its last whole stage
+  in the same build folder. The repair after global routing
+  (`repair_design`) took 93 of the global routing stage's 122 minutes, and
+  spent about 50 of them on its first 36,000 of 43,801 nets, where it
+  repaired 31; the ECO stage routes every net a second time (86 minutes
+  in run top-route-10).
 - Global routing took 88 minutes in run top-route-4 and 96 in run
   top-route-5, most of it in the repair after routing, which routes every
   buffer it adds again: first on the tiles' 1,024 drain outputs, each
@@ -297,6 +313,12 @@ Every level to GDS, the sign-off runs and the project's own scripts
 
     make signoff
     make handoff
+
+`make signoff SIGNOFF_ARGS=--record` writes the sign-off figures into
+`runs/signoff.csv`, which the record check of later runs compares with.
+The top's layout stages take about six hours on 12 threads (runs clean-1
+and top-route-10),
+and each stage is redone only when the checksums of its inputs change.
 
 The project's own checks alone: `make scan`, `make flat-timing`,
 `make cells`, `make fourstate`, `make lcor_tile-clock`, `make lcor_top-clock`.
