@@ -95,7 +95,9 @@ final stages with those of e11bdde; its sign-off run is recorded in
 `runs/signoff.csv`, and `make` on this README's commit finds every stamp
 of the top equal to that build's (the ECO stage's stamp was written again
 after its code was moved without change into `clock_windows.tcl`; see the
-run's record). The figures of run top-route-9 come
+run's record). The figures of run clean-1 come from one build of commit
+d822963 with build/ empty, whose stamps equal those of this README's
+commit through the top's detailed routing. The figures of run top-route-9 come
 from the build of commit 52cc7f7 through the ECO stage and the hold ECO
 and final stages of commit 229b961 (its sign-off figures are in
 `runs/signoff.csv` up to commit e11bdde). The
