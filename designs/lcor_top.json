@@ -53,6 +53,7 @@
       "+test=enable",
       "+test=saturate",
       "+test=drain_stall",
+      "+test=zone_share,drain_backlog",
       "+test=random +seed=1"
     ]
   },

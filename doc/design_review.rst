@@ -187,8 +187,9 @@ recorded with their own runs.
        written.
      - Top bench, run test=enable.
    * - R3-1
-     - With PIXELS = 6 a frame has 624 beats, and the drain takes 640 cycles
-       with ``res_tready`` high, against a guard time of about 400 cycles.
+     - With PIXELS = 6 a frame has 624 beats, and the drain takes up to 650
+       cycles with ``res_tready`` high, against a guard time of about 400
+       cycles.
        The front-end keeps sending next-row words during the drain, the
        lane FIFOs of 8 words fill, and ``lane_ready`` stays low for 634
        cycles. A frame of 624 beats needs at least 624 cycles on the 64-bit
@@ -197,13 +198,15 @@ recorded with their own runs.
      - None in the design. The guard time of about 400 cycles in the
        requirements belongs to the planned 4 macro-pixels, and the drain
        follows the row resolution as PIXELS grows. PIXELS = 6 stands. The
-       specification (section 4.2) sets the SoC's guard time between rows
-       to at least 640 cycles. Words sent inside it wait in the lane FIFOs
-       and are not lost.
-     - Top bench, run test=workload (drain_cycles), and run
-       test=drain_stall, whose task guard_row sends the next row's events
-       640 cycles after the last row end and checks that ``lane_ready``
-       stays high.
+       specification (section 4.2) derives the SoC's guard time between
+       rows from the worst drain. Words sent inside it wait in the lane
+       FIFOs and are not lost.
+     - Top bench, run test=zone_share,drain_backlog, whose task
+       drain_backlog builds the worst drain, checks its length and offers
+       the next row's events at full rate at the guard time; run
+       test=workload (drain_cycles); and run test=drain_stall, whose task
+       guard_row sends the next row's events 640 cycles after the last row
+       end and checks that ``lane_ready`` stays high.
    * - R4-1
      - The block alone is reset in mid-row after rows were counted. Reset
        clears the expose enable and every range gate, and a code-write

@@ -32,9 +32,9 @@ scan_out       out    8      south  scan chain outputs
 
 A word is transferred on lane L in a cycle in which ``lane_valid[L]`` and
 ``lane_ready[L]`` are both high. A result beat is transferred in a cycle in
-which ``res_tvalid`` and ``res_tready`` are both high. ``res_tvalid``,
-``res_tdata`` and ``res_tlast`` are held while ``res_tready`` is low, except
-at a reset of the block, which withdraws an offered beat (section 6.1).
+which ``res_tvalid`` and ``res_tready`` are both high. An offered beat
+(``res_tvalid`` with its ``res_tdata`` and ``res_tlast``) is held until it
+is taken, except at a reset of the block, which withdraws it (section 6.1).
 ``lane_ready`` can fall in any cycle, and a lane may lower ``lane_valid``
 without a transfer.
 
@@ -105,7 +105,8 @@ The decoder writes the code word only after it has taken the words with
 sequence numbers 0, 1 and 2 in that order on one lane. A word that breaks
 the order (and every word with sequence number 3) is dropped and abandons
 the lane's partial packet, and a word with sequence number 0 always starts
-a new packet. A partial packet is
+a new packet. Words of other types between the words of a packet, and a
+row end with its drain, leave the packet alone. A partial packet is
 therefore never written, and a reset in the middle of a packet cannot shift
 the lane's later words.
 
@@ -219,11 +220,13 @@ Events behind a held word wait in their FIFO, and ``lane_ready`` falls when
 the FIFO is full. Because configuration between a row end and the next row
 start is taken before the next row begins, it applies to every event of the
 next row. Within a row, the order of configuration and events is kept
-within a lane and is free between lanes. Between a row end and the next row
-start the order between lanes is free as well. When two lanes write one
-zone's range gate, or the expose enable, there in different cycles, either
-value can remain. The host therefore writes each gate and the enable on one
-lane only between two row starts.
+within a lane. Between lanes, an event allocated in a later cycle than the
+one in which a configuration word is taken at its head uses the new value,
+and one allocated in that cycle or earlier the old value. Between a row
+end and the next row start the order between lanes is free as well. When
+two lanes write one zone's range gate, or the expose enable, there in
+different cycles, either value can remain. The host therefore writes each
+gate and the enable on one lane only between two row starts.
 
 After a reset of the block alone, the block starts in sync and discards
 events. It loses the row in progress and every later row up to and
@@ -286,9 +289,13 @@ Complete code writes on several lanes         one write a cycle, rotating among 
 Writes of one code word from several lanes    made one after the other in rotation order;
                                               which value remains is free, so the host
                                               sends each code word on one lane only
-Range gates for one zone in one cycle         the highest-numbered lane's gate is written
-Expose enables in one cycle                   the highest-numbered lane's value is written
-Configuration and events in one row           order kept within a lane, free between lanes
+Range gates for one zone taken at the heads   the highest-numbered lane's gate is written
+in one cycle
+Expose enables taken at the heads in one      the highest-numbered lane's value is written
+cycle
+Configuration and events in one row           order kept within a lane; between lanes an
+                                              event allocated after the cycle in which the
+                                              word is taken uses the new value
 Configuration behind a row end                applies to every event of the next row
 Row ends of all four lanes                    drain after every allocated event is written
 Row-number mismatch with events allocated     sync is left only after every allocated event
@@ -371,9 +378,9 @@ An event accepted into an empty FIFO, with no other head for its zone and
 no code write, is written into its tile's counters at most 10 cycles after
 the cycle in which it was accepted.
 
-A drain takes 624 beats for PIXELS = 6, about 640 cycles with
-``res_tready`` held high. The guard time that the SoC leaves between rows
-for it is given in the Cochranix-LCOR Specification, section 4.2 (Drain).
+A drain takes 624 beats for PIXELS = 6. Its length and the guard time that
+the SoC leaves between rows for it are given in the Cochranix-LCOR
+Specification, section 4.2 (Drain).
 
 8 Tile ports
 ============

@@ -259,28 +259,54 @@ PIXELS  Beats per zone  Frame beats
 6       36 + 3 = 39     624
 ======  ==============  ============
 
-With ``res_tready`` held high, the drain of 624 beats takes 640 cycles
-from the last row end taken to the last beat of the frame (top bench, run
-test=workload). A frame of 624 beats needs at least 624 cycles on the
-64-bit result stream, so the drain cannot be made shorter. The guard time
-of about 400 cycles in the requirements belongs to the planned 4
-macro-pixels, whose frame of 416 beats drains in about 430 cycles. The
-drain follows the row resolution, which grows with PIXELS. At PIXELS = 6 the
-SoC must therefore leave a guard time of at least 640 cycles between the
-last row end of a row and the first event of the next row. Each cycle in
-which ``res_tready`` is low during the drain lengthens it by up to one cycle.
+The drain time is counted from the cycle in which the last of the four row
+ends is accepted at its lane to the last beat of the frame, with
+``res_tready`` held high. With nothing ahead of the row ends, the drain
+starts in the next cycle and its last beat leaves 631 cycles after the last
+row end: 624 beats and the round trip of 6 cycles from a request to the
+beat. A frame of 624 beats needs at least 624 cycles on the 64-bit result
+stream, so the drain cannot be made much shorter.
+
+Up to 7 words of each lane can wait in its FIFO ahead of its row end, and
+the row ends are taken only when those words have been handled and the
+last allocated event has had 4 cycles to reach its tile. The slowest words
+are events for one zone, of which the four lanes retire two a cycle, and
+the third word of a code-write packet, which takes the write slot and
+stops event allocation in the next cycle. A packet whose first two words
+also wait ahead of the row end costs three words for one write cycle, so
+the worst case is one packet's third word and six events for one zone on
+every lane. The parts of that drain are given in the following table.
+
+================================  ======  ==========================================
+Part                              Cycles  Source
+================================  ======  ==========================================
+Four code writes                  4       one write slot a cycle
+24 events for one zone            12      two events a cycle for the zone
+Flush of the last events          4       allocation to the tile's counters
+Drain                             630     624 beats and the round trip of 6 cycles
+Total                             650
+================================  ======  ==========================================
+
+The worst drain is therefore 650 cycles, and the top bench measures
+exactly that input (run test=zone_share,drain_backlog, task drain_backlog).
+At PIXELS = 6 the SoC must leave a guard time of at least 650 cycles
+between the last row end of a row and the first event of the next row.
+With the next row's events offered on every lane at full rate from 650
+cycles after that row end, ``lane_ready`` stays high and no word is
+refused (same run). The guard time of about 400 cycles in the requirements
+belongs to the planned 4 macro-pixels, whose frame of 416 beats drains in
+about 430 cycles. The drain follows the row resolution, which grows with
+PIXELS. Each cycle in which ``res_tready`` is low during the drain
+lengthens it by up to one cycle.
 
 The next row's configuration and row start can be sent inside the guard
 time. They wait in the lane FIFOs behind the held row ends and are applied
 when the drain ends. No word sent inside the guard time is lost, but a lane
 whose FIFO of 8 words is full lowers ``lane_ready`` until the drain ends, so
-events sent too early wait at the port. With a gate write and the row start
-sent at once behind the row ends and the events 640 cycles after the last
-row end, ``lane_ready`` stayed high throughout (top bench, run
-test=drain_stall, run bench-2). With 625 cycles it also stayed high, and
-with 600 cycles it fell. When the front-end sends events through the whole
-drain, as the run test=workload does, ``lane_ready`` is low for 634 cycles.
-This is finding R3-1 of the Cochranix-LCOR Design Review.
+events sent too early wait at the port. When the front-end sends events
+through the whole drain, as the run test=workload does, ``lane_ready`` is
+low for 634 cycles. This is finding R3-1 of the Cochranix-LCOR Design
+Review.
 
 The tiles' beats are merged in one capture register for each tile column.
 The collector's output buffer holds 7 beats, which covers the round trip of
@@ -744,13 +770,15 @@ Sustained burst        every lane accepts in every cycle, target    top bench, r
                        tiles retire two events a cycle (100%)       test=workload
 Tile retire rate       two events a cycle, same macro-pixel         tile bench, run
                        included (100%)                              test=workload
-Drain                  624 beats within the SoC's guard time of at  top bench, runs
-                       least 640 cycles between rows (PIXELS = 6)   test=workload and
+Zone sharing           three or four lanes on one zone each take    top bench, run
+                       at least a quarter of the cycles, and the    test=zone_share,
+                       zone retires two events a cycle              drain_backlog
+Drain                  624 beats within the SoC's guard time        top bench, runs
+                       between rows (PIXELS = 6, section 4.2)       test=zone_share,
+                                                                    drain_backlog and
                                                                     test=drain_stall
 =====================  ===========================================  ========================
 
 The tile's utilization is 56% at the floorplan and 53% after placement
-(run tile-place-1). The drain takes 640 cycles (top bench, run
-test=workload), which sets the guard time between rows (section 4.2). The
-clock tree, routing, sign-off timing, IR drop and power are not measured
-yet.
+(run tile-place-1). The worst drain sets the guard time between rows
+(section 4.2).

@@ -48,7 +48,7 @@ module lcor_drain_collector
   logic                       frame_end;
   logic                       out_pop;
 
-  assign issue     = active & (reserved < FILL_BITS'(BUFFER_DEPTH));
+  assign issue     = active & (reserved < FILL_BITS'(unsigned'(BUFFER_DEPTH)));
   assign zone_end  = drain_beat == BEAT_INDEX_BITS'(TILE_BEATS - 1);
   assign frame_end = zone_end & (drain_zone == ZONE_BITS'(ZONES - 1));
   assign out_pop   = res_tvalid & res_tready;

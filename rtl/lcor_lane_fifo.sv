@@ -68,9 +68,9 @@ module lcor_lane_fifo
     end else if (!rst_n) begin
       lane_ready <= 1'b1;
     end else if (push) begin
-      lane_ready <= store_count < FILL_BITS'(STORE_DEPTH - 1);
+      lane_ready <= store_count < FILL_BITS'(unsigned'(STORE_DEPTH - 1));
     end else begin
-      lane_ready <= store_count < FILL_BITS'(STORE_DEPTH);
+      lane_ready <= store_count < FILL_BITS'(unsigned'(STORE_DEPTH));
     end
   end
 

@@ -177,7 +177,7 @@ module lcor_packet_decoder
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      pixel_ok[lane]     = word_pixel[lane] < PIXEL_BITS'(PIXELS);
+      pixel_ok[lane]     = word_pixel[lane] < PIXEL_BITS'(unsigned'(PIXELS));
       request[lane]      = is_event[lane] & pixel_ok[lane] & events_open;
       lane_pointer[lane] = zone_pointer[word_zone[lane]];
     end
@@ -188,13 +188,16 @@ module lcor_packet_decoder
       for (int pointer = 0; pointer < LANES; pointer++) begin
         ahead_count[lane] = '0;
         for (int other = 0; other < LANES; other++) begin
-          if (other != lane && LANE_BITS'(other - pointer) < LANE_BITS'(lane - pointer)) begin
+          // Offsets from the pointer are unsigned: a size cast keeps the
+          // signedness of its int operand, and a signed 2-bit offset would
+          // read 2 and 3 as -2 and -1 and put them ahead of 0 and 1.
+          if (other != lane && LANE_BITS'(unsigned'(other - pointer)) < LANE_BITS'(unsigned'(lane - pointer))) begin
             if (request[other] && word_zone[other] == word_zone[lane]) begin
               ahead_count[lane] = ahead_count[lane] + 1'b1;
             end
           end
         end
-        grant_at[{LANE_BITS'(lane), LANE_BITS'(pointer)}] = request[lane] & (ahead_count[lane] < LANE_BITS'(2));
+        grant_at[{LANE_BITS'(lane), LANE_BITS'(pointer)}] = request[lane] & (ahead_count[lane] < LANE_BITS'(unsigned'(2)));
         port_at[{LANE_BITS'(lane), LANE_BITS'(pointer)}]  = ahead_count[lane] == LANE_BITS'(1);
       end
     end
@@ -263,7 +266,7 @@ module lcor_packet_decoder
     write_lane  = write_pointer;
     candidate   = write_pointer;
     for (int offset = 0; offset < LANES; offset++) begin
-      candidate = LANE_BITS'(write_pointer + offset);
+      candidate = LANE_BITS'(write_pointer + unsigned'(offset));
       if (!write_found && complete[candidate]) begin
         write_found = 1'b1;
         write_lane  = candidate;

@@ -51,9 +51,27 @@ module lcor_top_tb;
   localparam int STALL_LIMIT       = 3000;
   localparam int SATURATE_VISITS   = 64 - int'(COUNT_MIN);
   localparam int GUARD_CYCLES      = 640;
+  localparam int SHARE_SETTLE      = 40;
+  localparam int SHARE_WINDOW      = 200;
+
+  // Worst drain behind full FIFOs. At most 7 words wait ahead of each row
+  // end. The slowest are the last word of a code-write packet, whose write
+  // blocks event allocation for a cycle, and events for one zone, two a
+  // cycle, so 4 writes and 24 events take 16 cycles. The drain starts 4
+  // cycles after the last grant and lasts 630.
+  localparam int BACKLOG_DRAIN_CYCLES = 650;
+  localparam int BACKLOG_BURST        = 40;
+  localparam int BACKLOG_EVENTS       = 6;
+  localparam int BACKLOG_NEXT_EVENTS  = 40;
+  localparam int BACKLOG_ZONE         = 2;
+  localparam int BACKLOG_WRITE_ZONE   = 12;
+  localparam int BACKLOG_WRITE_WORD   = 3;
 
   real          period_ns   = 0.941;
   string        test_name   = "workload";
+  string        test_parts [$];
+  string        test_part;
+  int           part_start  = 0;
   int           seed        = 1;
   longint       cycle_limit = 40000;
 
@@ -121,6 +139,7 @@ module lcor_top_tb;
   int           accept_tag        [LANES];
   longint       row_end_cycle     [LANES];
   int           drain_cycles_max  = 0;
+  int           drain_cycles_frame [$];
   int           ready_low_run     = 0;
   int           ready_low_max     = 0;
 
@@ -637,6 +656,7 @@ module lcor_top_tb;
           row_end_last = row_end_cycle[lane];
         end
       end
+      drain_cycles_frame.push_back(int'(cycle - row_end_last));
       if (int'(cycle - row_end_last) > drain_cycles_max) begin
         drain_cycles_max = int'(cycle - row_end_last);
       end
@@ -730,8 +750,10 @@ module lcor_top_tb;
     end
   endtask
 
+  // The model is reset here as well, because a run may hold several tests.
   task automatic power_up();
     rst_n = 1'b0;
+    model.reset_block();
     repeat (8) tick();
     fork
       begin
@@ -806,7 +828,19 @@ module lcor_top_tb;
   // packets reach their heads in each write cycle.
 
   task automatic start_test(bit enable, int first_row = 0);
-    next_row = first_row;
+    int writes_before;
+
+    // stimulus settings of an earlier test in the run
+    source.use_noise    = 1'b0;
+    stall_percent       = 0;
+    stall_burst_percent = 0;
+    last_beat_stall     = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      gap_percent[lane] = 0;
+    end
+
+    writes_before = model.code_writes;
+    next_row      = first_row;
     power_up();
     source.send_all(source.row_end_word(take_row()));
     source.load_codes();
@@ -815,8 +849,8 @@ module lcor_top_tb;
     end
     wait_sent();
     repeat (4) tick();
-    if (model.code_writes != ZONES * CODE_WORDS) begin
-      stop_run($sformatf("%0d code words written while loading, expected %0d", model.code_writes,
+    if (model.code_writes - writes_before != ZONES * CODE_WORDS) begin
+      stop_run($sformatf("%0d code words written while loading, expected %0d", model.code_writes - writes_before,
                          ZONES * CODE_WORDS));
     end
   endtask
@@ -1934,6 +1968,108 @@ module lcor_top_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Test: zone allocator shares
+  // ---------------------------------------------------------------------------
+  // One row of single-zone bursts in phases. The lanes of a phase offer an
+  // event in every cycle, and the words each lane takes are counted in a
+  // window that opens once the FIFOs have filled.
+
+  task automatic test_zone_share();
+    int gate [ZONES];
+    int row;
+    int counted_before;
+    int sent;
+
+    start_test(1'b1);
+    source.set_random_gates(gate);
+    wait_sent();
+    counted_before = model.events_counted;
+    sent           = 0;
+    row            = take_row();
+    source.send_all(source.row_start_word());
+
+    // four lanes on one zone
+    share_phase("four lanes", 4'b1111, 2, -1, sent);
+
+    // three lanes on one zone, the fourth alone on another
+    for (int spare = 0; spare < LANES; spare++) begin
+      share_phase($sformatf("lane %0d apart", spare), ~(4'b0001 << spare), 5 + spare, (13 + spare) % ZONES, sent);
+    end
+
+    // lanes joining one at a time
+    for (int joined = 1; joined <= LANES; joined++) begin
+      share_phase($sformatf("%0d joined", joined), (4'b0001 << joined) - 1, 11, -1, sent);
+    end
+
+    source.send_all(source.row_end_word(row));
+    wait_frames();
+    if (model.events_counted - counted_before != sent) begin
+      fail($sformatf("zone share: %0d events counted, %0d sent", model.events_counted - counted_before, sent));
+    end
+  endtask
+
+  // The lanes in sharing send events for zone and the others for spare_zone,
+  // or nothing when it is negative. Up to two lanes on a zone each take a word
+  // in every cycle. More share two events a cycle, and each must get at least
+  // a quarter of the cycles.
+  task automatic share_phase(string label, logic [LANES-1:0] sharing, int zone, int spare_zone, inout int sent);
+    int taken [LANES];
+    int zone_total;
+    int lanes;
+    int expected;
+
+    lanes      = $countones(sharing);
+    zone_total = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      taken[lane] = 0;
+    end
+
+    for (int step = 0; step < SHARE_SETTLE + SHARE_WINDOW; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int target;
+        target = sharing[lane] ? zone : spare_zone;
+        while (target >= 0 && source.word[lane].size() < 2) begin
+          source.send(lane, source.random_event(target));
+          sent++;
+        end
+      end
+      tick();
+      if (step >= SHARE_SETTLE) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (accept_cycle[lane] == cycle) begin
+            taken[lane]++;
+            if (sharing[lane]) begin
+              zone_total++;
+            end
+          end
+        end
+      end
+    end
+
+    $display("zone share, %s, zone %0d: lanes took %0d, %0d, %0d and %0d words in %0d cycles, %0d for the zone",
+             label, zone, taken[0], taken[1], taken[2], taken[3], SHARE_WINDOW, zone_total);
+
+    // every lane's share
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (sharing[lane] && lanes > 2 && taken[lane] < SHARE_WINDOW / 4) begin
+        fail($sformatf("zone share, %s: lane %0d took %0d words in %0d cycles, under a quarter", label, lane,
+                       taken[lane], SHARE_WINDOW));
+      end
+      if (((sharing[lane] && lanes <= 2) || (!sharing[lane] && spare_zone >= 0)) && taken[lane] != SHARE_WINDOW) begin
+        fail($sformatf("zone share, %s: lane %0d took %0d words in %0d cycles, expected one a cycle", label, lane,
+                       taken[lane], SHARE_WINDOW));
+      end
+    end
+
+    // zone rate
+    expected = (lanes < 2 ? lanes : 2) * SHARE_WINDOW;
+    if (zone_total != expected) begin
+      fail($sformatf("zone share, %s: zone %0d took %0d words in %0d cycles, expected %0d", label, zone, zone_total,
+                     SHARE_WINDOW, expected));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Test: drains with a stalling result stream
   // ---------------------------------------------------------------------------
 
@@ -2017,6 +2153,117 @@ module lcor_top_tb;
       fail($sformatf("lane_ready fell inside a guard time of %0d cycles", guard));
     end
     wait_frames();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: drain behind full lane FIFOs
+  // ---------------------------------------------------------------------------
+  // A single-zone burst keeps every FIFO full. Each lane then sends a
+  // code-write packet, events for the burst's zone and its row end, so that
+  // the last word of each packet and the events behind it still wait when the
+  // last row end is taken. The next row is offered exactly the worst drain
+  // after that row end and must find every lane ready.
+
+  task automatic test_drain_backlog();
+    int     row;
+    int     drain;
+    int     refused;
+    int     low_cycles;
+    int     frames_before;
+    longint queued;
+    longint last_row_end;
+    longint next_taken;
+    bit     ends_taken;
+
+    start_test(1'b1);
+    wait_idle();
+
+    // burst, packet and events ahead of each row end
+    row           = take_row();
+    frames_before = frames_checked;
+    queued        = cycle;
+    source.send_all(source.row_start_word());
+    for (int lane = 0; lane < LANES; lane++) begin
+      int zone;
+      zone = BACKLOG_WRITE_ZONE + lane;
+      for (int item = 0; item < BACKLOG_BURST; item++) begin
+        source.send(lane, source.random_event(BACKLOG_ZONE));
+      end
+      source.send_code(lane, zone, BACKLOG_WRITE_WORD, model.code[zone][BACKLOG_WRITE_WORD]);
+
+      // Lane 0 sends one event more, so that its write comes before the last
+      // row end is taken and its seventh word ahead is an event.
+      for (int item = 0; item < BACKLOG_EVENTS + (lane == 0 ? 1 : 0); item++) begin
+        source.send(lane, source.random_event(BACKLOG_ZONE));
+      end
+      source.send(lane, source.row_end_word(row));
+    end
+
+    // last row end taken
+    ends_taken = 1'b0;
+    while (!ends_taken) begin
+      tick();
+      ends_taken   = 1'b1;
+      last_row_end = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (row_end_cycle[lane] <= queued) begin
+          ends_taken = 1'b0;
+        end else if (row_end_cycle[lane] > last_row_end) begin
+          last_row_end = row_end_cycle[lane];
+        end
+      end
+    end
+
+    // next row at full rate, offered BACKLOG_DRAIN_CYCLES after the last row end
+    while (cycle < last_row_end + BACKLOG_DRAIN_CYCLES - 1) begin
+      tick();
+    end
+    row = take_row();
+    source.send_all(source.row_start_word());
+    for (int index = 0; index < BACKLOG_NEXT_EVENTS; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        source.send(lane, source.random_event((2 * index + lane / 2) % ZONES));
+      end
+    end
+    source.send_all(source.row_end_word(row));
+
+    refused    = 0;
+    low_cycles = 0;
+    next_taken = -1;
+    while (!source.empty()) begin
+      tick();
+      if (next_taken < 0 && accept_cycle[0] == cycle) begin
+        next_taken = cycle;
+      end
+      if (lane_ready != '1) begin
+        low_cycles++;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_valid[lane] && !lane_ready[lane]) begin
+          refused++;
+        end
+      end
+    end
+    wait_frames();
+    if (frames_checked < frames_before + 2) begin
+      stop_run("drain backlog: the two frames were not received");
+    end
+    drain = drain_cycles_frame[frames_before];
+
+    $display("drain backlog: %0d cycles from the last row end to the last beat", drain);
+    $display("drain backlog: next row taken from %0d cycles after the last row end, lane_ready low in %0d cycles",
+             next_taken - last_row_end, low_cycles);
+    $display("drain backlog: %0d words of the next row refused", refused);
+    if (drain > BACKLOG_DRAIN_CYCLES) begin
+      fail($sformatf("drain backlog: the drain took %0d cycles, over %0d", drain, BACKLOG_DRAIN_CYCLES));
+    end else if (drain < BACKLOG_DRAIN_CYCLES) begin
+      fail($sformatf("drain backlog: the drain took %0d cycles, under %0d, so the backlog was not built", drain,
+                     BACKLOG_DRAIN_CYCLES));
+    end
+    if (low_cycles != 0 || refused != 0) begin
+      fail($sformatf("drain backlog: lane_ready low in %0d cycles and %0d words refused in the next row", low_cycles,
+                     refused));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2144,20 +2391,34 @@ module lcor_top_tb;
     source = new(32'h9E37_79B9 ^ (seed * 32'h0101_0101) ^ test_name.len());
     model  = new();
 
-    case (test_name)
-      "workload":      test_workload();
-      "window":        test_window();
-      "code_load":     test_code_load();
-      "row_config":    test_row_config();
-      "row_barrier":   test_row_barrier();
-      "reset_packet":  test_reset_packet();
-      "reset_traffic": test_reset_traffic();
-      "enable":        test_enable();
-      "saturate":      test_saturate();
-      "drain_stall":   test_drain_stall();
-      "random":        test_random();
-      default:         stop_run($sformatf("unknown test %s", test_name));
-    endcase
+    // A comma-separated list runs its tests one after the other.
+    for (int index = 0; index < test_name.len(); index++) begin
+      if (test_name.getc(index) == ",") begin
+        test_parts.push_back(test_name.substr(part_start, index - 1));
+        part_start = index + 1;
+      end
+    end
+    test_parts.push_back(test_name.substr(part_start, test_name.len() - 1));
+
+    for (int part = 0; part < test_parts.size(); part++) begin
+      test_part = test_parts[part];
+      case (test_part)
+        "workload":      test_workload();
+        "window":        test_window();
+        "code_load":     test_code_load();
+        "row_config":    test_row_config();
+        "row_barrier":   test_row_barrier();
+        "reset_packet":  test_reset_packet();
+        "reset_traffic": test_reset_traffic();
+        "enable":        test_enable();
+        "saturate":      test_saturate();
+        "drain_stall":   test_drain_stall();
+        "zone_share":    test_zone_share();
+        "drain_backlog": test_drain_backlog();
+        "random":        test_random();
+        default:         stop_run($sformatf("unknown test %s", test_part));
+      endcase
+    end
 
     // quiet end, then every result accounted for
     stall_percent       = 0;

@@ -16,8 +16,9 @@ namespace eval top {
 
     # A root buffer at the clock pin starts the trunk, which runs north into
     # the strip's channel, east along it to the channel between the middle
-    # tile columns and north to the centre of the tile array, with a buffer
-    # at each bend and at most trunk_step um apart. The H-tree splits the
+    # tile columns and north to the channel row nearest the centre of the
+    # tile array (clock_tree.tcl), with a buffer at each bend and at most
+    # trunk_step um apart. The H-tree splits the
     # columns, then the rows twice, then the columns again, so that every
     # branch point lies in a channel, and a leaf buffer in the channel under
     # each tile drives its clock pin.

@@ -17,15 +17,19 @@ twice the scale. It is drawn by `scripts/floorplan_picture.py` from the
 final database. The routed layout is in `doc/images/lcor_top_route.png`
 (`make lcor_top-image`, same run).
 
-**Both levels pass the sign-off command and every check of the project on
-one build; a clean rebuild from an empty build folder has reached the
-top's ECO stage (run clean-1) and is still to end.**
+**The tile passes the sign-off command and every check of the project.
+The top's RTL has changed since its signed-off layout: the zone
+allocator's rotating priority never rotated, so two lanes of a shared zone
+starved (run bench-3). The top is being laid out again from synthesis on
+the repaired RTL (run top-route-11), and until that run is signed off the
+top's layout figures below, of run top-route-10, belong to the RTL of
+commit 1872292 and earlier, not to this commit's.**
 The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
 top-route-5 and top-route-6). The top's figures come from run
 top-route-10: the build of commit d682f7d from synthesis through detailed
 routing, the ECO stage of commit 45f7d24 and the hold ECO and final
-stages of commit e11bdde; every stage input of the top on this commit has
-the checksum that that build's stamps hold. Its sign-off run gives SIGNOFF PASS, 29
+stages of commit e11bdde; every stage input of the top on commit 1872292
+has the checksum that that build's stamps hold. Its sign-off run gives SIGNOFF PASS, 29
 passed, with `signoff/pending` empty: setup +11.8 ps at SS, hold +3.2 ps
 at FF, clock slew 25.0 ps at TT, IR drop 1.56%, and routing, drc, lvs,
 mutants and gate-level simulation pass. Flat timing of both netlists
@@ -42,8 +46,8 @@ from flat timing against 10 ps. Run clean-1, `make signoff` on commit
 d822963 from an empty build folder, rebuilt the tile with every sign-off
 figure of its recorded run, and the top through detailed routing with
 the figures of run top-route-10 at each stage; it was stopped in the ECO
-stage, and the ECO stage, sign-off and the project's scripts of that build
-are still to run. Release 1.0 (tag `v1.0`,
+stage. Its top is of the RTL before the allocator's repair, and its tile
+build is the one that run top-route-11 builds the top on. Release 1.0 (tag `v1.0`,
 see Release below) is the earlier, unsigned, build of run top-route-7.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
@@ -58,11 +62,12 @@ the following table. A run name refers to its record under `runs/`, and
 
 | Target                                  | Limit                          | Result                                        | Run            |
 |-----------------------------------------|--------------------------------|-----------------------------------------------|----------------|
-| Sustained burst, lanes accepting        | 100%                           | 100%                                          | bench-2        |
-| Sustained burst, target tiles retiring  | 100%                           | 100%                                          | bench-2        |
+| Sustained burst, lanes accepting        | 100%                           | 100%                                          | bench-3        |
+| Sustained burst, target tiles retiring  | 100%                           | 100%                                          | bench-3        |
 | Tile retire rate, two events a cycle    | 100%                           | 100%                                          | bench-1        |
-| Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                      | bench-1        |
-| Drain of one frame (PIXELS = 6)         | within the SoC's guard time    | 640 cycles; with a guard time of 640 cycles `lane_ready` stays high | bench-2 |
+| Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                      | bench-3        |
+| Lanes sharing one zone                  | each of 3 or 4 lanes at least a quarter of the cycles | 100 of 200 cycles each of four lanes, 133 or 134 each of three; the zone retires two events a cycle | bench-3 |
+| Drain of one frame (PIXELS = 6)         | within the SoC's guard time    | worst case 650 cycles, which sets the guard time (specification, section 4.2); with events at full rate from 650 cycles `lane_ready` stays high | bench-3 |
 | Tile setup at SS, routed                | no negative slack              | +1.6 ps                                       | top-route-6    |
 | Tile hold at FF, routed                 | no negative slack              | +10.8 ps                                      | top-route-6    |
 | Tile sign-off                           | SIGNOFF PASS                   | SIGNOFF PASS, 27 passed, recorded; with the release bars 28 passed | top-route-6 |
@@ -86,18 +91,19 @@ the following table. A run name refers to its record under `runs/`, and
 | Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34%                | top-route-10   |
 | Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF PASS, 29 passed, recorded, `signoff/pending` empty; routing, drc and lvs pass | top-route-10 |
 | Hand-off views and their checks         | every check passes             | `make handoff` on the final build: read-back, GDS, SDC and both levels' model checks pass with early and late models, worst port 9.2 ps (top's scan input setup at SS) | top-route-10 (top-route-9: 8.1 ps) |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,173 to 6,174 flops hold all 49,390; load, capture, unload pass on the final netlist; 19 gates a tile | top-route-5; `make scan` and `make fourstate` pass on top-route-10 |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,176 to 6,177 flops hold all 49,414; load, capture, unload pass on the netlist after the clock tree; 19 gates a tile | top-route-11 (`make scan-top`); `make scan` and `make fourstate` passed on the final netlists of top-route-10 |
 
 The figures of run top-route-10 come from one build of the top from
 synthesis: its stages through detailed routing ran with the flow files of
 commit d682f7d, its ECO stage with those of 45f7d24 and its hold ECO and
 final stages with those of e11bdde; its sign-off run is recorded in
-`runs/signoff.csv`, and `make` on this README's commit finds every stamp
+`runs/signoff.csv`, and `make` on commit 1872292 finds every stamp
 of the top equal to that build's (the ECO stage's stamp was written again
 after its code was moved without change into `clock_windows.tcl`; see the
 run's record). The figures of run clean-1 come from one build of commit
-d822963 with build/ empty, whose stamps equal those of this README's
-commit through the top's detailed routing. The figures of run top-route-9 come
+d822963 with build/ empty, whose stamps equal those of commit 1872292
+through the top's detailed routing, and those of this README's commit for
+every stage of the tile. The figures of run top-route-9 come
 from the build of commit 52cc7f7 through the ECO stage and the hold ECO
 and final stages of commit 229b961 (its sign-off figures are in
 `runs/signoff.csv` up to commit e11bdde). The
@@ -255,10 +261,11 @@ e93ed50.
   read the tile's late model alone, so hold at top registers fed by tile
   outputs reads up to about 10.6 ps optimistic at FF there; flat timing
   of both netlists covers it.
-- The drain takes 640 cycles at PIXELS = 6, so the SoC must leave a guard
-  time of at least 640 cycles between rows, against the requirements'
-  figure of about 400 cycles, which belongs to 4 macro-pixels (review row
-  R3-1, kept open with this reason).
+- The drain takes up to 650 cycles at PIXELS = 6, and the guard time
+  that the SoC must leave between rows (specification, section 4.2) is
+  set by it, against the requirements' figure of about 400 cycles, which
+  belongs to 4 macro-pixels (review row R3-1, kept open with this
+  reason).
 - The 10-cycle bound on the event path is held by assertions in the RTL of
   `lcor_top` and `lcor_tile`, since the bench may not reach inside the
   design.
