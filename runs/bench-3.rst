@@ -131,3 +131,21 @@ whole bench passed::
 
 The figure ``bench_drain_cycles`` is that of the run test=workload, as
 before. The new run takes 4,840 cycles.
+
+Mutants
+=======
+
+The top's mutant check was run on this RTL and bench with ``signoff run
+signoff/lcor_top.toml --only lock,design,mutants -j 3`` (19 minutes) and
+passed 2 of 2 items. It set mutants 9 and 90 aside by its rule, without
+proof, and redrew them. The survivors are 12, 106 and 109 of run bench-2,
+whose answers stand, and a new one, 107 (run bench-2 had set aside a
+mutant of that number by rule)::
+
+    note: survivor 107 (control): rtl/lcor_accumulate.sv:80: g_tile[7].u_tile.g_port[1].u_accumulate.move[0] stuck at 1
+
+No port behaviour differs with mutant 107. Port 1 of a tile's accumulate
+unit yields to port 0 and never carries a merge, so its ``move_next`` is
+all ones, and the step register loads it at every take and in every reset
+cycle. ``move[0]`` therefore holds 1 from the first reset on, and only a
+value shifted into it in scan mode could differ.

@@ -89,6 +89,8 @@ clean-1 (tile)       d822963  sign-off      +1.6        0     +10.8   --        
 clean-1              d822963  clock tree    +11.3       0     +10.0   --        --     --
 clean-1              d822963  global route  -6.8        -55   +15.1   0 (grt)   --     5,478
 clean-1              d822963  detail route  +18.0       0     -2.4    --        0      --
+bench-3              84dd7a4  RTL benches   --          --    --      --        --     --
+top-route-11         84dd7a4  clock tree    +11.0       0     +11.2   --        --     4,463
 clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
 clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
@@ -159,6 +161,11 @@ The records of the runs are:
   d822963: the tile to sign-off with its recorded figures, and the top
   through detailed routing with the figures of run top-route-10; the ECO
   stage and everything after it still to run.
+* ``bench-3.rst``: the zone allocator's rotating priority, which never
+  rotated, the lane-share test, the worst drain and the top's mutant
+  survivor 107.
+* ``top-route-11.rst``: the top laid out again from synthesis on the
+  repaired allocator, with the tile build of run clean-1.
 * ``clock-window-2.rst``: why the strip lies early against the routed
   tiles (the H-tree's first split routed down to a channel and back), a
   later strip tried in timing alone, and a trial tree to global routing.

@@ -1,0 +1,67 @@
+.. ============================================================================
+.. top-route-11.rst : the top laid out again on the repaired allocator
+.. ============================================================================
+
+======================================================
+Run top-route-11: the top on the repaired allocator
+======================================================
+
+The zone allocator's repair (run bench-3) changes the strip's netlist, so
+the top is laid out again from synthesis. The tile's netlist and every
+stamp of its stages are unchanged, and the run uses the tile build of run
+clean-1, made from an empty build folder on commit d822963. The run is
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` with the stage inputs
+of commit 84dd7a4, started on 2026-12-26 at 02:10 UTC, with the top's stages on 12 threads
+(TOP_CORES, the default). It was restarted once in global routing, at
+02:47, after the bench's list of runs in ``designs/lcor_top.json`` was cut
+back to twelve: synthesis ran again and wrote a database equal to the
+first, so every later stamp stayed equal and the run went on from global
+routing.
+
+The clock tree settings' comment on the trunk's end was corrected in the
+same commit, since every stage of the top is rebuilt anyway.
+
+Stages
+======
+
+The top's stages, with the times of their databases:
+
+======================  ==========  ========  ==================================
+Stage                   Ended       Took      Against run top-route-10
+======================  ==========  ========  ==================================
+Synthesis               02:11       1 min     --
+Floorplan               02:11       1 min     --
+Global placement        02:16       5 min     --
+Detailed placement      02:20       4 min     --
+Clock tree              02:26       6 min     setup +11.0 ps (+11.3), hold
+                                              +11.2 ps (+10.0)
+======================  ==========  ========  ==================================
+
+The clock tree stage printed::
+
+    Clock tree: trunk ends at (173.36 136.62) for the H-tree's centre at (173.36 180.90)
+    Clock tree: root at the pin, 4 trunk buffers, 30 H-tree buffers to 16 tile pins, strip branch at trunk node 2 for 105 clock gates and 781 registers, 8 SRAM clock pins open
+    Clock latency after repair at slow: tiles 337.6 to 338.4 ps (mean 338.0), SRAMs 485.2 to 500.8 ps (mean 490.6), strip 475.7 to 508.2 ps (mean 488.4)
+    Clock latency after repair at fast: tiles 253.0 to 253.8 ps (mean 253.4), SRAMs 325.6 to 332.8 ps (mean 328.4), strip 315.2 to 357.1 ps (mean 339.4)
+
+Scan chains
+===========
+
+The project's scan check ran on a netlist written from the clock tree's
+database (``make scan-netlist SCAN_TOP_ODB=build/lcor_top/4_cts.odb`` and
+``make scan-top`` on it, 7 minutes on 3 threads). The chains hold 49,414
+flops, 6,176 or 6,177 each, 4,566 of them in the strip (4,438 in run
+top-route-3), and the load, capture and unload of two patterns passed on
+every chain::
+
+    49414 flops on chains of 49414 in the netlist; scan enable traced to 49839 pins, clock to 49847 pins
+    SCAN CHAIN 0 length 6176 flush 0/262 capture 0/12352 changed 4372 held 3190
+    SCAN CHAIN 1 length 6177 flush 0/259 capture 0/12354 changed 4391 held 2980
+    SCAN PASS
+
+Open
+====
+
+Global routing, detailed routing, the ECO stages, both sign-off runs and
+the project's scripts of this build are still to run, and this record
+gives no routed or sign-off figure of the top.

@@ -51,7 +51,8 @@ build is the one that run top-route-11 builds the top on. Release 1.0 (tag `v1.0
 see Release below) is the earlier, unsigned, build of run top-route-7.
 The RTL was frozen at 5327b45 and
 changed since at d8f3de1, where a setup miss in the report gave the
-reason, and at c3ca4a0, where Icarus could not elaborate that change. The
+reason, at c3ca4a0, where Icarus could not elaborate that change, and at
+84dd7a4, where the zone allocator's priority was repaired. The
 figures below name their run; a run's commit is in `runs/index.rst`.
 
 ## Targets and results
@@ -270,8 +271,9 @@ e93ed50.
   `lcor_top` and `lcor_tile`, since the bench may not reach inside the
   design.
 - Mutants that survive (top 12, 106, 109; tile 2, 5, 17, 97, 102, 104 in
-  run bench-2) are named in its record with the run that catches them or
-  the reason that no port behaviour differs. The top's sign-off run of
+  run bench-2, and top 107 in run bench-3) are named in those runs'
+  records with the run that catches them or the reason that no port
+  behaviour differs. The top's sign-off run of
   top-route-4 passed its coverage, gate-level and mutant checks on the
   changed bench, and `make fourstate` passed on it.
 
