@@ -268,11 +268,12 @@ beat. A frame of 624 beats needs at least 624 cycles on the 64-bit result
 stream, so the drain cannot be made much shorter.
 
 Up to 7 words of each lane can wait in its FIFO ahead of its row end, and
-the row ends are taken only when those words have been handled and the
-last allocated event has had 4 cycles to reach its tile. The slowest words
-are events for one zone, of which the four lanes retire two a cycle, and
-the third word of a code-write packet, which takes the write slot and
-stops event allocation in the next cycle. A packet whose first two words
+the drain starts only when those words have been handled and 4 cycles
+have passed since the last event was allocated, a flush that keeps the
+drain's first reads behind that event on its way to the tile. The
+slowest words are events for one zone, of which the four lanes retire two
+a cycle, and the third word of a code-write packet, which takes the write
+slot and stops event allocation in the next cycle. A packet whose first two words
 also wait ahead of the row end costs three words for one write cycle, so
 the worst case is one packet's third word and six events for one zone on
 every lane. The parts of that drain are given in the following table.
@@ -282,7 +283,7 @@ Part                              Cycles  Source
 ================================  ======  ==========================================
 Four code writes                  4       one write slot a cycle
 24 events for one zone            12      two events a cycle for the zone
-Flush of the last events          4       allocation to the tile's counters
+Flush after the last allocation   4       the decoder's flush count
 Drain                             630     624 beats and the round trip of 6 cycles
 Total                             650
 ================================  ======  ==========================================
