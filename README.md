@@ -134,8 +134,13 @@ e93ed50.
   in the same build folder. The repair after global routing
   (`repair_design`) took 93 of the global routing stage's 122 minutes, and
   spent about 50 of them on its first 36,000 of 43,801 nets, where it
-  repaired 31; the ECO stage routes every net a second time (86 minutes
-  in run top-route-10).
+  repaired 31. A profile of that step in run top-route-11 (`perf`, 60 s)
+  puts 80% of its time in tree walks inside the global router's
+  incremental runs (its overflow counts), which the repair starts as it
+  goes, and little in the repair's own work. Repairing
+  on the placement estimate and routing the changed nets once afterwards
+  would avoid it, and was not tried. The ECO stage routes every net a
+  second time (86 minutes in run top-route-10).
 - Global routing took 88 minutes in run top-route-4 and 96 in run
   top-route-5, most of it in the repair after routing, which routes every
   buffer it adds again: first on the tiles' 1,024 drain outputs, each
