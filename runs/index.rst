@@ -91,6 +91,8 @@ clean-1              d822963  global route  -6.8        -55   +15.1   0 (grt)   
 clean-1              d822963  detail route  +18.0       0     -2.4    --        0      --
 bench-3              84dd7a4  RTL benches   --          --    --      --        --     --
 top-route-11         84dd7a4  clock tree    +11.0       0     +11.2   --        --     4,463
+top-route-11         84dd7a4  global route  -10.8 flow  -42   +14.4   0 (grt)   --     5,423
+                                            -7.5 func
 clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
 clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========

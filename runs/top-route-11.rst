@@ -35,6 +35,10 @@ Global placement        02:16       5 min     --
 Detailed placement      02:20       4 min     --
 Clock tree              02:26       6 min     setup +11.0 ps (+11.3), hold
                                               +11.2 ps (+10.0)
+Global routing          05:00       133 min   setup -10.8 ps (-6.8), TNS
+                                              -42.1 ps (-54.9), hold +14.4 ps
+                                              (+15.1), 0 overflow, 5,423.0 um2
+                                              (5,478.0)
 ======================  ==========  ========  ==================================
 
 The clock tree stage printed::
@@ -43,6 +47,30 @@ The clock tree stage printed::
     Clock tree: root at the pin, 4 trunk buffers, 30 H-tree buffers to 16 tile pins, strip branch at trunk node 2 for 105 clock gates and 781 registers, 8 SRAM clock pins open
     Clock latency after repair at slow: tiles 337.6 to 338.4 ps (mean 338.0), SRAMs 485.2 to 500.8 ps (mean 490.6), strip 475.7 to 508.2 ps (mean 488.4)
     Clock latency after repair at fast: tiles 253.0 to 253.8 ps (mean 253.4), SRAMs 325.6 to 332.8 ps (mean 328.4), strip 315.2 to 357.1 ps (mean 339.4)
+
+Global routing took 133 minutes from its restart at 02:47. The repair
+after routing took 6,149 s (5,589 s in run clean-1), fixing 617 slew
+misses with 1,059 buffers, and the repair of timing 304 s. A profile of
+the repair (``perf record`` on the running session, 60 s at 03:36 and 30 s
+at 04:48) put 80% and 71% of the samples in tree walks of the global
+router's incremental runs (``FastRouteCore::run``, its overflow counts),
+and little in the repair itself. The stage's check printed::
+
+    setup WNS                     -10.8 ps
+    setup TNS                     -42.1 ps
+    hold WNS                       14.4 ps
+    setup failing endpoints           8
+    standard cells                42652
+    cell area                    5423.0 um2
+       -10.8 ps   17 levels  scan_en -> g_tile[15].u_tile/scan_en
+        -7.5 ps    9 levels  tile_rst_n[0]$_DFF_P_/QN -> g_tile[12].u_tile/rst_n
+        -6.5 ps   18 levels  u_collector.drn_beat[4]$_SDFF_PN0_/QN -> g_tile[12].u_tile/drn_beat[4]
+
+With ``scan_en`` held at 0 the worst path is the tile reset broadcast into
+tile 12 (-7.5 ps, TNS -31.3 ps), followed by the drain's beat index into
+the same tile, the fourth row's broadcasts that the ECO stage mended in
+run top-route-10. The scan enable's path to tile 15 is timed only in the
+flow's own constraints, which leave ``scan_en`` free.
 
 Scan chains
 ===========
