@@ -93,6 +93,7 @@ bench-3              84dd7a4  RTL benches   --          --    --      --        
 top-route-11         84dd7a4  clock tree    +11.0       0     +11.2   --        --     4,463
 top-route-11         84dd7a4  global route  -10.8 flow  -42   +14.4   0 (grt)   --     5,423
                                             -7.5 func
+top-route-11         84dd7a4  detail route  -20.1       -20   +5.8    --        1      --
 clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
 clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========

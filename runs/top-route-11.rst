@@ -39,6 +39,9 @@ Global routing          05:00       133 min   setup -10.8 ps (-6.8), TNS
                                               -42.1 ps (-54.9), hold +14.4 ps
                                               (+15.1), 0 overflow, 5,423.0 um2
                                               (5,478.0)
+Detailed routing        06:23       83 min    1 marker after 60 passes (0
+                                              after 30), 44,380 nets
+                                              (45,179)
 ======================  ==========  ========  ==================================
 
 The clock tree stage printed::
@@ -72,6 +75,37 @@ the same tile, the fourth row's broadcasts that the ECO stage mended in
 run top-route-10. The scan enable's path to tile 15 is timed only in the
 flow's own constraints, which leave ``scan_en`` free.
 
+Detailed routing went from 15,647 markers after its first pass to 2 after
+its seventh and 1 after its 32nd, and kept that one through pass 60::
+
+    violation type: Short
+        srcs: net:net15939 inst:g_tile\[3\].u_tile
+        bbox = (267.8400, 77.5040) - (267.8830, 77.5360) on Layer M6
+
+It is an M6 wire of a strip net that enters tile 3's obstruction at the
+tile's west edge (x = 267.84 um), the kind of short that the M6
+obstructions for global routing removed in runs top-route-9 and
+top-route-10. The ECO stage frees the nets at a marker for its next
+routing round and routes the whole top again in its first round, so the
+marker is judged again there.
+
+The ECO stage's repair session (06:23 to 06:45) printed::
+
+    ECO before setup  -20.1 ps on 1 endpoints, TNS -20.1 ps, hold    5.8 ps on 0, 4 slew and 0 capacitance misses
+    ECO clock: start, score 1.182: slow,tile_spread 21.7, fast,tile_spread 16.2, slow,strip_early 16.9, slow,strip_late 27.1, fast,strip_early 35.3, fast,strip_late -2.7, fast,launch_early_first_row 38.6, slow,capture_late 32.8, fast,capture_late -6.0
+    ECO clock: 11 moves
+    ECO clock: result, score 0.842: slow,tile_spread 10.5, fast,tile_spread 13.9, slow,strip_early 11.5, slow,strip_late 32.1, fast,strip_early 31.8, fast,strip_late 0.8, fast,launch_early_first_row 27.2, slow,capture_late 32.5, fast,capture_late -3.6
+    ECO changes: 51 cells added, resized or moved, 95 nets on them
+    ECO round 1: 95 changed nets, the wires of 44324 nets taken out, every net routed again
+
+Run top-route-10 read setup +18.0 ps and hold -2.4 ps before its ECO, and
+its clock search made 10 moves to a score of 0.984. The run was stopped in
+the first routing round of the ECO stage, which routes every net again
+and took 86 minutes in run top-route-10, at the end of the working
+session. The stamps of every stage through detailed routing hold, so
+``make signoff THREADS=10 SIGNOFF_ARGS=--record`` on a commit with the
+same stage inputs goes on from the ECO stage with this build folder.
+
 Scan chains
 ===========
 
@@ -90,6 +124,8 @@ every chain::
 Open
 ====
 
-Global routing, detailed routing, the ECO stages, both sign-off runs and
-the project's scripts of this build are still to run, and this record
-gives no routed or sign-off figure of the top.
+The ECO stage, the hold ECO and final stages, both sign-off runs, the
+project's scripts and the hand-off views of this build are still to run,
+and this record gives no sign-off figure of the top. The marker left by
+detailed routing at tile 3's west edge is still to be judged by the ECO
+stage's routing rounds.

@@ -23,7 +23,13 @@ allocator's rotating priority never rotated, so two lanes of a shared zone
 starved (run bench-3). The top is being laid out again from synthesis on
 the repaired RTL (run top-route-11), and until that run is signed off the
 top's layout figures below, of run top-route-10, belong to the RTL of
-commit 1872292 and earlier, not to this commit's.**
+commit 1872292 and earlier, not to this commit's.** Run top-route-11 has
+reached the ECO stage with the stage inputs of commit 84dd7a4, which this
+commit's equal: global routing with 0 overflow and setup -7.5 ps with
+`scan_en` held, detailed routing with 1 marker (an M6 short at tile 3's
+west edge), which the ECO stage's full reroute judges again. Its ECO
+stage, hold ECO and final stages, sign-off runs, the project's scripts
+and hand-off views are still to run.
 The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
 top-route-5 and top-route-6). The top's figures come from run
 top-route-10: the build of commit d682f7d from synthesis through detailed
