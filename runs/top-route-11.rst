@@ -82,11 +82,14 @@ its seventh and 1 after its 32nd, and kept that one through pass 60::
         srcs: net:net15939 inst:g_tile\[3\].u_tile
         bbox = (267.8400, 77.5040) - (267.8830, 77.5360) on Layer M6
 
-It is an M6 wire of a strip net that enters tile 3's obstruction at the
-tile's west edge (x = 267.84 um), the kind of short that the M6
-obstructions for global routing removed in runs top-route-9 and
-top-route-10. The ECO stage frees the nets at a marker for its next
-routing round and routes the whole top again in its first round, so the
+The net joins two buffers of the repair after global routing (``wire15940``
+to ``wire15939``). Its route climbs to M7 on a track at x = 267.856 um,
+16 nm inside tile 3's west edge (x = 267.84 um), and the M6 landing of
+that VIA67 runs from x = 267.708 um into the tile's obstruction: the kind
+of short that the M6 obstructions for global routing removed in runs
+top-route-9 and top-route-10. The ECO stage routes every net again in its
+first round with V6 obstructions 1.08 um wide inside every tile's edges
+(``tile_edges.tcl``), which keep such a via out of the tile, so the
 marker is judged again there.
 
 The ECO stage's repair session (06:23 to 06:45) printed::
