@@ -102,10 +102,12 @@ The ECO stage's repair session (06:23 to 06:45) printed::
     ECO round 1: 95 changed nets, the wires of 44324 nets taken out, every net routed again
 
 Run top-route-10 read setup +18.0 ps and hold -2.4 ps before its ECO, and
-its clock search made 10 moves to a score of 0.984. The run was stopped in
-the first routing round of the ECO stage, which routes every net again
-and took 86 minutes in run top-route-10, at the end of the working
-session. The stamps of every stage through detailed routing hold, so
+its clock search made 10 moves to a score of 0.984. The run was stopped at
+06:47, two minutes into the ECO stage's first routing round, which routes
+every net again and took 86 minutes in run top-route-10, because that
+round and the stages after it could not end within the working session.
+The ECO stage writes no database before its rounds end, so it starts
+again from detailed routing's database. The stamps of every stage through detailed routing hold, so
 ``make signoff THREADS=10 SIGNOFF_ARGS=--record`` on a commit with the
 same stage inputs goes on from the ECO stage with this build folder.
 
