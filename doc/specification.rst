@@ -263,7 +263,7 @@ The drain time is counted from the cycle in which the last of the four row
 ends is accepted at its lane to the last beat of the frame, with
 ``res_tready`` held high. With nothing ahead of the row ends, the drain
 starts in the next cycle and its last beat leaves 631 cycles after the last
-row end: 624 beats and the round trip of 6 cycles from a request to the
+row end (top bench, run bench-3): 624 beats and the round trip of 6 cycles from a request to the
 beat. A frame of 624 beats needs at least 624 cycles on the 64-bit result
 stream, so the drain cannot be made much shorter.
 
@@ -289,7 +289,8 @@ Total                             650
 ================================  ======  ==========================================
 
 The worst drain is therefore 650 cycles, and the top bench measures
-exactly that input (run test=zone_share,drain_backlog, task drain_backlog).
+exactly that input (run test=zone_share,drain_backlog, task drain_backlog,
+run bench-3).
 At PIXELS = 6 the SoC must leave a guard time of at least 650 cycles
 between the last row end of a row and the first event of the next row.
 With the next row's events offered on every lane at full rate from 650
@@ -306,7 +307,7 @@ when the drain ends. No word sent inside the guard time is lost, but a lane
 whose FIFO of 8 words is full lowers ``lane_ready`` until the drain ends, so
 events sent too early wait at the port. When the front-end sends events
 through the whole drain, as the run test=workload does, ``lane_ready`` is
-low for 634 cycles. This is finding R3-1 of the Cochranix-LCOR Design
+low for 634 cycles (run bench-3). This is finding R3-1 of the Cochranix-LCOR Design
 Review.
 
 The tiles' beats are merged in one capture register for each tile column.
