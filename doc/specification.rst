@@ -307,8 +307,8 @@ when the drain ends. No word sent inside the guard time is lost, but a lane
 whose FIFO of 8 words is full lowers ``lane_ready`` until the drain ends, so
 events sent too early wait at the port. When the front-end sends events
 through the whole drain, as the run test=workload does, ``lane_ready`` is
-low for 634 cycles (run bench-3). This is finding R3-1 of the Cochranix-LCOR Design
-Review.
+low for 634 cycles (run bench-3). This is finding R3-1 of the
+Cochranix-LCOR Design Review.
 
 The tiles' beats are merged in one capture register for each tile column.
 The collector's output buffer holds 7 beats, which covers the round trip of
