@@ -71,7 +71,7 @@ lcor_top-place:     $(TOP_OUT)/3_place.odb
 lcor_top-cts:       $(TOP_OUT)/4_cts.odb
 lcor_top-grt:       $(TOP_OUT)/5_1_grt.odb
 lcor_top-route:     $(TOP_OUT)/5_route.odb
-lcor_top-eco:       $(TOP_OUT)/5_eco_hold.odb
+lcor_top-eco:       $(TOP_OUT)/5_eco_flavour.odb
 lcor_top-final:     $(TOP_OUT)/6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -140,8 +140,11 @@ $(eval $(call top_stamp,eco,$(TOP_LATER) $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)
 $(eval $(call top_stamp,eco_hold,$(TOP_LATER) $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/clock_windows.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl \
          $(TOP_FLOW)/route_setup.tcl,$(TOP_OUT)/5_eco.odb,$(TOP_DONT_USE)))
 
-$(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
+$(eval $(call top_stamp,eco_flavour,$(TOP_LATER) $(TOP_FLOW)/eco_flavour.tcl $(TOP_FLOW)/eco_clock.tcl $(TOP_FLOW)/clock_windows.tcl $(TOP_FLOW)/eco_lib.tcl $(TOP_FLOW)/layer_rc.tcl, \
          $(TOP_OUT)/5_eco_hold.odb,$(TOP_DONT_USE)))
+
+$(eval $(call top_stamp,final,$(TOP_LATER) $(TOP_FLOW)/final_setup.tcl $(TOP_TILE_GDS), \
+         $(TOP_OUT)/5_eco_flavour.odb,$(TOP_DONT_USE)))
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -237,14 +240,27 @@ $(TOP_OUT)/5_eco_hold.odb: $(TOP_STAMPS)/eco_hold.sum
 	grep '^ECO' $(TOP_OUT)/logs/5_eco_hold.out
 	test -f $@
 
+# The H-tree's buffers move between Vt flavours of their size on the hold
+# ECO's extraction, to bring the clock windows within their limits, with
+# no net routed again (eco_flavour.tcl).
+$(TOP_OUT)/5_eco_flavour.odb: $(TOP_STAMPS)/eco_flavour.sum
+	rm -f $@ $(TOP_OUT)/5_eco_flavour.sdc $(TOP_OUT)/objects/5_eco_flavour_before.spef $(TOP_OUT)/logs/5_eco_flavour.out
+	for step in extract swap; do \
+	  ECO_FLAVOUR_STEP=$$step $(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' run \
+	    RUN_SCRIPT=$(ROOT)/$(TOP_FLOW)/eco_flavour.tcl RUN_LOG_NAME_STEM=5_eco_flavour_$$step \
+	    >> $(TOP_OUT)/logs/5_eco_flavour.out 2>&1 || { tail -30 $(TOP_OUT)/logs/5_eco_flavour.out; exit 1; }; \
+	done
+	grep '^ECO' $(TOP_OUT)/logs/5_eco_flavour.out
+	test -f $@
+
 # The final stage starts from the ECO's database. Density fill is off on this
 # platform, so the flow's fill step would only copy 5_route.odb: the copy is
-# made here from 5_eco_hold.odb instead. The GDS is streamed by the flow's
+# made here from 5_eco_flavour.odb instead. The GDS is streamed by the flow's
 # KLayout script from the final DEF, with the tiles' GDS merged in.
 $(TOP_OUT)/6_final.odb $(TOP_OUT)/6_final.gds &: $(TOP_STAMPS)/final.sum
-	cp $(TOP_OUT)/5_eco_hold.odb $(TOP_OUT)/6_1_fill.odb
-	cp $(TOP_OUT)/5_eco_hold.sdc $(TOP_OUT)/6_1_fill.sdc
-	cp $(TOP_OUT)/5_eco_hold.sdc $(TOP_OUT)/6_final.sdc
+	cp $(TOP_OUT)/5_eco_flavour.odb $(TOP_OUT)/6_1_fill.odb
+	cp $(TOP_OUT)/5_eco_flavour.sdc $(TOP_OUT)/6_1_fill.sdc
+	cp $(TOP_OUT)/5_eco_flavour.sdc $(TOP_OUT)/6_final.sdc
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-6_report
 	$(TOP_ORFS) DONT_USE_CELLS='$(TOP_DONT_USE)' do-gds
 
