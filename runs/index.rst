@@ -94,6 +94,12 @@ top-route-11         84dd7a4  clock tree    +11.0       0     +11.2   --        
 top-route-11         84dd7a4  global route  -10.8 flow  -42   +14.4   0 (grt)   --     5,423
                                             -7.5 func
 top-route-11         84dd7a4  detail route  -20.1       -20   +5.8    --        1      --
+top-route-11         84dd7a4  ECO           -20.7 flow  -21   +8.5    --        0      --
+top-route-11         84dd7a4  hold ECO      -27.2 flow  -27   +2.2    --        0      --
+top-route-11         7a4b5b0  flavour       -10.1 flow  -10   +2.2    --        0      --
+top-route-11 (tile)  7a4b5b0  sign-off      +1.6        0     +10.8   --        0      3,242
+top-route-11         7a4b5b0  sign-off      +15.1       0     +2.2    --        0+0    5,428
+top-route-11         7a4b5b0  flat timing   +8.0        0     +2.2    --        --     --
 clock-window-2       52cc7f7  clock check   --          --    --      --        --     --
 clock-window-2       trial    global route  -29.3       -49   +11.1   0 (grt)   --     5,447
 ===================  =======  ============  ==========  ====  ======  ========  =====  ==========
@@ -168,7 +174,10 @@ The records of the runs are:
   rotated, the lane-share test, the worst drain and the top's mutant
   survivor 107.
 * ``top-route-11.rst``: the top laid out again from synthesis on the
-  repaired allocator, with the tile build of run clean-1.
+  repaired allocator, with the tile build of run clean-1; the clock
+  windows mended by the new flavour stage after the hold ECO's reroute
+  moved the trunk; both levels to SIGNOFF PASS in one run with the
+  project's checks and the hand-off.
 * ``clock-window-2.rst``: why the strip lies early against the routed
   tiles (the H-tree's first split routed down to a channel and back), a
   later strip tried in timing alone, and a trial tree to global routing.

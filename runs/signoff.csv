@@ -18,4 +18,16 @@ lcor_top,bench_cycles,5191
 lcor_top,bench_drain_cycles,640
 lcor_top,bench_ready_low_cycles,634
 lcor_top,bench_single_zone_accept_pct,50
-lcor_top,synth_cells,23890
+lcor_top,cell_area_um2,5427.52
+lcor_top,core_area_um2,134958
+lcor_top,die_area_um2,138159
+lcor_top,excepted_endpoints,4
+lcor_top,exceptions,4
+lcor_top,hold_slack_ns,0.0022
+lcor_top,max_delays_ns,0.941
+lcor_top,period_ns,0.941
+lcor_top,power_mw,181.195
+lcor_top,setup_slack_ns,0.015126
+lcor_top,synth_cells,23694
+lcor_top,timed_endpoints,22454
+lcor_top,wire_length_um,792075

@@ -10,56 +10,35 @@ block drains them, with their peaks, on a 64-bit AXI4-Stream.
 
 ![Floorplan of the routed top](doc/images/lcor_top_floorplan.png)
 
-The picture shows the floorplan of the routed top (run top-route-10): the
-4 x 4 tiles over the control strip, with the strip's units coloured, the
-eight code SRAMs along the south edge and the strip repeated below at
+The picture shows the floorplan of the routed top (run top-route-11):
+the 4 x 4 tiles over the control strip, with the strip's units coloured,
+the eight code SRAMs along the south edge and the strip repeated below at
 twice the scale. It is drawn by `scripts/floorplan_picture.py` from the
 final database. The routed layout is in `doc/images/lcor_top_route.png`
 (`make lcor_top-image`, same run).
 
-**The tile passes the sign-off command and every check of the project.
-The top's RTL has changed since its signed-off layout: the zone
-allocator's rotating priority never rotated, so two lanes of a shared zone
-starved (run bench-3). The top is being laid out again from synthesis on
-the repaired RTL (run top-route-11), and until that run is signed off the
-top's layout figures below, of run top-route-10, belong to the RTL of
-commit 1872292 and earlier, not to this commit's.** Run top-route-11 has
-reached the ECO stage with the stage inputs of commit 84dd7a4, which this
-commit's equal: global routing with 0 overflow and setup -7.5 ps with
-`scan_en` held, detailed routing with 1 marker (an M6 short at tile 3's
-west edge), which the ECO stage's full reroute judges again. Its ECO
-stage, hold ECO and final stages, sign-off runs, the project's scripts
-and hand-off views are still to run.
-The tile's whole sign-off run gives SIGNOFF PASS (recorded, runs
-top-route-5 and top-route-6). The top's figures come from run
-top-route-10: the build of commit d682f7d from synthesis through detailed
-routing, the ECO stage of commit 45f7d24 and the hold ECO and final
-stages of commit e11bdde; every stage input of the top on commit 1872292
-has the checksum that that build's stamps hold. Its sign-off run gives SIGNOFF PASS, 29
-passed, with `signoff/pending` empty: setup +11.8 ps at SS, hold +3.2 ps
-at FF, clock slew 25.0 ps at TT, IR drop 1.56%, and routing, drc, lvs,
-mutants and gate-level simulation pass. Flat timing of both netlists
-passes (setup +8.0 ps at SS, hold +3.2 ps at FF, block skew 59.1 ps at SS
-against 100 ps), and so do `make lcor_top-clock` (every window of the
-specification's section 7), `make cells`, `make scan`, `make fourstate`,
-`make lcor_top-check` and `make handoff`. Synthesis now keeps the tile
-broadcasts' registers, one for each column, which it had merged into one
-for all 16 tiles; the clock trunk ends in a channel; and the ECO stage
-sizes the clock buffers again on the routed loads, the hold ECO stage
-sizing the strip's branch buffer once more after the ECO's reroute. The
-margins are thin: hold +3.2 ps and the top model's scan input 9.2 ps
-from flat timing against 10 ps. Run clean-1, `make signoff` on commit
-d822963 from an empty build folder, rebuilt the tile with every sign-off
-figure of its recorded run, and the top through detailed routing with
-the figures of run top-route-10 at each stage; it was stopped in the ECO
-stage. Its top is of the RTL before the allocator's repair, and its tile
-build is the one that run top-route-11 builds the top on. Release 1.0 (tag `v1.0`,
-see Release below) is the earlier, unsigned, build of run top-route-7.
-The RTL was frozen at 5327b45 and
-changed since at d8f3de1, where a setup miss in the report gave the
-reason, at c3ca4a0, where Icarus could not elaborate that change, and at
-84dd7a4, where the zone allocator's priority was repaired. The
-figures below name their run; a run's commit is in `runs/index.rst`.
+**Both levels pass the sign-off command and every check of the project,
+on this commit's RTL (run top-route-11).** The run is `make signoff
+THREADS=10 SIGNOFF_ARGS=--record` on the tile build of run clean-1 and
+the top laid out from synthesis; `make` on this commit finds every stamp
+of both levels equal to that build's. The top's sign-off run gives
+SIGNOFF PASS, 29 passed, with `signoff/pending` empty: setup +15.1 ps at
+SS, hold +2.2 ps at FF, clock slew 26.2 ps at TT, IR drop 1.55%, and
+routing, drc, lvs, mutants and gate-level simulation pass. The tile's
+run in the same command gives SIGNOFF PASS, 27 passed. Flat timing of
+both netlists passes (setup +8.0 ps at SS, hold +2.2 ps at FF, block skew
+49.3 ps at SS against 100 ps), and so do `make lcor_top-clock`
+(every window of the specification's section 7), `make lcor_tile-clock`,
+`make cells`, `make scan`, `make fourstate`, `make lcor_tile-check`,
+`make lcor_top-check` and `make handoff`. The margins are thin: hold
++2.2 ps at FF, and the top model's scan output 8.1 ps from flat timing
+against 10 ps. Release 1.0 (tag `v1.0`, see Release
+below) is an earlier, unsigned build (run top-route-7). The RTL was
+frozen at 5327b45 and changed since at d8f3de1, where a setup miss in the
+report gave the reason, at c3ca4a0, where Icarus could not elaborate that
+change, and at 84dd7a4, where the zone allocator's priority was
+repaired. The figures below name their run; a run's commit is in
+`runs/index.rst`.
 
 ## Targets and results
 
@@ -75,78 +54,59 @@ the following table. A run name refers to its record under `runs/`, and
 | Event path, acceptance to counter write | at most 10 cycles              | 9 cycles (RTL assertion)                      | bench-3        |
 | Lanes sharing one zone                  | each of 3 or 4 lanes at least a quarter of the cycles | 100 of 200 cycles each of four lanes, 133 or 134 each of three; the zone retires two events a cycle | bench-3 |
 | Drain of one frame (PIXELS = 6)         | within the SoC's guard time    | worst case 650 cycles, which sets the guard time (specification, section 4.2); with events at full rate from 650 cycles `lane_ready` stays high | bench-3 |
-| Tile setup at SS, routed                | no negative slack              | +1.6 ps                                       | top-route-6    |
-| Tile hold at FF, routed                 | no negative slack              | +10.8 ps                                      | top-route-6    |
-| Tile sign-off                           | SIGNOFF PASS                   | SIGNOFF PASS, 27 passed, recorded; with the release bars 28 passed | top-route-6 |
-| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 167.3 ps and 24.1 ps                          | top-route-6    |
-| Tile IR drop                            | at most 0.5% (tile share)      | 0.34%                                         | top-route-4    |
+| Tile setup at SS, routed                | no negative slack              | +1.6 ps                                       | top-route-11   |
+| Tile hold at FF, routed                 | no negative slack              | +10.8 ps                                      | top-route-11   |
+| Tile sign-off                           | SIGNOFF PASS                   | SIGNOFF PASS, 27 passed, recorded             | top-route-11   |
+| Tile clock latency and skew at SS       | 190 ps and 50 ps (plan)        | 167.3 ps and 24.1 ps                          | top-route-11   |
+| Tile IR drop                            | at most 0.5% (tile share)      | 0.34%                                         | top-route-11   |
 | Tile utilization, square outline        | 56%, at most 5,880 um2 die     | 56.1% at floorplan, 58.8% routed, 5,879.8 um2 | top-route-4    |
-| Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-3    |
-| Top setup and hold after its clock tree | no negative slack              | +12.3 ps and +9.9 ps (estimated parasitics)   | top-route-5    |
-| Top global route                        | 0 overflow, slack met          | 0 overflow, setup -3.0 ps (3 tile inputs, folded tile views), hold +10.7 ps; 111 min (top-route-5: -8.0 ps, +12.3 ps; top-route-10: -6.8 ps on the broadcasts into the fourth row, mended by the ECO stage, hold +15.1 ps) | top-route-9 |
-| Top setup at SS, routed and signed off  | no negative slack              | +11.8 ps (top-route-9: +27.4 ps)              | top-route-10   |
-| Top hold, routed and signed off         | no negative slack              | +3.2 ps at FF, worst of SS, TT and FF (top-route-9: +5.0 ps) | top-route-10 |
-| Top slew and capacitance                | Liberty and SDC limits         | no miss (53 in top-route-3)                   | top-route-10   |
-| Top clock slew at TT                    | at most 60 ps                  | 25.0 ps (sign-off's clocks check)             | top-route-10   |
-| Tile clock pins, spread at SS and FF    | at most 30 ps, latest 380 ps   | 22.3 ps and 16.4 ps, latest 343.3 ps (top-route-9: 30.7, 24.4 and 393.7 ps) | top-route-10 |
-| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | 12.8 ps before and 35.9 ps after at SS, 31.4 ps before and 11.9 ps after at FF (top-route-9: 88.3 ps before at SS) | top-route-10 |
-| Flops launching into the first tile row | at most 34 ps before at FF     | 31.4 ps (top-route-9: 82.3 ps)                | top-route-10   |
+| Top die area                            | at most 138,160 um2            | 138,159 um2 (346.68 x 398.52 um)              | top-route-11   |
+| Top setup and hold after its clock tree | no negative slack              | +11.0 ps and +11.2 ps (estimated parasitics)  | top-route-11   |
+| Top global route                        | 0 overflow, slack met          | 0 overflow; setup -7.5 ps with `scan_en` held (the tile reset and the drain's beat index into tile 12, mended by the ECO stage), -10.8 ps with it free; hold +14.4 ps; 133 min | top-route-11 |
+| Top setup at SS, routed and signed off  | no negative slack              | +15.1 ps                                      | top-route-11   |
+| Top hold, routed and signed off         | no negative slack              | +2.2 ps at FF, worst of SS, TT and FF         | top-route-11   |
+| Top slew and capacitance                | Liberty and SDC limits         | no miss                                       | top-route-11   |
+| Top clock slew at TT                    | at most 60 ps                  | 26.2 ps (sign-off's clocks check)             | top-route-11   |
+| Tile clock pins, spread at SS and FF    | at most 30 ps, latest 380 ps   | 20.4 ps and 11.2 ps, latest 334.8 ps          | top-route-11   |
+| Strip flops around the tiles' registers | 55 ps before, 40 ps after      | 22.4 ps before and 26.9 ps after at SS, 28.2 ps before and 9.1 ps after at FF | top-route-11 |
+| Flops launching into the first tile row | at most 34 ps before at FF     | 23.2 ps                                       | top-route-11   |
 | Channels between tiles                  | at most 12 um                  | 11.88 um both ways, on the track grid         | top-route-1    |
-| SLVT share                              | at most 25% of cells           | 1.9% of 429,756 tile cells (`make cells`, final) | top-route-10 |
-| Block clock skew, flat                  | at most 100 ps                 | 59.1 ps at SS, 53.5 ps at FF (top-route-9: 115.8, 106.1); insertion 541.8 ps against 595 | top-route-10 |
-| Flat timing of both netlists            | no negative slack              | setup +8.0 ps at SS, hold +3.2 ps at FF in func and shift; FLAT TIMING PASS | top-route-10 |
-| Top IR drop                             | at most 2.5% (top share)       | VDD 1.56% (10.9 mV), VSS 1.34%                | top-route-10   |
-| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF PASS, 29 passed, recorded, `signoff/pending` empty; routing, drc and lvs pass | top-route-10 |
-| Hand-off views and their checks         | every check passes             | `make handoff` on the final build: read-back, GDS, SDC and both levels' model checks pass with early and late models, worst port 9.2 ps (top's scan input setup at SS) | top-route-10 (top-route-9: 8.1 ps) |
-| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,176 to 6,177 flops hold all 49,414; load, capture, unload pass on the netlist after the clock tree; 19 gates a tile | top-route-11 (`make scan-top`); `make scan` and `make fourstate` passed on the final netlists of top-route-10 |
+| SLVT share                              | at most 25% of cells           | 2.0% of 428,947 tile cells, 6.4% of the top's own (`make cells`, final) | top-route-11 |
+| Block clock skew, flat                  | at most 100 ps                 | 49.3 ps at SS, 47.2 ps at FF; insertion 525.6 ps against 595 | top-route-11 |
+| Flat timing of both netlists            | no negative slack              | setup +8.0 ps at SS, hold +2.2 ps at FF in func and shift; FLAT TIMING PASS | top-route-11 |
+| Top IR drop                             | at most 2.5% (top share)       | VDD 1.55% (10.9 mV), VSS 1.34%                | top-route-11   |
+| Top routing and sign-off                | SIGNOFF PASS                   | SIGNOFF PASS, 29 passed, recorded, `signoff/pending` empty; routing, drc and lvs pass | top-route-11 |
+| Hand-off views and their checks         | every check passes             | `make handoff` on the final build: read-back, GDS, SDC and both levels' model checks pass with early and late models, worst port 8.1 ps (top's scan output at SS) | top-route-11 |
+| Full scan, clock gates in every tile    | every flop on a chain          | 8 chains of 6,176 to 6,177 flops hold all 49,414; load, capture and unload pass on the final netlists; 19 gates a tile | top-route-11 (`make scan`) |
 
-The figures of run top-route-10 come from one build of the top from
-synthesis: its stages through detailed routing ran with the flow files of
-commit d682f7d, its ECO stage with those of 45f7d24 and its hold ECO and
-final stages with those of e11bdde; its sign-off run is recorded in
-`runs/signoff.csv`, and `make` on commit 1872292 finds every stamp
-of the top equal to that build's (the ECO stage's stamp was written again
-after its code was moved without change into `clock_windows.tcl`; see the
-run's record). The figures of run clean-1 come from one build of commit
-d822963 with build/ empty, whose stamps equal those of commit 1872292
-through the top's detailed routing, and those of this README's commit for
-every stage of the tile. The figures of run top-route-9 come
-from the build of commit 52cc7f7 through the ECO stage and the hold ECO
-and final stages of commit 229b961 (its sign-off figures are in
-`runs/signoff.csv` up to commit e11bdde). The
-tile is the build of run top-route-6, its views written again in run
-top-route-9. Run clock-window-2 ran on the databases of runs top-route-7
-and top-route-9 and on a trial build of its own. Those of run flat-2
-come from scripts of commit 92e6f6f on the sign-off runs of
-top-route-7. The top's figures of run top-route-7 come from the build of commit
-0ee68ae up to detailed routing (run top-route-6) and the ECO and final
-stages of commit 5be68a7 (its sign-off figures are in `runs/signoff.csv` up to commit 52cc7f7).
-The tile's figures of run top-route-6 come from the build of commit
-0ee68ae, and equal those of top-route-5. The figures of run top-route-5
-come from one build of every stage of both levels from commit 80fb1cc,
-with build/ empty. The figures of run top-eco-2 come from the build of
-c3ca4a0 up to detailed routing (run top-route-4) and the ECO and final
-stages of commit c74fa03, and those of run top-route-3 from the build of
-e93ed50.
+The figures of run top-route-11 come from one build of both levels. The
+tile is the build of run clean-1, made from an empty build folder on
+commit d822963, whose tile stamps equal this commit's. The top was built
+from synthesis with the stage inputs of commit 84dd7a4 through its hold
+ECO stage, and of commit 7a4b5b0 for its flavour and final stages; those
+of this commit are equal. Its sign-off runs are recorded in
+`runs/signoff.csv`. Rows that name an earlier run come from builds whose
+records under `runs/` give their commits: the tile's outline and
+utilization (top-route-4) and the channels (top-route-1) have not changed
+since, and the benches' rates (bench-1, bench-3) are of the RTL.
 
 ## Known weaknesses
 
 - A clean `make signoff` takes longer than one working session of eight
-  hours: in run clean-1 the tile took 47 minutes to its views and the
-  top 3.5 hours from synthesis to the end of detailed routing; the ECO
-  stage took 110 minutes more in run top-route-10, and the hold ECO and
-  final stages, both sign-off runs (about an hour) and the project's
-  scripts follow. The stamps let a stopped run go on from its last whole stage
-  in the same build folder. The repair after global routing
-  (`repair_design`) took 93 of the global routing stage's 122 minutes, and
-  spent about 50 of them on its first 36,000 of 43,801 nets, where it
-  repaired 31. A profile of that step in run top-route-11 (`perf`, 60 s)
-  puts 80% of its time in tree walks inside the global router's
-  incremental runs (its overflow counts), which the repair starts as it
-  goes, and little in the repair's own work. Repairing
-  on the placement estimate and routing the changed nets once afterwards
+  hours. In run clean-1 the tile took 47 minutes to its views; in run
+  top-route-11 the top took 10 minutes to placement, 6 to its clock tree,
+  133 to the end of global routing, 83 for detailed routing, 94 for the
+  ECO stage, 12 for the hold ECO and flavour stages and 6 for the final
+  stage, and the two sign-off runs about 40 minutes. The stamps let a
+  stopped run go on from its last whole stage in the same build folder.
+  The repair after global routing (`repair_design`) took 6,149 s of the
+  global routing stage in run top-route-11. A profile of it (`perf`, 60 s
+  and 30 s) puts 71 to 80% of its time in tree walks inside the global
+  router's incremental runs (its overflow counts), which the repair
+  starts as it goes, and little in the repair's own work. Repairing on
+  the placement estimate and routing the changed nets once afterwards
   would avoid it, and was not tried. The ECO stage routes every net a
-  second time (86 minutes in run top-route-10).
+  second time (88 minutes in run top-route-11).
 - Global routing took 88 minutes in run top-route-4 and 96 in run
   top-route-5, most of it in the repair after routing, which routes every
   buffer it adds again: first on the tiles' 1,024 drain outputs, each
@@ -187,47 +147,25 @@ e93ed50.
   global-route procedures in `eco_lib.tcl` since commit f5c8e06; on run
   top-route-9's `5_eco.odb` the hold stage then wrote a
   byte-identical `5_eco_hold.odb`.
-- The tiles' clock pins come later against the strip's flops after
-  routing than the tree's estimate gives. In run top-route-4 they spread
-  over 37.5 ps at SS (limit 30 ps in the specification's windows), the
-  latest at 389.5 ps (limit 380); branches of the tile trunk of equal
-  length read 10.2 and 21.4 fF extracted, the south ones coupled to the
-  dense channels to the strip. In run top-route-5, with the same tree and
-  other signal routes, the spread was 23.0 ps and the latest pin 377.0
-  ps, but the strip's early flops (67.9 ps at SS, limit 55) and the flops
-  launching into the first tile row (73.8 ps at FF, limit 34) still miss.
-  Sign-off's own clock checks pass. In run top-route-9 the check fails
-  five limits (latest pin 393.7 ps, spread 30.7 ps at SS, strip flops up
-  to 88.3 ps early). The cause is the H-tree's first split: its node lies
-  midway up a tile row, where no layer runs east and west over the tiles,
-  so the router takes that net down to the channel and back, 294 um where
-  the tree's estimate sees 177 um, and the tiles' clock pins come about
-  40 ps later at SS than the strip was balanced against (run
-  clock-window-2). A trial that ends the trunk in the channel took that
-  detour out at global routing but missed setup there by 29.3 ps on the
-  strip's broadcasts to the fourth tile row, which the late tile clock
-  had covered. Those broadcasts (reset, clear and the drain's beat index)
-  each had one register for all 16 tiles, because synthesis merged the
-  register of each tile column that the RTL and the specification have.
-  Since commit d682f7d, synthesis keeps them
-  (`flow/lcor_top/synth_keep.tcl`, counted by
-  `scripts/check_broadcasts.py`) and the trunk ends in the channel; that
-  build misses setup at global routing by 6.8 ps on the broadcasts into
-  the fourth row, and after detailed routing (no marker) reads setup
-  +18.0 ps and hold -2.4 ps before its ECO; the clock check then fails
-  only the tile pins' spread (35.7 ps) and the first row's launch window
-  (43.2 ps). The routed legs of the H-tree toward the strip and in the
-  east half carried up to twice the load of their mirrors. Since commit
-  45f7d24 the ECO stage sizes the 30 H-tree buffers and the strip's
-  branch buffer again on the extracted loads, aiming at every window
-  (`flow/lcor_top/eco_clock.tcl`); its full reroute changed the clock
-  loads once more (tile pins 13 ps earlier than foreseen, strip 42.9 ps
-  late at SS), so since commit e11bdde the hold ECO stage sizes the
-  strip's branch buffer again on its own extraction. On that build every
-  window passes, and flat timing's block skew is 59.1 ps at SS (run
-  top-route-10). The forecast of the ECO stage's sizing does not survive
-  its own reroute; keeping the clock nets' wiring through it was not
-  tried.
+- The H-tree and the strip's branch are balanced on estimated wires, and
+  routing moves them apart: the specification's clock windows (section
+  7) are met only by three sizings on the routed top. The ECO stage sizes
+  the 30 H-tree buffers and the strip's branch buffer on the extracted
+  loads (`flow/lcor_top/eco_clock.tcl`) and then routes every net again,
+  which changes the clock loads once more; the hold ECO stage sizes the
+  strip's branch buffer again on its own extraction and routes its two
+  nets, one of which is also the trunk's net to the H-tree; and the
+  flavour stage (`flow/lcor_top/eco_flavour.tcl`) moves H-tree buffers
+  between the SLVT and LVT flavours of their size, which routes nothing,
+  so that its figures are those of the result. In run top-route-11 the
+  hold ECO stage's forecast of the strip (30.4 ps after its reference at
+  SS) came out at 46.2 ps (limit 40 ps), and the flavour stage brought it
+  to 26.9 ps with every other window within its limit. The forecasts of
+  the two sizing stages do not survive their own routing; keeping the
+  clock nets' wiring through the ECO's reroute, or routing the trunk
+  apart from the strip's branch, was not tried. The flavour stage has
+  room only as long as the tiles' latest clock pin stays under 380 ps at
+  SS (334.8 ps in run top-route-11).
 - Global routing asks for 25 ps more hold at the tiles' clock pins during
   its repair (run top-route-5), so that the hold buffers for the tiles'
   later clocks after routing come before detailed routing. It took the
@@ -338,15 +276,15 @@ Every level to GDS, the sign-off runs and the project's own scripts
 
 `make signoff SIGNOFF_ARGS=--record` writes the sign-off figures into
 `runs/signoff.csv`, which the record check of later runs compares with.
-The top's layout stages take about six hours on 12 threads (runs clean-1
-and top-route-10),
-and each stage is redone only when the checksums of its inputs change.
+The top's layout stages take about six hours on 12 threads (run
+top-route-11), and each stage is redone only when the checksums of its
+inputs change.
 
 The project's own checks alone: `make scan`, `make flat-timing`,
 `make cells`, `make fourstate`, `make lcor_tile-clock`, `make lcor_top-clock`.
 `make lcor_top-rc` compares global routing's parasitics of the top with
-sign-off's extraction, and `make lcor_top-eco` runs the flow up to the ECO
-stage on the routed top.
+sign-off's extraction, and `make lcor_top-eco` runs the flow through the ECO,
+hold ECO and flavour stages on the routed top.
 
 The flow of one level through placement, with its checks:
 
